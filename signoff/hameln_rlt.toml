@@ -1,0 +1,28 @@
+# ============================================================================
+# hameln_rlt.toml : sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/hameln_rlt.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/hameln_rlt/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/hameln_rlt/base/6_final.odb"
+gds   = "build/flow/results/asap7/hameln_rlt/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
