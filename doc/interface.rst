@@ -170,7 +170,8 @@ counted in ``ERR_UNCORRECTABLE`` and raises interrupt bit 1.
   new increment alone and sets the slot's damage flag.
 * The other bin of an updated row is written back corrected after a single
   error, and with its stored bits after a double error, so a wrong count
-  never gets a valid code.
+  never gets a valid code. Its errors are repaired but not counted, so an
+  update counts at most one error.
 * A fit that reads a double error uses the stored data bits and sets the
   damaged bit of the entry. So does a fit of a slot whose damage flag is set.
   Errors met by fit reads are counted in the first iteration only.

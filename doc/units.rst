@@ -106,8 +106,34 @@ inject_two                  regs, hist   Flip bit B too
 ==========================  ===========  ==========================================
 
 Counter pulses from the histogram unit: cnt_accepted, cnt_discard_config,
-cnt_discard_idle, cnt_discard_order, cnt_discard_busy, cnt_slot_discarded,
-cnt_err_corrected_upd, cnt_err_uncorrectable_upd.
+cnt_discard_idle, cnt_discard_order, cnt_discard_busy and
+cnt_slot_discarded. The store gives cnt_err_corrected_upd and
+cnt_err_uncorrectable_upd, and takes the inject signals directly.
+
+The histogram unit hands updates and clears to the store in order, over the
+command interface below. The store answers each with a done pulse when its
+rows are written.
+
+==========================  ===========  ==========================================
+Signal                      From, to     Meaning
+==========================  ===========  ==========================================
+cmd_valid, cmd_ready        hist, store  Handshake of one command
+cmd_clear                   hist, store  Clear the slot, else update one bin
+cmd_slot[4:0]               hist, store  Slot
+cmd_bin[5:0]                hist, store  Bin of an update
+cmd_increment[23:0]         hist, store  Increment of an update
+cmd_last                    hist, store  The update closes the slot's last sweep
+done_valid                  store, hist  Pulse, a command's rows are written
+done_clear                  store, hist  With done_valid, it was a clear
+done_slot[4:0]              store, hist  With done_valid
+damage_valid                store, hist  Pulse, an update met a double error
+damage_slot[4:0]            store, hist  Slot whose damage flag is set
+==========================  ===========  ==========================================
+
+An update whose row is still being written waits until that write is done,
+so two updates of one row take effect in order. A clear waits until the
+update pipeline is empty and then writes the slot's eight rows in all four
+banks in parallel.
 
 6 Fit read port
 ===============
