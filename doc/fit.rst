@@ -35,7 +35,7 @@ Mean m_k           U6.10       0 to 65535
 Variance v_k       U12.10      256 to 4194303 (1/4 to 4096 bin^2)
 A_k                S16.16      Held in 34 bits
 B_k                S9.16       Held in 34 bits
-Q_k                U3.16       Held in 18 bits
+Q_k                U2.16       Held in 18 bits
 Density p_k(b)     U1.16       0 to 65536
 Mixture D(b)       U4.16       Sum of eight densities
 Responsibility r   U1.16       0 to 65536
@@ -170,3 +170,118 @@ as in 6.2, the damaged bit, and the iteration count. A failed fit writes
 zero offsets with valid = 0 and the same other fields. The damaged bit is
 set when the slot's damage flag was set at the start of the fit, or when a
 fit read met an uncorrectable word.
+
+9 Cycle table
+=============
+
+9.1 E-step
+----------
+
+Bin b is presented to all lanes for S = 8/LANES consecutive cycles, and lane
+j evaluates component j + LANES * s in slot s of the bin. Cycle 0 is the
+first slot of bin 0, so slot s of bin b is issued in cycle S * b + s. Each
+lane holds -f_k(b) for its components and steps it by forward differences,
+with a first difference of Q_k - B_k at bin 0 and a second difference of
+2 Q_k, so the log-density needs adders only.
+
+The stages of a lane and of the shared units are listed below, as cycles
+after the issue of a slot.
+
+=======  ======================================================================
+Cycle    Step
+=======  ======================================================================
+0        Select -f_k(b) of the slot, step the differences
+1        Exponent table, shift count and range check
+2        Density p_k(b)
+3        Density sum over the lanes. After the last slot of the bin, D(b)
+         enters the divider, and R and e return six cycles later.
+S + 9    Product p_k(b) * R, first stage
+S + 11   Responsibility r_k(b), shift by e and limit
+S + 12   Product c(b) * r_k(b), first stage
+S + 14   Running sums
+=======  ======================================================================
+
+The count of bin b is requested in cycle S * b + S + 7 and answered four
+cycles later. Each lane holds the answer until the next one, which covers
+the S cycles in which it forms the shares of that bin.
+
+The lanes keep the running sums T, U and V of each component instead of S0,
+S1 and S2. At bin 0 they are set to n, 0 and 0, and at every later bin T
+gains n, U gains the previous T and V the previous U. After bin 63 the
+M-step forms
+
+    S0 = T,   S1 = 63 S0 - U,   S2 = 2 V - 125 U + 3969 S0
+
+which are exactly the sums of section 4, so no lane multiplies by b.
+
+9.2 M-step
+----------
+
+The M-step handles one component per cycle, in the order 0 to 7, and uses
+the divider twice for each component. Its steps are listed below, as cycles
+after the selection of component k, which happens in cycle k of the M-step.
+
+=======  ======================================================================
+Cycle    Step
+=======  ======================================================================
+0        Empty check, max(S0_k, 1) to the divider
+3 to 6   S1 and S2 formed, aligned to S1 << (43 - e0) and S2 << (37 - e0)
+7 to 9   Products with R0, mean m_k = bits 65:49 and E2_k = bits 65:43
+10, 11   m_k * m_k, mean change against the threshold
+12       Variance v_k to the divider
+19, 20   Q_k from Rv, and C_k
+21, 22   Q_k * m_k and Q_k * m_k * m_k
+23       A_k, B_k and Q_k written, lane differences loaded
+=======  ======================================================================
+
+max(N, 1) enters the divider in cycle 8. The alignment puts the
+variable shift of section 5 ahead of the products, where it is off the
+path from the divider. The start step of section 6.1 enters at cycle 9 with
+m_k = m0_k and v_k = v0', and takes LOG2(S0) - LOG2(N) as -3 * 65536, which
+is what its loaded sums give.
+
+9.3 Iteration period
+--------------------
+
+The next E-step starts as soon as the lanes of its last slot are loaded,
+which is 32 - S cycles after the M-step starts. The period of one iteration,
+from a count read of bin 0 to the next one, is given below.
+
+==============================  =======  =======  =======
+Phase (cycles)                  LANES 2  LANES 4  LANES 8
+==============================  =======  =======  =======
+E-step issue, 64 S              256      128      64
+E-step drain after the issue    15       15       15
+M-step to the next issue        28       30       31
+Iteration period                299      173      110
+Limit, 512/LANES + 48           304      176      112
+==============================  =======  =======  =======
+
+The M-step starts 16 cycles after the last issue, which is the lane
+pipeline (3), the density sum (1), the divider (6), the responsibility (3),
+the share (2) and the sums (1) of slot 0 of the last bin. Its other slots
+finish in the first cycles of the M-step, before their components are
+selected.
+
+9.4 Divider
+-----------
+
+``rlt_div`` takes one operand in every cycle and returns R, e and LOG2(x)
+six cycles later. The results are held until the next operand completes.
+
+=======  ======================================================================
+Stage    Function
+=======  ======================================================================
+1        Leading one e and the 16-bit mantissa m
+2        Table of 128 segments on m[14:8]: 16-bit base and 9-bit slope
+3        Guess y = base - ((slope * m[7:0]) >> 8)
+4, 5     Remainder 2^31 - y * m, formed on 18 bits
+6        R = y - 1 when the remainder is negative, y + 1 when it is at least
+         m, else y. LOG2(x) = e * 65536 + LOG2T[m[14:7]].
+=======  ======================================================================
+
+The table places the guess within one of floor(2^31 / m) for all 32,768
+mantissas, and the remainder then lies in [-m, 2m), which 18 bits hold. R is
+therefore exact for every operand from 1 to 2^50 - 1. An operand of 0
+returns an unspecified result, which the E-step never uses because all
+densities of such a bin are 0.
