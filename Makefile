@@ -38,6 +38,8 @@ lint:
 
 unit:
 	bash tests/unit/store/run.sh
+	bash tests/unit/hist/run.sh
+	bash tests/unit/fit/run.sh
 	bash tests/unit/control/run.sh
 
 bench:
