@@ -23,25 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hameln_rlt_tb",
-    "files": ["tb/hameln_rlt_tb.sv"],
+    "files": [
+      "tb/hameln_rlt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=1",
+      "+test=ring_reset +seed=2",
+      "+test=reset_sweep +seed=1",
+      "+test=errors",
+      "+test=lookup",
+      "+test=rules",
+      "+test=config"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rlt_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

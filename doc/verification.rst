@@ -44,3 +44,228 @@ channel between barriers, so any such interleaving gives the model's result.
 
 ``NAME.entries.hex`` holds 80-bit words: bits 63:0 the entry, 73:64 the
 group, and 79:74 the barrier index at which it is checked.
+
+3 Testbench
+===========
+
+3.1 Drivers
+-----------
+
+The testbench drives every input on the falling edge of its clock and reads
+every output there, so the same code runs on the RTL and on a netlist
+without delays. Each interface has one driver process, described below.
+
+==========  ==================================================================
+Interface   Driver
+==========  ==================================================================
+Stream      Sixteen channel queues. Each beat goes to a channel picked at
+            random among those with data, so the channels interleave at beat
+            level. The ones of a sample are spread over its beats at random
+            positions. Slot and step are random on every beat but the last.
+            A beat that is not accepted stays on the bus unchanged.
+Lookup      Requests at a set rate, on random groups, on a list of groups of
+            interest or on one group. A request that is not accepted is held.
+            ``lookup_rsp_ready`` is high with a set probability.
+Ring        A byte queue played one byte per ``ring_clk`` cycle. Register
+            accesses are single frames with a random tag, and their replies
+            are taken from ``ring_out_*`` ten cycles after each byte.
+Clocks      ``clk`` at the period given by ``+period_ns``, ``ring_clk`` at
+            10 ns with its edges 3.3 ns away from the core edges.
+==========  ==================================================================
+
+A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. The
+testbench has its own random generator, so a run repeats exactly.
+
+3.2 Checks
+----------
+
+The checks below run in every cycle of every run, besides the checks that
+each test makes of entries, counters and registers.
+
+=========================  =======================================================
+Check                      Rule
+=========================  =======================================================
+Lookup entries             Every response is compared with a table shadow. A group
+                           that a fit may write returns its old or its new entry,
+                           and never the old one after the new one.
+Lookup latency             Exactly 4 cycles from the request handshake to the first
+                           cycle of ``lookup_rsp_valid``, for a request accepted
+                           while the response side was ready since the oldest
+                           outstanding request.
+Lookup hold and order      A response not accepted stays unchanged. Responses come
+                           in request order, and none comes without a request.
+Outstanding lookups        ``lookup_req_ready`` is low while four requests are
+                           outstanding.
+Ring pass-through          Every byte leaves exactly 10 ``ring_clk`` cycles after
+                           it was taken, with idle cycles kept. Every byte of a run
+                           that is not an executable frame is unchanged. An
+                           executed frame keeps its node, address and tag bytes,
+                           its data bytes for a write and the low four bits of its
+                           control byte, and has the acknowledge bit set.
+Core reset                 ``s_axis_tready`` and ``lookup_req_ready`` are low from
+                           the fifth cycle after the edge that first samples
+                           ``rst_n`` low until 256 cycles after its release, and
+                           both rise within 40 cycles after that.
+                           ``lookup_rsp_valid`` is low from the seventh cycle.
+Ring reset                 ``ring_out_valid`` is low from the fifth ``ring_clk``
+                           cycle after the assertion until ten cycles after the
+                           first byte that the node takes again, and ``irq`` is
+                           low until the release.
+Interrupt                  ``irq`` is low while ``IRQ_ENABLE`` is clear.
+=========================  =======================================================
+
+The first four cycles after a reset is asserted are not judged, because
+they depend on where the synchronizers sample the asynchronous edge. For the
+same reason a frame that starts within 24 ring cycles before a ring reset is
+judged only by the valid pattern of its bytes.
+
+Directed fits use three histogram shapes of eight states. A fit of a shape
+is first run on one slot, and its entry is checked to be valid, undamaged,
+within its iteration limit and with offsets of at most 40 quarter bins. Every
+later fit of the same shape under the same snapshot must write the same
+entry. A histogram of fewer than 2,048 counts leaves a component empty in
+the first iteration, so its entry is exactly 0x0800_0000_0000_0000 and
+needs no model.
+
+3.3 Case replay
+---------------
+
+Consecutive sample operations are queued on their channels and played
+together. Every other operation first waits until every queued sample has
+been accepted. A barrier polls ``FITS_DONE`` through the ring, requires the
+exact value, and then looks up every entry of its index. The groups listed
+for the next barrier may change while the operations up to it run, so a
+group must be written at most once between two barriers. Each case starts
+after both resets.
+
+4 Runs
+======
+
+The runs are listed below with their plusargs. The times were measured on
+the RTL with Verilator 5.046, each run alone on one core. All twelve take
+about 4.2 s of CPU time together.
+
+==============================================================================  =========  ======  ========================================
+Plusargs                                                                        Simulated  CPU     Content
+==============================================================================  =========  ======  ========================================
+``+test=workload``                                                              101 us     0.2 s   Workload case with 25% random lookups,
+                                                                                                   then the cases iteration_a and
+                                                                                                   iteration_b timed
+``+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config``  123 us     0.3 s   The model's other cases, with random
+                                                                                                   stream gaps, lookups and response
+                                                                                                   backpressure
+``+test=core_reset +seed=1``, 2 and 3                                           41 us      0.1 s   Core reset alone mid-sweep and
+                                                                                                   mid-traffic, in a stream pause mid-page,
+                                                                                                   a long one with a commit pending, and
+                                                                                                   both resets cutting a frame
+``+test=ring_reset +seed=1`` and 2                                              62 us      0.1 s   Ring reset during a fit, with a commit
+                                                                                                   pending, cutting frames, and across a
+                                                                                                   pending interrupt
+``+test=reset_sweep +seed=1``                                                   1.4 ms     2.8 s   Each reset against every offset of a
+                                                                                                   commit and a discard
+``+test=errors``                                                                49 us      0.1 s   Errors case and directed single and
+                                                                                                   double errors on fit and update reads
+``+test=lookup``                                                                17 us      0.1 s   Latency, backpressure, table writes
+                                                                                                   against continuous and sparse lookups,
+                                                                                                   starvation limit
+``+test=rules``                                                                 60 us      0.1 s   Register map, frames of wrong length,
+                                                                                                   commands, sample rules, discards,
+                                                                                                   interrupts, limits of zero
+``+test=config``                                                                21 us      0.1 s   Configuration writes and commits against
+                                                                                                   fits
+==============================================================================  =========  ======  ========================================
+
+4.1 Workload
+------------
+
+The workload case sends 16 channels of full sweeps of 4-beat samples back to
+back, with fits running and lookups alongside. Its figures are printed as
+below.
+
+==================================  ==========================================================
+Figure                              Measurement
+==================================  ==========================================================
+``FIGURE stream_stall_cycles``      Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+                                    during the workload case, which must be 0
+``FIGURE iteration_cycles``         (t12 - t4) / 8, where t is the time from the accepted
+                                    step-63 beat of the slot to the first lookup that returns
+                                    the new entry, polled with back-to-back requests
+``FIGURE lanes``                    ``CAPABILITY`` bits 3:0
+``FIGURE lookup_latency_cycles``    The largest uncontended lookup latency
+==================================  ==========================================================
+
+The iteration period must not exceed 512 / LANES + 48 cycles. The polling
+lookups meet the 4-per-5-cycle limit of outstanding requests, so t moves by
+a cycle or two, and the figure can have a fraction.
+
+4.2 Resets against the command handshake
+----------------------------------------
+
+A command frame is sent at a random point against the status mirror, and
+one reset is asserted at a set offset after the falling ring edge that
+drives its last byte. The core reset is swept from 0 to 150 ns in steps of
+one core cycle. A ring reset acts at the next ring edge, so it is swept from
+2 to 142 ns in steps of one ring cycle.
+For a commit, slots 20 and 21 have groups of the old snapshot and other
+groups in the registers, and both are fitted after the reset with a
+histogram that fails in its first iteration. The groups that hold the entry
+show which snapshot was used, which must be the old one or the new one
+whole. A core reset clears the snapshot, so after it the next commit must
+give the new groups. A discard is followed by the rest of the sweep, whose
+counters show whether the slot was cleared. After each reset the next
+commit must end with ``STATUS`` 0x13.
+
+5 Design review coverage
+========================
+
+Each finding of the design review that the testbench owes is covered by
+the test and run listed below.
+
+=======  ===============================================================  ==============================
+Finding  Test                                                             Run
+=======  ===============================================================  ==============================
+R1       Two slots interleaved on one channel, entries against the model  replay (interleave)
+R2       Refill from step 26 after a fit                                  replay (refill)
+R2       Step 0 accepted in the first cycle in which a lookup returns     lookup
+         the new entry, then the rest of the sweep
+R3       Abandoned sweep, discard, new sweep                              replay (discard), rules
+R5       Single and double errors met by fit reads at 6 and 8 fixed       errors
+         iterations, each counter rising by exactly one
+R6       Core reset mid-sweep, then the rest of the sweep and a new one   core_reset
+R6       Skipped, repeated and reversed steps, step 0 before step 63      replay (order), rules
+R7       Configuration writes spanning the end of a fit                   config
+R7       Ring reset alone during a fit                                    ring_reset
+R8       Core reset in a stream pause three beats into a page             core_reset
+R9       Double error in one word, updates to both words of its row,      errors
+         fit with the damaged bit
+R11      Requests held across each reset edge, accepted in the first      core_reset, ring_reset,
+         cycle of ready high and the first ring cycle that is taken       reset_sweep
+R12      Ring reset in mid-frame, then frames from the first ring cycle   ring_reset
+R14      ``FIGURE iteration_cycles`` against 512 / LANES + 48             workload
+=======  ===============================================================  ==============================
+
+The cases of the second review are covered as below.
+
+===========================================================  =======================
+Case                                                         Run
+===========================================================  =======================
+A core reset alone loses the snapshot                        core_reset
+A core reset mid-page discards the first sample per channel  core_reset
+An empty component or no crossing gives valid clear          replay (fail), rules
+Any out-of-order step clears the slot                        replay (order), rules
+Discard against an update in flight                          rules
+Ring reset during a pending commit                           ring_reset, reset_sweep
+===========================================================  =======================
+
+R4 is covered by the unit testbench of the histogram store. R10, R13 and R15
+are covered by the flow.
+
+6 Not covered
+=============
+
+The testbench does not reach the saturation of the 16-bit counters, of a
+32-bit bin or of a 24-bit sample count, which would take tens of thousands
+of samples or a sample of 65,536 beats. It runs at the default parameters
+only, so LANES of 2 and 8 are not simulated. An error injected into the
+write of a clear, a read of a write-only register, interrupt bit 3 across a
+reset and scan shift are not tested.

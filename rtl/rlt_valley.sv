@@ -124,8 +124,12 @@ module rlt_valley (
                         end
                     end
                     if (found) begin
-                        issuing                      <= 1'b0;
-                        valley_offsets[8*valley +: 8] <= offset;
+                        issuing <= 1'b0;
+                        for (int index = 0; index < 7; index++) begin
+                            if (valley == 3'(index)) begin
+                                valley_offsets[8*index +: 8] <= offset;
+                            end
+                        end
                         if (valley == 3'd6) begin
                             state       <= IDLE;
                             valley_done <= 1'b1;

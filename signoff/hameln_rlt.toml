@@ -26,3 +26,13 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement; scan_out is tied low in the RTL until then"
