@@ -50,7 +50,7 @@ bench:
 # ----------------------------------------------------------------------------
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 signoff:
 	signoff run $(CONFIG)
