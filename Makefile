@@ -7,6 +7,8 @@ PYTHON  ?= python3
 DESIGN  := hameln_rlt
 CONFIG  := signoff/$(DESIGN).toml
 
+include flow/flow.mk
+
 .PHONY: all test model cases cases-check unit lint bench signoff-function \
         early floorplan-check signoff model-check
 
@@ -59,4 +61,5 @@ signoff:
 # The test command of the README, run by CI
 # ----------------------------------------------------------------------------
 
-test: model cases-check lint unit signoff-function
+test: model cases-check lint unit signoff-function flow-place check-floorplan \
+      check-floorplan-bad signoff-early

@@ -1,0 +1,352 @@
+====================================
+Hameln-RLT Physical Implementation
+====================================
+
+1 Implementation
+================
+
+``hameln_rlt`` is built flat with OpenROAD-flow-scripts on the ASAP7 PDK, with
+the project's own floorplan, power grid, constraint and placement scripts as
+hooks of the stock stages. The floorplan and clocking follow the design
+specification (sections 5 to 7). This document gives the sizes, margins and
+settings that the scripts implement, and derives the main ones.
+
+The flow reads a run-time copy of the ASAP7 platform in
+``build/platform/asap7``. The copy omits the LEF, Liberty and Verilog views of
+the withdrawn ``fakeram7_2048x39`` macro (the platform ships no GDS of it),
+and the macro generator list in ``fakeram.cfg`` no longer names it. The copy
+script fails if any file of the copy still names the shape. Every stage reads
+the copy through ``PLATFORM_DIR``.
+
+The stages, their hooks and their databases are listed below. Each stage
+writes its database under ``build/flow/results/asap7/hameln_rlt/base``, and
+each make target rebuilds only what is out of date, so a stage is restarted by
+removing its results.
+
+=====================  ==========================  ==================================================
+Stage                  Hook                        Work
+=====================  ==========================  ==================================================
+Synthesis              ``keep_sdc.tcl``            Yosys at the slow corner, SDC passed on as is
+Floorplan              ``outline.tcl``             Die and core from the synthesized area
+                       ``floorplan.tcl``           Keep-out, tie cells unplaced, scan flop swap
+Macro placement        ``macros.tcl``              Eight banks placed, legality checked
+Taps                   ``tapcell.tcl``             Rows cut at the keep-out, taps, short rows removed
+Power grid             ``pdn.tcl``                 M1 to M9 grid, macro grids
+                       ``check_supply.tcl``        Supply pins and grid connectivity
+Global placement       ``check_constraints.tcl``   SDC warnings and ``check_setup`` are errors
+Pin placement          ``pins.tcl``                Port edges
+Repair                 ``place_repair.tcl``        Setup repair before legalization
+Detailed placement     ``place_report.tcl``        Paths, slack, cell mix, supply check again
+=====================  ==========================  ==================================================
+
+The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
+six threads, and ``FLOW_CPUS`` pins them to a CPU list.
+
+==========================  ====================================================
+Target                      Work
+==========================  ====================================================
+``flow-platform``           Run-time platform copy
+``flow-synth``              Synthesis
+``flow-floorplan``          Floorplan, macros, taps and power grid
+``flow-global-place``       Through global placement, the CI stop
+``flow-place``              Through detailed placement
+``flow-clean-STAGE``        Removes the results of synth, floorplan or place
+``flow-congestion``         Global route of a copy, track use at the keep-out
+``flow-picture``            Placement picture
+``check-floorplan``         Floorplan check of section 10
+``check-floorplan-bad``     The same check on a bad database, which must fail
+``signoff-early``           ``signoff run --early`` on the placed database
+==========================  ====================================================
+
+2 Corners and cells
+===================
+
+Synthesis maps at the slow corner (SS, 0.63 V, 100 C). Placement loads the
+slow and the fast (FF) corner, so setup is repaired at SS and hold is read at
+FF. The SRAM views are typical-only and are read into both corners with a 10%
+derate (section 8).
+
+The cell settings are listed below.
+
+============================  ================================  ===================================================
+Setting                       Value                             Reason
+============================  ================================  ===================================================
+``ASAP7_USE_VT``              LVT SLVT                          LVT gives flops and buffers, SLVT only where needed
+``DONT_USE_CELLS``            stock list, ``DFFHQx4*``          DFFHQx4 has no scan twin
+``ADDER_MAP_FILE``            empty                             The FA/HA map gives slow carries at this size
+``SYNTH_ARGS``                ``-noabc``                        One ABC pass, with the flow's own script
+``ABC_AREA``                  1                                 This script maps for delay (section 9)
+``SYNTH_MEMORY_MAX_BITS``     8192                              Table ROMs of up to 4,352 bits map to gates
+============================  ================================  ===================================================
+
+The RTL's ``ICGx1_ASAP7_75t_L`` clock gates are kept as instantiated. Every
+``DFFHQNx1`` to ``DFFHQNx3`` is replaced by the ``SDFHx1`` to ``SDFHx3`` of the
+same threshold voltage after the floorplan, by an odb script, because
+``scan_replace`` crashes on ASAP7. SE is connected to ``scan_en``. SI is
+connected to the flop's own QN until the chains are stitched, so that every
+shift path already exists with a realistic length. The script fails if any
+other register master remains.
+
+3 Outline
+=========
+
+The outline is a rectangle of 1.6:1 at 54% starting utilization, counting the
+synthesized cells and the macros over the core. The outline script measures
+the synthesized netlist when the floorplan starts and derives
+
+    A_core = (A_cells + A_macros) / 0.54
+    H_core = sqrt(A_core / 1.6),  W_core = 1.6 H_core
+
+with H_core rounded to the 0.27 um row and W_core to the 0.054 um site. The
+core is inset by four rows (1.08 um) at the top and bottom and by 32 sites
+(1.728 um) at each side, which is 1.6 times the vertical inset, so the die
+keeps the core's aspect ratio. The script prints every figure below.
+
+=============================  ==================  =======================================
+Quantity                       Value               Note
+=============================  ==================  =======================================
+Synthesized cell area          15,395 um2          Measured, twice the planned 7,000 um2
+Macro area                     8,427 um2           4 x 16.72 x 84 + 4 x 16.72 x 42
+Core                           265.680 x 166.050   Aspect 1.600, utilization 54.00%
+Die                            269.136 x 168.210   Aspect 1.600
+=============================  ==================  =======================================
+
+The planned outline was about 214 x 134 um. The measured cell area makes the
+outline 1.24 times wider and taller, and the placement that follows keeps the
+arrangement of the design specification.
+
+4 Keep-out
+==========
+
+The keep-out is a 20 x 20 um window centred one third of the die width from
+the west edge at mid-height, at (89.712, 84.105) um, so it spans x 79.712 to
+99.712 um and y 74.105 to 94.105 um. It carries three kinds of exclusion:
+
+- a hard placement blockage, with every row that crosses it cut at its edges
+  to the site grid, so no cell or tap can stand in it,
+- a routing obstruction on each metal from M1 to M9, so no signal uses M1 to
+  M7 there and pdngen cuts every rail, strap and via at its edge,
+- no macro, which the macro script checks.
+
+Above the keep-out 73.0 um of core remain, less than the 84 um of a histogram
+bank, so the banks stand beside it and not above it.
+
+5 Macros
+========
+
+Macros are placed on the site and row grid and fixed. Rows are cut 2 um around
+each macro, and the macro power grids keep the same 2 um halo. The placements
+are listed below (lower left corner and size in um).
+
+=====  ======================================  ======  ===================  ================  ===============
+Bank   Instance                                Orient  Lower left           Size              Pins face
+=====  ======================================  ======  ===================  ================  ===============
+B0     ``u_hist_store.g_bank[0]``              R0      36.234, 82.890       16.72 x 84.00     West
+B1     ``u_hist_store.g_bank[1]``              MY      52.974, 82.890       16.72 x 84.00     East, channel
+B2     ``u_hist_store.g_bank[2]``              R0      109.728, 82.890      16.72 x 84.00     West, channel
+B3     ``u_hist_store.g_bank[3]``              MY      126.468, 82.890      16.72 x 84.00     East
+T0     ``u_offset_table.g_bank[0]``            R90     225.396, 99.360      42.00 x 16.72     South
+T1     ``u_offset_table.g_bank[1]``            R90     225.396, 150.390     42.00 x 16.72     South
+T2     ``u_offset_table.g_bank[2]``            R270    225.396, 52.380      42.00 x 16.72     North
+T3     ``u_offset_table.g_bank[3]``            R270    225.396, 1.080       42.00 x 16.72     North
+=====  ======================================  ======  ===================  ================  ===============
+
+The histogram banks are derived from the keep-out. B1's east edge is set to
+the keep-out's west edge less the 10 um clearance, rounded down to the site
+grid, and B2's west edge to the keep-out's east edge plus 10 um, rounded up.
+B0 and B3 stand back to back with B1 and B2, 16.74 um (310 sites) away, so
+their backs are 0.02 um apart. The channel between the pins of B1 and B2 is
+40.03 um wide and holds the keep-out with a 10.0 um strip on each side. The
+tops of the banks are within one row of the core's north edge.
+
+The offset banks lie on their side, flush with the east edge of the core,
+with their centres at x = 246.4 um, inside the east fifth of the die (x from
+215.3 um). T0 and T2 stand 15 um above and below the middle of the core, and
+T1 and T3 against the north and south edges. The 30 um gap between T0 and T2
+holds the lookup pins and the lookup request and response registers. Their
+M4 supply bars then run north to south, so the macro grid of the turned banks
+connects them to the M6 straps (section 6).
+
+6 Power grid
+============
+
+The grid is listed below by layer. Signals use M1 to M7, and M8 and M9 carry
+only power. The M9 straps are the block's supply pins.
+
+=====  ==========  ========  ======  ========  =========  ========================
+Layer  Direction   Width um  Gap um  Pitch um  Occupancy  Role
+=====  ==========  ========  ======  ========  =========  ========================
+M1     Rails       0.018     --      0.54      Rows       Cell rails
+M2     Rails       0.018     --      0.54      Rows       Cell rails
+M5     Vertical    0.120     0.072   5.4       4.4%       Straps, upright banks
+M6     Horizontal  0.288     0.096   5.4       10.7%      Straps, turned banks
+M7     Vertical    0.544     0.544   21.6      5.0%       Lift of M6 to M8
+M8     Horizontal  1.600     1.600   21.6      14.8%      Mesh
+M9     Vertical    1.600     1.600   21.6      14.8%      Mesh, block pins
+=====  ==========  ========  ======  ========  =========  ========================
+
+M6 and M8 run in the same direction, so without straps on M7 pdngen leaves
+the M6 straps between the M8 straps without a path upwards and stops
+(PDN-0179). A VDD and VSS pair of M7 straps every 21.6 um takes 5% of the M7
+tracks. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, because the default via arrays break the kit's cut spacing on V6
+and V8. M8 and M9 have no resistance in the platform, which stops the drop
+analysis, so the flow's own layer file gives them the extraction rules' 8.4
+and 8.9 ohm/um.
+
+The histogram banks are crossed by the M5 straps, which connect to their M4
+supply bars. The offset banks are turned, so their bars are crossed by the M6
+straps, and the macro grid of those banks connects M4 to M6.
+
+Rows shorter than 6 um, more than one M5 strap pitch, could miss every strap,
+so the tap script removes them with their end caps. The floorplan step checks
+that every supply pin is on VDD or VSS and that ``check_power_grid`` passes on
+both nets, and placement checks it again after its buffers are added.
+
+7 Pins
+======
+
+The ports are placed by edge as listed below, on M4 at the west and east edges
+and on M5 at the south edge. The pin placer orders the pins within each
+region.
+
+==================================  ======  ==========================================
+Ports                               Edge    Region
+==================================  ======  ==========================================
+``s_axis_*``                        West    Whole edge
+``lookup_*``                        East    Within 13 um of mid-height
+``clk``, ``rst_n``                  South   Within 5 um of the middle
+``ring_*``, ``irq``, ``scan_*``     South   Whole edge
+==================================  ======  ==========================================
+
+8 Constraints
+=============
+
+8.1 Modes and clocks
+--------------------
+
+The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+in ps and fF. The flow times mode func. Both files are read by sign-off in
+their own sessions.
+
+==========  ======  ===========  ============  ==================  =========================
+Mode        Clock   Period ps    Setup / hold  Relation            ``scan_en``
+==========  ======  ===========  ============  ==================  =========================
+func        clk     1000         30 / 8        Asynchronous        0
+func        ring    10000        300 / 8
+shift       clk     10000        30 / 8        One tester clock,   1
+shift       ring    10000        300 / 8       in phase
+==========  ======  ===========  ============  ==================  =========================
+
+Both modes derate cells and nets by 0.95 early and 1.05 late. The SRAM
+Liberty has only a typical view, so the two SRAM cells are derated by 0.90 and
+1.10 instead.
+
+8.2 Port budgets
+----------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. Port
+delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), which is the clock itself before the tree is built.
+Every minimum delay is 0. The maximum delays are listed below.
+
+======================================  ======  ==========  =========
+Ports                                   Mode    Clock       Max ps
+======================================  ======  ==========  =========
+``s_axis_*`` in and out                 func    clk         400
+``lookup_*`` in and out                 func    clk         500
+``scan_in``, ``scan_out``               func    clk         400
+``ring_in_*``, ``ring_out_*``, ``irq``  both    ring_clk    4500
+``scan_*``, ``s_axis_*``, ``lookup_*``  shift   clk         4000
+``rst_n``, ``ring_rst_n``               both    own clock   0, then bounded
+======================================  ======  ==========  =========
+
+The scan ports are unused in func. They carry the stream budget there, so
+that no port is left without a delay and ``check_setup`` stays clean.
+
+8.3 Exceptions
+--------------
+
+The exceptions are listed below. Each has its reason in a comment above it.
+
+=====  ==============================================  ================================================
+Mode   Exception                                       Reason
+=====  ==============================================  ================================================
+func   ``set_max_delay 1000 -ignore_clock_latency``    Asynchronous clocks. Every crossing is a
+       and ``set_false_path -hold``, between clk and   synchronized handshake, so its delay is bounded
+       ring_clk in both directions                     to one core period and hold is not a check.
+both   The same bound from ``rst_n`` and               Asynchronous resets into two-stage
+       ``ring_rst_n``                                  synchronizers.
+shift  ``set_false_path -hold`` from ring_clk to the   The scan flop keeps a hold arc on D although
+       D pins of clk registers fed by ring_clk         ``scan_en`` selects SI. The SI paths stay timed.
+both   ``set_case_analysis`` on ``scan_en``            0 in func, 1 in shift.
+=====  ==============================================  ================================================
+
+The shift-mode hold exception finds its pins by query: every endpoint in the
+fanout of a ring_clk register output whose library pin is D and whose
+register is not clocked by ring_clk. It therefore follows the scan flops and
+their names. The query starts from the ring registers, because the timer
+passes no clock through a clock gate whose SE is held at 1.
+
+The flow writes each stage's SDC as a copy of the project file, because
+OpenSTA's ``write_sdc`` drops the derates and the case analysis.
+
+9 Synthesis and placement results
+=================================
+
+The stock ABC script maps for area. It gave ripple carries of about 30 MAJ
+cells in the accumulators of the lanes and in the histogram queue, and the
+placed setup slack was -337 ps. The ``ABC_AREA`` script maps for delay and
+gave +23 ps, for 3% more synthesized area. The runs and their figures are in
+``runs/``.
+
+Placement uses a target density of 0.62, timing-driven and routability-driven
+global placement, and a setup repair of every violating endpoint before
+legalization, which the stock flow leaves to the clock tree stage.
+
+10 Checks
+=========
+
+The flow stops at the stage where one of the conditions below fails.
+
+==================================  =======================  =========================================
+Condition                           Stage                    Check
+==================================  =======================  =========================================
+SDC name that matches nothing       Global placement         Any warning while the SDC is read
+Unconstrained endpoint, missing     Global placement         ``check_setup -verbose`` not empty
+port delay, unclocked register
+Macro outside the core, off grid,   Macro placement          ``macros.tcl``
+overlapping or in the keep-out
+Supply pin on no net, open grid     Power grid, placement    ``check_supply.tcl``
+Illegal cell placement              Detailed placement       ``check_placement``
+==================================  =======================  =========================================
+
+``scripts/check_floorplan.py`` holds the placed database and the settings of
+``flow/config.mk`` to the floorplan targets. It reads ``3_place.odb`` and
+``1_synth.odb`` from a results folder. Its checks and tolerances are listed
+below.
+
+==================================  ==================================================================
+Check                               Pass condition
+==================================  ==================================================================
+Starting utilization                (synthesized cells + macros) / core within 0.54 +- 0.01
+Aspect ratio                        Die and core within 1.6 +- 1%
+Keep-out contents                   No cell or macro, no grid shape on any layer, no signal wire on
+                                    M1 to M7, a hard placement blockage and an obstruction on each
+                                    of M1 to M7 covering the window
+Macros                              Exactly 8, four of each shape. B0 to B3 in R0, MY, R0, MY, B0 and
+                                    B1 west and B2 and B3 east of the keep-out, each at least 10 um
+                                    clear, within one row of the north edge. Offset banks centred in
+                                    the east fifth, two north in R90 and two south in R270. All fixed
+Ports                               Each on its edge, ``lookup_*`` within 15 um of mid-height,
+                                    ``clk`` and ``rst_n`` within 5 um of the middle
+Routing layers                      ``MAX_ROUTING_LAYER`` is M7 and no signal pin lies above it
+Withdrawn macro                     No file of the platform copy named after or naming
+                                    ``fakeram7_2048x39``, no master and no instance of it
+Scan chains                         Eight chains balanced within one flop, covering every scan flop.
+                                    Skipped with a printed note while no ``scan_in`` reaches an SI pin
+==================================  ==================================================================
+
+``make check-floorplan-bad`` moves one histogram bank onto the keep-out with
+``tests/cases/floorplan_bad/make_bad.tcl`` and passes only if the check then
+fails.

@@ -1,0 +1,118 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings of hameln_rlt
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = hameln_rlt
+export DESIGN_NICKNAME = hameln_rlt
+export PLATFORM        = asap7
+
+# Every step reads the run-time copy, which lacks the withdrawn 2048x39 macro.
+export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/asap7
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow
+
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+
+# SDC_FILE is erased after synthesis, so later hooks read FLOW_SDC_FILE.
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE   = $(SDC_FILE)
+
+export SRAM_MASTERS    = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export NUM_CORES      ?= 6
+
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Corners and cells
+# ----------------------------------------------------------------------------
+
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT SLVT
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DONT_USE_CELLS is set on the make command line by flow.mk, because the
+# platform assigns it unconditionally.
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+
+# ABC_AREA selects the script that maps for delay. The stock speed script
+# maps for area and leaves ripple carries that missed by 340 ps at placement.
+export ABC_AREA        = 1
+export PRE_SYNTH_TCL   = $(FLOW_SCRIPTS)/keep_sdc.tcl
+
+# The exponent and reciprocal tables are case-statement ROMs of up to 4,352
+# bits, which yosys lists as memories before it maps them to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION  = 0.54
+export FLOORPLAN_ASPECT       = 1.6
+export KEEPOUT_SIZE           = 20
+export HIST_KEEPOUT_CLEARANCE = 10
+export LOOKUP_GAP             = 30
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/check_supply.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Stage dependencies on the project's own scripts
+# ----------------------------------------------------------------------------
+
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+
+$(STAGE_RESULTS)/1_synth.odb: $(FLOW_SCRIPTS)/keep_sdc.tcl $(FLOW_SCRIPTS)/set_rc.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/floorplan.tcl \
+    $(FLOW_SCRIPTS)/scan_swap.tcl $(SDC_FILE)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)/check_supply.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)/check_constraints.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_repair.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl $(FLOW_SCRIPTS)/path_summary.tcl \
+    $(FLOW_SCRIPTS)/check_supply.tcl

@@ -1,0 +1,105 @@
+# ============================================================================
+# flow.mk : physical flow targets, included by the top Makefile
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_CONFIG     := $(FLOW_ROOT)/flow/config.mk
+FLOW_PLATFORM   := $(FLOW_ROOT)/build/platform/asap7
+FLOW_VARIANT    ?= base
+FLOW_RESULTS    := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/$(FLOW_VARIANT)
+FLOW_LOGS       := $(FLOW_ROOT)/build/flow/logs/asap7/hameln_rlt/$(FLOW_VARIANT)
+
+# The platform assigns DONT_USE_CELLS itself, so only the command line wins.
+# DFFHQx4 has no scan twin, and every flop must become an SDFH.
+FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Six threads; FLOW_CPUS pins them to a CPU list (taskset syntax).
+FLOW_CPUS       ?=
+FLOW_PIN        := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+FLOW_MAKE       := $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=6 \
+                   OPENROAD_EXE=$(shell command -v openroad) \
+                   YOSYS_EXE=$(shell command -v yosys) \
+                   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Platform copy
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-platform
+flow-platform: $(FLOW_PLATFORM).stamp
+
+# The copy keeps the kit's old time stamps, so a stamp file marks it as made.
+$(FLOW_PLATFORM).stamp: $(FLOW_ROOT)/flow/scripts/platform.sh
+	FLOW_HOME=$(FLOW_HOME) $< $(FLOW_PLATFORM)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each target rebuilds only what is out of date, so a stage can be restarted
+# by removing its results (flow-clean-STAGE).
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place
+flow-synth: flow-platform
+	$(FLOW_MAKE) synth
+
+flow-floorplan: flow-synth
+	$(FLOW_MAKE) floorplan
+
+flow-global-place: flow-floorplan
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place: flow-floorplan
+	$(FLOW_MAKE) place
+
+.PHONY: flow-clean-synth flow-clean-floorplan flow-clean-place
+flow-clean-synth flow-clean-floorplan flow-clean-place:
+	$(FLOW_MAKE) $(subst flow-clean-,clean_,$@)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK := $(FLOW_ROOT)/scripts/check_floorplan.py
+FLOORPLAN_BAD   := $(FLOW_ROOT)/build/flow/floorplan_bad
+
+.PHONY: check-floorplan check-floorplan-bad signoff-early
+check-floorplan:
+	openroad -python -exit $(FLOORPLAN_CHECK) -- \
+	    --results $(FLOW_RESULTS) --config $(FLOW_CONFIG) --platform $(FLOW_PLATFORM)
+
+# The bad case moves a histogram bank onto the keep-out, so the check must fail.
+check-floorplan-bad:
+	GOOD_RESULTS=$(FLOW_RESULTS) BAD_RESULTS=$(FLOORPLAN_BAD) \
+	    openroad -exit -no_init $(FLOW_ROOT)/tests/cases/floorplan_bad/make_bad.tcl
+	if openroad -python -exit $(FLOORPLAN_CHECK) -- --results $(FLOORPLAN_BAD) \
+	    --config $(FLOW_CONFIG) --platform $(FLOW_PLATFORM); then \
+	    echo "check-floorplan-bad: a bank in the keep-out passed"; exit 1; \
+	fi
+	@echo "check-floorplan-bad: failed as it must"
+
+signoff-early:
+	cd $(FLOW_ROOT) && signoff run signoff/hameln_rlt.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+FLOW_REPORTS := $(FLOW_ROOT)/build/flow/reports/asap7/hameln_rlt/$(FLOW_VARIANT)
+
+.PHONY: flow-congestion
+flow-congestion:
+	mkdir -p $(FLOW_REPORTS)
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	    $(FLOW_PIN) openroad -exit -no_init -threads 6 -log $(FLOW_LOGS)/3_congestion.log \
+	    $(FLOW_ROOT)/flow/scripts/congestion.tcl
+
+.PHONY: flow-picture
+flow-picture:
+	mkdir -p $(FLOW_REPORTS)
+	openroad -python -exit $(FLOW_ROOT)/flow/scripts/picture.py -- \
+	    $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place.png 800
