@@ -36,3 +36,6 @@ Records:
 - ``r02_delay_mapping.rst``: the delay mapping meets placement timing.
 - ``r03_base.rst``: the committed settings, checks and congestion at the
   keep-out.
+
+A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
+repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

@@ -11,7 +11,7 @@ as 8-bit read offsets into a table of 1,024 block groups on four 256x64 banks.
 The sequencer reads the table on a valid/ready lookup port. A register ring on
 its own 100 MHz clock configures the engine.
 
-![Placement](runs/placement.png)
+![Placement](runs/place.png)
 
 The block is **not signed off**. The RTL, model and testbench are complete and
 pass, and the design is carried through placement. Clock tree, routing, GDS and
@@ -29,9 +29,9 @@ figure, with the run and commit that gave it.
 | Offset lookup latency | 4 cycles | 4 | `FIGURE lookup_latency_cycles`, test=workload, commit c742672 |
 | Histogram fit read latency | 4 cycles | 4 | tests/unit/store, commit c742672 |
 | Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64) | RTL, commit c742672 |
-| Setup at SS, 5% OCV | WNS >= 0 | see runs/README.rst | placement only |
+| Setup at SS, 5% OCV | WNS >= 0 | +22.8 ps after placement, ideal clocks | run r03, commit 404c7bb |
 | Hold at SS and FF | WNS >= 0 | not measured | needs the clock tree |
-| SLVT share | at most 28% | not measured | needs timing repair |
+| SLVT share | at most 28% | 8.6% of placed cells | run r03, commit 404c7bb; before the clock tree |
 | Static IR drop | 2.5% per rail | not measured | needs a routed layout |
 | Port budgets, skew | limits file | not measured | needs the clock tree |
 | DRC, LVS | no error | not run | needs GDS |
@@ -45,7 +45,7 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with the early sign-off run and the floorplan check (also on its bad input) |
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make signoff` | The whole sign-off run |
@@ -64,14 +64,17 @@ Closed:
 - Specification, unit interfaces and design review table.
 - Bit-exact reference model and its generated cases.
 - RTL of every unit at full size, with LANES = 4.
+- Constraints by mode, and the flow through placement on the designed
+  floorplan (core 265.7 x 166.1 um at 54% starting utilization) with placed
+  setup met at SS (run r03).
 - Top-level testbench in twelve runs, all passing. Coverage passes.
 
 Open, each listed in `signoff/pending` with its reason:
 
 - Mutation check: 25 of 30 caught over all modules against the bar of 26.
-- Placed setup timing is short of the 1.0 GHz target (runs/README.rst).
 - Scan stitching, clock trees, routing, GDS and every layout, timing and
   deck check of the full sign-off run.
-- The synthesized design holds about 118,000 cells against the planned
-  50,000. The plan's cell figures were estimates, and the size check allows
-  150,000.
+- The synthesized design holds 128,785 cells (23,651 um2 with the macros)
+  against the planned 50,000, and 126,341 cells are placed (run r03). The
+  plan's cell figures were estimates, and the size check allows 150,000. The
+  M-step multipliers and the slot table are the largest excess.
