@@ -143,7 +143,7 @@ after both resets.
 
 The runs are listed below with their plusargs. The times were measured on
 the RTL with Verilator 5.046, each run alone on one core. All twelve take
-about 4.2 s of CPU time together.
+about 3.9 s of CPU time together.
 
 ==============================================================================  =========  ======  ========================================
 Plusargs                                                                        Simulated  CPU     Content
@@ -161,15 +161,20 @@ Plusargs                                                                        
 ``+test=ring_reset +seed=1`` and 2                                              62 us      0.1 s   Ring reset during a fit, with a commit
                                                                                                    pending, cutting frames, and across a
                                                                                                    pending interrupt
-``+test=reset_sweep +seed=1``                                                   1.4 ms     2.8 s   Each reset against every offset of a
+``+test=reset_sweep +seed=1``                                                   1.4 ms     2.3 s   Each reset against every offset of a
                                                                                                    commit and a discard
-``+test=errors``                                                                49 us      0.1 s   Errors case and directed single and
-                                                                                                   double errors on fit and update reads
-``+test=lookup``                                                                17 us      0.1 s   Latency, backpressure, table writes
+``+test=errors``                                                                132 us     0.3 s   Errors case, directed single and double
+                                                                                                   errors on fit and update reads, and a
+                                                                                                   single error at every row bit read by
+                                                                                                   an update
+``+test=lookup``                                                                26 us      0.1 s   Latency, backpressure, table writes
                                                                                                    against continuous and sparse lookups,
-                                                                                                   starvation limit
-``+test=rules``                                                                 60 us      0.1 s   Register map, frames of wrong length,
-                                                                                                   commands, sample rules, discards,
+                                                                                                   starvation limit, step 0 during the
+                                                                                                   valley search
+``+test=rules``                                                                 196 us     0.4 s   Register map, frames of wrong length,
+                                                                                                   commands, every slot filled, refilled,
+                                                                                                   broken and discarded, sample rules,
+                                                                                                   discards, clears back to back,
                                                                                                    interrupts, limits of zero
 ``+test=config``                                                                21 us      0.1 s   Configuration writes and commits against
                                                                                                    fits
@@ -214,6 +219,38 @@ whole. A core reset clears the snapshot, so after it the next commit must
 give the new groups. A discard is followed by the rest of the sweep, whose
 counters show whether the slot was cleared. After each reset the next
 commit must end with ``STATUS`` 0x13.
+
+4.3 Every slot and every row bit
+--------------------------------
+
+The slot table and the update decoders hold one copy of their logic for
+each slot and each word, so the tests below reach every copy. The refill
+test runs first after the power-on reset in ``+test=rules``, before any slot
+has been used, so it also sees the sweep counts that the reset leaves.
+
+======================  ==================================================================
+Test                    Content
+======================  ==================================================================
+Refill                  Under ``MIN_SWEEPS`` 2, two rounds of two zero sweeps of one-beat
+                        samples on all 32 slots, slots s and s + 16 on channel s. No fit
+                        may follow the first sweep of a round. Each round writes its own
+                        32 groups (0x380 and 0x3A0 upward).
+Order break             On every slot, steps 0 to 2, step 5 and then step 3 in the next
+                        beat. Step 3 must be counted in ``DISCARD_BUSY``, because the
+                        slot is still being cleared.
+Discard                 On every slot, a discard after 8 of 64 six-beat samples. At least
+                        one sample must be busy, and all 64 are counted once.
+Clears back to back     Order breaks on four channels in four cycles, so a clear waits
+                        in the second command register of the store.
+Row bits                Under ``MIN_SWEEPS`` 2, three slots of two sweeps with errors
+                        injected into the row writes of the first sweep. Every bit 0
+                        to 77 is flipped once where the next update reads it as its own
+                        word and once where that update rewrites it as the other word.
+                        Every fit must give the entry of a clean fit, and only the first
+                        kind is counted in ``ERR_CORRECTED``.
+Valley search           A step 0 placed 80 cycles before the table write of a fit, taken
+                        from an identical fit, must be counted in ``DISCARD_BUSY``.
+======================  ==================================================================
 
 5 Design review coverage
 ========================
@@ -269,3 +306,8 @@ of samples or a sample of 65,536 beats. It runs at the default parameters
 only, so LANES of 2 and 8 are not simulated. An error injected into the
 write of a clear, a read of a write-only register, interrupt bit 3 across a
 reset and scan shift are not tested.
+
+Every ring reset lasts the 8 ``ring_clk`` cycles of its minimum or longer,
+so the node is never judged after a shorter one. The core copies are held to
+their refresh of at most 16 ``ring_clk`` cycles, and the exact cycle in which
+a copy follows the core is not checked.

@@ -2292,11 +2292,54 @@ module hameln_rlt_tb;
     count(SAMPLES_ACCEPTED, 64);
   endtask
 
+  // Single errors at every bit of both words of a row, each read by exactly
+  // one later update. The write of an even bin (bin[2] = 0) flips a bit of
+  // the odd word, which the update four steps on reads as its own, or of the
+  // even word, which that update rewrites as the other word of the row. The
+  // write of an odd bin does the same for the update of the second sweep.
+  localparam int WORD_POSITIONS = 39;
+
+  function automatic int error_position(bit odd_bin, int index);
+    int position;
+    if (index >= 2 * WORD_POSITIONS)
+      return -1;
+    position = index % WORD_POSITIONS;
+    if ((index < WORD_POSITIONS) != odd_bin)
+      position += WORD_POSITIONS;
+    return position;
+  endfunction
+
+  // Only the errors read in the update's own word are counted.
+  task automatic sweeps_with_errors(input int slot, input int channel, input int round,
+                                    output int counted);
+    int index;
+    int position;
+    counted = 0;
+    for (int step = 0; step < 64; step++) begin
+      index    = 32 * round + 4 * (step / 8) + step % 4;
+      position = error_position(step[2], index);
+      if (position >= 0) begin
+        stream_drain();
+        wait_cycles(40);
+        inject(position);
+        if (index < WORD_POSITIONS)
+          counted++;
+      end
+      queue_sample(slot, step, channel, shape_beats[SHAPE_A][step], shape_count[SHAPE_A][step], step == 63);
+    end
+    stream_drain();
+    queue_sweep(slot, channel, SHAPE_A);
+    stream_drain();
+    count(SAMPLES_ACCEPTED, 128);
+  endtask
+
   task automatic run_errors();
     logic [63:0] reference;
     logic [63:0] damaged;
+    logic [63:0] doubled;
     longint      span;
     int          iterations;
+    int          counted;
 
     watchdog_cycles = 900000;
     power_on_reset();
@@ -2360,6 +2403,26 @@ module hameln_rlt_tb;
     count(ERR_UNCORRECTABLE);
     check_counters();
     expect_read(REG_IRQ_STATUS, 32'h2);
+
+    note("single errors at every row bit met by updates");
+    expect_write(REG_MIN_SWEEPS, 2);
+    commit();
+    prime_channels(6, 9);
+    table_unknown(6);
+    sweep(6, 6, SHAPE_A);
+    sweep(6, 6, SHAPE_A);
+    wait_fits(counter_expect[FITS_DONE] + 1);
+    learn_entry(6, doubled);
+    check_plausible(doubled, 8, 1'b1, "fit of two sweeps at eight iterations");
+    for (int round = 0; round < 3; round++) begin
+      table_change(7 + round, doubled);
+      sweeps_with_errors(7 + round, 7 + round, round, counted);
+      wait_fits(counter_expect[FITS_DONE] + 1);
+      expect_entry(7 + round, doubled);
+      count(ERR_CORRECTED, counted);
+      check_counters();
+    end
+    expect_read(REG_IRQ_STATUS, 32'h2);
   endtask
 
   // ==========================================================================
@@ -2401,7 +2464,33 @@ module hameln_rlt_tb;
     table_expect(group, ENTRY_FAILED_FIRST);
   endtask
 
+  // A sweep of shape A on one slot, timed from its closing sample to the
+  // first lookup of group that returns entry, with every request on group.
+  task automatic timed_shape_fit(input int slot, input int group, input logic [63:0] entry,
+                                 output longint span);
+    expect_write(REG_SLOT_GROUP + slot, group);
+    commit();
+    table_change(group, entry);
+    watch_group  = group;
+    watch_value  = entry;
+    watch_first  = -1;
+    lookup_focus = group;
+    lookup_rate  = 100;
+    sweep(slot, slot, SHAPE_A);
+    while (watch_first < 0 && cycle - timed_close_cycle < 50000)
+      @(negedge clk);
+    lookup_rate  = 0;
+    lookup_focus = -1;
+    watch_group  = -1;
+    span         = watch_first - timed_close_cycle;
+    if (watch_first < 0)
+      fail($sformatf("group %0d never returned its new entry", group));
+    wait_fits(counter_expect[FITS_DONE] + 1);
+    table_expect(group, entry);
+  endtask
+
   task automatic run_lookup();
+    logic [63:0] entry;
     logic [31:0] sequence_base;
     longint      span_continuous;
     longint      span_sparse;
@@ -2546,6 +2635,32 @@ module hameln_rlt_tb;
     count(SAMPLES_ACCEPTED, 63);
     wait_fits(counter_expect[FITS_DONE] + 1);
     check_counters();
+
+    // The slot is cleared only after the valley search, so a step 0 sent
+    // 80 cycles before the table write finds it busy. The search alone takes
+    // more than 150 cycles. The write cycle is taken from an identical fit.
+    note("step 0 during the valley search");
+    expect_write(REG_SLOT_GROUP + 14, 32'h204);
+    commit();
+    fit_sweep(14, 14, SHAPE_A, 32'h204, entry);
+    check_plausible(entry, 16, 1'b0, "reference fit");
+    timed_shape_fit(14, 32'h205, entry, span_first);
+    expect_write(REG_SLOT_GROUP + 14, 32'h206);
+    commit();
+    table_change(32'h206, entry);
+    start = timed_close_cycle;
+    queue_sweep(14, 14, SHAPE_A);
+    while (timed_close_cycle == start)
+      @(negedge clk);
+    lane_release[14] = timed_close_cycle + span_first - 80;
+    queue_sample(14, 0, 14, 1, 0);
+    stream_drain();
+    lane_release[14] = 0;
+    count(SAMPLES_ACCEPTED, 64);
+    count(DISCARD_BUSY);
+    wait_fits(counter_expect[FITS_DONE] + 1);
+    expect_entry(32'h206, entry);
+    check_counters();
     scan_table();
   endtask
 
@@ -2567,6 +2682,116 @@ module hameln_rlt_tb;
     wait_ring_cycles(4);
     if (irq !== expected)
       fail($sformatf("irq %0d, expected %0d %s", irq, expected, what));
+  endtask
+
+  // Slots s and s + 16 share channel s, with one-beat samples so that the
+  // events come at the full rate.
+  task automatic zero_samples_every_slot();
+    for (int slot = 0; slot < 32; slot++)
+      zero_samples(slot, slot % 16, 0, 63);
+    stream_drain();
+    count(SAMPLES_ACCEPTED, 32 * 64);
+  endtask
+
+  // Two rounds of two zero sweeps on every slot under MIN_SWEEPS of 2, each
+  // round to its own groups. Nothing may be fitted after the first sweep of
+  // a round, which checks the sweep count that the reset and every clear
+  // leave behind, and the second round needs every slot idle again.
+  task automatic refill_every_slot();
+    int          groups [$];
+    logic [63:0] values [$];
+    int          group;
+
+    expect_write(REG_MIN_SWEEPS, 2);
+    prime_channels();
+    for (int round = 0; round < 2; round++) begin
+      for (int slot = 0; slot < 32; slot++)
+        expect_write(REG_SLOT_GROUP + slot, 32'h380 + 32 * round + slot);
+      commit();
+
+      zero_samples_every_slot();
+      wait_cycles(2000);
+      check_counter(SAMPLES_ACCEPTED);
+      check_counter(DISCARD_IDLE);
+      check_counter(FITS_DONE);
+
+      groups.delete();
+      for (int slot = 0; slot < 32; slot++) begin
+        group = 32'h380 + 32 * round + slot;
+        table_change(group, ENTRY_FAILED_FIRST);
+        groups.push_back(group);
+      end
+      lookup_hot  = groups;
+      lookup_rate = 20;
+      zero_samples_every_slot();
+      count(FITS_FAILED, 32);
+      wait_fits(counter_expect[FITS_DONE] + 32);
+      lookup_rate = 0;
+      foreach (groups[i])
+        table_expect(groups[i], ENTRY_FAILED_FIRST);
+      lookup_batch(groups, values);
+      lookup_hot.delete();
+      check_counters();
+    end
+
+    expect_read(REG_IRQ_STATUS, 32'h4);
+    expect_write(REG_IRQ_ACK, 32'h4);
+    for (int slot = 0; slot < 32; slot++)
+      expect_write(REG_SLOT_GROUP + slot, slot);
+    expect_write(REG_MIN_SWEEPS, 1);
+    commit();
+  endtask
+
+  // A skipped step on every slot, followed in the next beat by the step that
+  // would have been expected. The slot is still being cleared then, so that
+  // sample is busy.
+  task automatic break_every_slot();
+    for (int slot = 0; slot < 32; slot++) begin
+      zero_samples(slot, slot % 16, 0, 2);
+      queue_sample(slot, 5, slot % 16, 1, 0);
+      queue_sample(slot, 3, slot % 16, 1, 0);
+      stream_drain();
+    end
+    count(SAMPLES_ACCEPTED, 32 * 3);
+    count(DISCARD_ORDER, 32);
+    count(DISCARD_BUSY, 32);
+    wait_cycles(600);
+    check_counters();
+    expect_read(REG_IRQ_STATUS, 32'h1);
+    expect_write(REG_IRQ_ACK, 32'h1);
+  endtask
+
+  // A discard of every slot in mid-sweep. The clear takes more cycles than
+  // one sample, so at least the sample after the discard must be busy.
+  task automatic discard_every_slot();
+    int     first [4];
+    int     last  [4];
+    int     counter_index [4];
+    longint base;
+
+    counter_index = '{SAMPLES_ACCEPTED, DISCARD_IDLE, DISCARD_BUSY, SLOTS_DISCARDED};
+    for (int slot = 0; slot < 32; slot++) begin
+      for (int i = 0; i < 4; i++)
+        read_counter(counter_index[i], first[i]);
+      base = closed_count[slot % 16];
+      for (int step = 0; step < 64; step++)
+        queue_sample(slot, step, slot % 16, 6, 0, step == 63);
+      while (closed_count[slot % 16] - base < 8)
+        @(negedge clk);
+      discard_slot(slot);
+      stream_drain();
+      wait_ring_cycles(20);
+      for (int i = 0; i < 4; i++)
+        read_counter(counter_index[i], last[i]);
+      if (last[3] - first[3] != 1 || last[0] - first[0] < 8 || last[2] - first[2] < 1
+          || (last[0] - first[0]) + (last[1] - first[1]) + (last[2] - first[2]) != 64)
+        fail($sformatf("discard of slot %0d in mid-sweep: %0d accepted, %0d idle, %0d busy of 64, %0d cleared",
+                       slot, last[0] - first[0], last[1] - first[1], last[2] - first[2], last[3] - first[3]));
+      for (int i = 0; i < 4; i++)
+        counter_expect[counter_index[i]] += last[i] - first[i];
+    end
+    check_counters();
+    expect_write(REG_IRQ_ACK, 32'h1);
   endtask
 
   task automatic run_rules();
@@ -2655,7 +2880,13 @@ module hameln_rlt_tb;
     end
     commit();
     expect_read(REG_STATUS, 32'h13);
-    prime_channels();
+
+    note("every slot filled and fitted twice");
+    refill_every_slot();
+    note("order break on every slot");
+    break_every_slot();
+    note("discard of every slot in mid-sweep");
+    discard_every_slot();
     fit_sweep(1, 1, SHAPE_A, 1, reference);
     check_plausible(reference, 16, 1'b0, "reference fit");
 
@@ -2776,6 +3007,34 @@ module hameln_rlt_tb;
       counter_expect[i] += counts_after[i] - counts_before[i];
     fit_expect(8, 8, SHAPE_A, 8, reference);
     expect_write(REG_IRQ_ACK, 32'hF);
+
+    // Steps out of order on four channels in four cycles queue four clears
+    // two cycles apart. The store clears one slot at a time, so the third
+    // clear waits behind the second in its second command register.
+    note("clears back to back");
+    for (int round = 0; round < 2; round++) begin
+      for (int slot = 24; slot < 28; slot++)
+        zero_samples(slot, slot - 16, 0, 9 + round);
+      stream_drain();
+      count(SAMPLES_ACCEPTED, 4 * (10 + round));
+      for (int slot = 24; slot < 28; slot++)
+        queue_sample(slot, 20, slot - 16, 1, 0);
+      stream_drain();
+      count(DISCARD_ORDER, 4);
+      wait_cycles(600);
+      check_counters();
+    end
+    for (int slot = 24; slot < 28; slot++) begin
+      table_change(slot, ENTRY_FAILED_FIRST);
+      zero_samples(slot, slot - 16, 0, 63);
+    end
+    stream_drain();
+    count(SAMPLES_ACCEPTED, 4 * 64);
+    count(FITS_FAILED, 4);
+    wait_fits(counter_expect[FITS_DONE] + 4);
+    for (int slot = 24; slot < 28; slot++)
+      expect_entry(slot, ENTRY_FAILED_FIRST);
+    check_counters();
 
     note("failed fit");
     expect_write(REG_IRQ_ENABLE, 32'h4);

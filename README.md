@@ -67,11 +67,12 @@ Closed:
 - Constraints by mode, and the flow through placement on the designed
   floorplan (core 265.7 x 166.1 um at 54% starting utilization) with placed
   setup met at SS (run r03).
-- Top-level testbench in twelve runs, all passing. Coverage passes.
+- Top-level testbench in twelve runs, all passing. Coverage passes, and the
+  mutation check meets both bars (27 of 30 over all modules, 17 of 20 in
+  control logic on the default draw).
 
 Open, each listed in `signoff/pending` with its reason:
 
-- Mutation check: 25 of 30 caught over all modules against the bar of 26.
 - Scan stitching, clock trees, routing, GDS and every layout, timing and
   deck check of the full sign-off run.
 - The synthesized design holds 128,785 cells (23,651 um2 with the macros)
