@@ -8,8 +8,11 @@ DESIGN  := hameln_rlt
 CONFIG  := signoff/$(DESIGN).toml
 
 include flow/flow.mk
+include tests/reset/reset.mk
+include tests/scan/scan.mk
+include scripts/own_checks.mk
 
-.PHONY: all test model cases cases-check unit lint bench signoff-function \
+.PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
         early floorplan-check signoff model-check
 
 all: test
@@ -54,12 +57,26 @@ bench:
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-signoff:
-	signoff run $(CONFIG)
+# The whole sign-off from a clean checkout: the flow to GDS, the command,
+# then the project's own target checks. Every part runs, and any failure
+# fails the target.
+signoff: flow-finish
+	status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-targets || status=1; \
+	exit $$status
+
+own-targets:
+	status=0; \
+	bash tests/unit/store/run.sh || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # The test command of the README, run by CI
 # ----------------------------------------------------------------------------
 
-test: model cases-check lint unit signoff-function flow-place check-floorplan \
+test: model cases-check lint unit reset-sim reset-sim-bad signoff-function flow-place check-floorplan \
       check-floorplan-bad signoff-early

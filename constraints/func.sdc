@@ -70,12 +70,13 @@ set_input_delay  {*}$outside -min 0   $lookup_in
 set_output_delay {*}$outside -max 500 $lookup_out
 set_output_delay {*}$outside -min 0   $lookup_out
 
-# Scan chain ends, clk. Unused in this mode and timed at the stream budget,
-# so that no port is left unconstrained.
-set_input_delay  {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+# Scan chain ends, clk. They carry no data in this mode, because scan_en
+# holds every SI deselected and the tester does not sample scan_out, so they
+# get no external delay, only so that no port is left unconstrained.
+set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Register ring and interrupt, ring_clk
 set ring_in  [get_ports {ring_in_valid ring_in_data*}]

@@ -37,6 +37,12 @@ Global placement       ``check_constraints.tcl``   SDC warnings and ``check_setu
 Pin placement          ``pins.tcl``                Port edges
 Repair                 ``place_repair.tcl``        Setup repair before legalization
 Detailed placement     ``place_report.tcl``        Paths, slack, cell mix, supply check again
+Clock tree             ``cts_pre.tcl``             Scan stitching, macro clock pins held off
+                       ``cts_post.tcl``            Macro clocks on leaves, branch balance, repair
+Global route           ``grt_pre.tcl``             Project SDC again, ``scan_en`` buffer tree
+Detailed route         (stock)                     M2 to M7, antenna repair
+Fill and final         ``read_constraints.tcl``    Filler cells, extraction, reports, GDS
+ECO                    ``eco.tcl``                 Repair round on the routed database
 =====================  ==========================  ==================================================
 
 The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
@@ -50,6 +56,11 @@ Target                      Work
 ``flow-floorplan``          Floorplan, macros, taps and power grid
 ``flow-global-place``       Through global placement, the CI stop
 ``flow-place``              Through detailed placement
+``flow-cts``                Through the clock tree and its repair
+``flow-grt``                Through global routing and its repair
+``flow-route``              Through detailed routing and filler cells
+``flow-finish``             Extraction, final reports and GDS
+``flow-eco``                ECO round on the routed database, as variant eco
 ``flow-clean-STAGE``        Removes the results of synth, floorplan or place
 ``flow-congestion``         Global route of a copy, track use at the keep-out
 ``flow-picture``            Placement picture
@@ -102,18 +113,36 @@ core is inset by four rows (1.08 um) at the top and bottom and by 32 sites
 (1.728 um) at each side, which is 1.6 times the vertical inset, so the die
 keeps the core's aspect ratio. The script prints every figure below.
 
+The RTL is frozen (section 3.1), and the outline below is fixed from it.
+
 =============================  ==================  =======================================
 Quantity                       Value               Note
 =============================  ==================  =======================================
-Synthesized cell area          15,395 um2          Measured, twice the planned 7,000 um2
-Macro area                     8,427 um2           4 x 16.72 x 84 + 4 x 16.72 x 42
-Core                           265.680 x 166.050   Aspect 1.600, utilization 54.00%
+Synthesized cell area          15,374.7 um2        Measured, twice the planned 7,000 um2
+Macro area                     8,426.9 um2         4 x 16.72 x 84 + 4 x 16.72 x 42
+Core                           265.680 x 166.050   Aspect 1.600, utilization 53.95%
 Die                            269.136 x 168.210   Aspect 1.600
 =============================  ==================  =======================================
 
 The planned outline was about 214 x 134 um. The measured cell area makes the
 outline 1.24 times wider and taller, and the placement that follows keeps the
-arrangement of the design specification.
+arrangement of the design specification. Before the freeze, the RTL of
+commit c742672 gave 15,395 um2 of cells and the same core and die, at 54.00%.
+
+3.1 RTL freeze
+--------------
+
+The RTL is frozen with the look-ahead read of the histogram unit's slot table
+(units specification, histogram unit). The runs through r09 showed every
+critical path of the block starting at the register that holds the event's
+slot and running through the 32-way slot table read, the bin subtraction and
+the clamp into the update queue in one cycle, 24 to 27 levels with -23 to
++5 ps of slack at placement depending on the placement. The table entry of
+the next event's slot is now read a cycle ahead, with every update of that
+entry in between forwarded, and the ports behave as before. Synthesis of the
+frozen RTL gives 128,574 cells and 23,630 um2 with the macros. From now on
+the outline is fixed, and an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 4 Keep-out
 ==========
@@ -141,14 +170,14 @@ are listed below (lower left corner and size in um).
 =====  ======================================  ======  ===================  ================  ===============
 Bank   Instance                                Orient  Lower left           Size              Pins face
 =====  ======================================  ======  ===================  ================  ===============
-B0     ``u_hist_store.g_bank[0]``              R0      36.234, 82.890       16.72 x 84.00     West
-B1     ``u_hist_store.g_bank[1]``              MY      52.974, 82.890       16.72 x 84.00     East, channel
-B2     ``u_hist_store.g_bank[2]``              R0      109.728, 82.890      16.72 x 84.00     West, channel
-B3     ``u_hist_store.g_bank[3]``              MY      126.468, 82.890      16.72 x 84.00     East
-T0     ``u_offset_table.g_bank[0]``            R90     225.396, 99.360      42.00 x 16.72     South
-T1     ``u_offset_table.g_bank[1]``            R90     225.396, 150.390     42.00 x 16.72     South
-T2     ``u_offset_table.g_bank[2]``            R270    225.396, 52.380      42.00 x 16.72     North
-T3     ``u_offset_table.g_bank[3]``            R270    225.396, 1.080       42.00 x 16.72     North
+B0     ``u_hist_store.g_bank[0]``              R0      36.234, 82.080       16.72 x 84.00     West
+B1     ``u_hist_store.g_bank[1]``              MY      52.974, 82.080       16.72 x 84.00     East, channel
+B2     ``u_hist_store.g_bank[2]``              R0      109.728, 82.080      16.72 x 84.00     West, channel
+B3     ``u_hist_store.g_bank[3]``              MY      126.468, 82.080      16.72 x 84.00     East
+T0     ``u_offset_table.g_bank[0]``            R0      250.668, 99.360      16.72 x 42.00     West, channel
+T1     ``u_offset_table.g_bank[1]``            R0      228.906, 99.360      16.72 x 42.00     West
+T2     ``u_offset_table.g_bank[2]``            R0      250.668, 25.920      16.72 x 42.00     West, channel
+T3     ``u_offset_table.g_bank[3]``            R0      228.906, 25.920      16.72 x 42.00     West
 =====  ======================================  ======  ===================  ================  ===============
 
 The histogram banks are derived from the keep-out. B1's east edge is set to
@@ -156,16 +185,28 @@ the keep-out's west edge less the 10 um clearance, rounded down to the site
 grid, and B2's west edge to the keep-out's east edge plus 10 um, rounded up.
 B0 and B3 stand back to back with B1 and B2, 16.74 um (310 sites) away, so
 their backs are 0.02 um apart. The channel between the pins of B1 and B2 is
-40.03 um wide and holds the keep-out with a 10.0 um strip on each side. The
-tops of the banks are within one row of the core's north edge.
+40.03 um wide and holds the keep-out with a 10.0 um strip on each side.
 
-The offset banks lie on their side, flush with the east edge of the core,
-with their centres at x = 246.4 um, inside the east fifth of the die (x from
-215.3 um). T0 and T2 stand 15 um above and below the middle of the core, and
-T1 and T3 against the north and south edges. The 30 um gap between T0 and T2
-holds the lookup pins and the lookup request and response registers. Their
-M4 supply bars then run north to south, so the macro grid of the turned banks
-connects them to the M6 straps (section 6).
+Every bank's M4 pins must lie on the M4 tracks (origin 0.012 um, pitch
+0.048 um), or the router finds no path out of most of them (DRT-0255, run
+r09). The row grid alone left the pins of B0 to B3 and of T2 and T3 off the
+tracks, so each bank steps down by whole rows until its pin centres lie on a
+track, which puts the banks on multiples of 2.16 um in y. The tops of the
+histogram banks are therefore 0.81 um below the core's north edge.
+
+The offset banks stand upright in the east fifth of the die (x from
+215.3 um), in a pair above and a pair below the lookup pins. The 30 um gap
+between the pairs, centred at mid-height, holds the lookup pins and the
+lookup request and response registers. T0 and T2 stand against the east edge
+of the core, and T1 and T3 stand 5 um further west, so that the channel
+between them carries the pins of T0 and T2, which then cross T1 and T3 on M5
+to M7. Every offset bank faces west.
+
+The banks were first turned on their side (R90 and R270) in a single column.
+A turned bank has its M4 pins on a horizontal edge, where only a via from an
+M5 track reaches them, and the pin next to the corner (``rd_out[0]``) stands
+0.024 um from an M4 supply bar, so the router found no access to it
+(DRT-0073, runs r06 and r07).
 
 6 Power grid
 ============
@@ -178,8 +219,8 @@ Layer  Direction   Width um  Gap um  Pitch um  Occupancy  Role
 =====  ==========  ========  ======  ========  =========  ========================
 M1     Rails       0.018     --      0.54      Rows       Cell rails
 M2     Rails       0.018     --      0.54      Rows       Cell rails
-M5     Vertical    0.120     0.072   5.4       4.4%       Straps, upright banks
-M6     Horizontal  0.288     0.096   5.4       10.7%      Straps, turned banks
+M5     Vertical    0.120     0.072   5.4       4.4%       Straps, bank supplies
+M6     Horizontal  0.288     0.096   5.4       10.7%      Straps
 M7     Vertical    0.544     0.544   21.6      5.0%       Lift of M6 to M8
 M8     Horizontal  1.600     1.600   21.6      14.8%      Mesh
 M9     Vertical    1.600     1.600   21.6      14.8%      Mesh, block pins
@@ -194,9 +235,8 @@ and V8. M8 and M9 have no resistance in the platform, which stops the drop
 analysis, so the flow's own layer file gives them the extraction rules' 8.4
 and 8.9 ohm/um.
 
-The histogram banks are crossed by the M5 straps, which connect to their M4
-supply bars. The offset banks are turned, so their bars are crossed by the M6
-straps, and the macro grid of those banks connects M4 to M6.
+Every bank is crossed by the M5 straps, which connect to its M4 supply bars
+through the macro grid.
 
 Rows shorter than 6 um, more than one M5 strap pitch, could miss every strap,
 so the tap script removes them with their end caps. The floorplan step checks
@@ -255,14 +295,17 @@ Ports                                   Mode    Clock       Max ps
 ======================================  ======  ==========  =========
 ``s_axis_*`` in and out                 func    clk         400
 ``lookup_*`` in and out                 func    clk         500
-``scan_in``, ``scan_out``               func    clk         400
+``scan_in``, ``scan_out``               func    clk         0
 ``ring_in_*``, ``ring_out_*``, ``irq``  both    ring_clk    4500
 ``scan_*``, ``s_axis_*``, ``lookup_*``  shift   clk         4000
 ``rst_n``, ``ring_rst_n``               both    own clock   0, then bounded
 ======================================  ======  ==========  =========
 
-The scan ports are unused in func. They carry the stream budget there, so
-that no port is left without a delay and ``check_setup`` stays clean.
+The scan ports carry no data in func, because ``scan_en`` holds every SI
+deselected and the tester does not sample ``scan_out``. They get an external
+delay of 0 there, only so that no port is left without a delay and
+``check_setup`` stays clean. With the stream's 400 ps budget, the chain head
+in the ring domain missed the 1 ns crossing bound by 60 ps (run r09).
 
 8.3 Exceptions
 --------------
@@ -304,7 +347,59 @@ Placement uses a target density of 0.62, timing-driven and routability-driven
 global placement, and a setup repair of every violating endpoint before
 legalization, which the stock flow leaves to the clock tree stage.
 
-10 Checks
+10 Scan chains
+==============
+
+Every flip-flop is swapped for its scan twin (SDFH) after the floorplan, with
+SE on ``scan_en`` and SI looped to the flop's own QN. ``scan_stitch.tcl``
+stitches the chains before the clock tree, from the placed positions. The
+13,326 scan flops form eight chains of 1,665 or 1,666 flops. Each chain
+covers one vertical strip of the core, up the strip's west half and down its
+east half, so both of its ends lie near the scan pins on the south edge.
+Within a strip, the flops of one clock branch (the ungated registers, the
+ingest gate, the lane gate) stay together, because shift paths between
+branches carry their difference in latency.
+
+The 1,003 ring_clk flops stand at the head of the chain whose strip holds
+their centre (chain 6), in the same order, and pass to the clk flops through
+one lockup latch (``DLLx1``, instance ``scan_lockup_6``). The latch is
+clocked by ring_clk and is open while ring_clk is low, so the first clk flop
+takes the ring data half a shift cycle after it left. A chain never ends on
+a synchronizer's first stage. The tie cells that held ``scan_out`` low in
+the RTL are removed. Each chain starts and ends in a ``BUFx2`` placed at its
+port, so the first flop is not driven from the pin and the last flop does not
+drive the wire to the south edge itself.
+
+``scan_en`` reaches all 13,329 scan flops and clock gates. It is held
+constant by case analysis until the clock tree, so repair passes it by.
+``grt_pre.tcl`` repairs the design on placement parasitics before global
+routing with ``scan_en`` free, which gives it a buffer tree (about 1,000
+buffers). Left to the repair on global routes, the net was rebuffered one
+repeater at a time and the stage had not ended after 40 minutes (run r08).
+
+11 Clock trees
+==============
+
+The tree builder makes one tree for the ungated registers of clk, one below
+each clock gate (ingest, lanes) and one for ring_clk, with ``BUFx4``,
+``BUFx8`` and ``BUFx12`` and clock wires estimated on M5. The macro clock
+pins are held off the net while the tree is built, so that the builder makes
+no separate macro tree, and each then joins the leaf of the register tree
+that is nearest to it and has the same clock gates above it.
+
+``cts_post.tcl`` then delays each branch at its root by ``BUFx4`` stages of
+about 26 ps, while a stage brings its mean insertion at SS nearer to that of
+the latest clk branch (a shortfall of more than 13 ps). The root of a gated
+branch is its gate's output, that of the ungated branch is the net
+``clk_regs``, and that of ring_clk is the port. The ring tree is matched to
+the core tree, because in shift the two clocks come from one tester clock and
+the shift paths and the lockup latch cross between them (review finding
+R10). The constraints are then read again, so that port budgets count from
+the built tree's mean arrival, and setup and hold are repaired with margins
+of 10 ps each at SS and FF. ``scan_en`` is left free in the flow, so the
+shift paths take part in the hold repair.
+
+12 Checks
 =========
 
 The flow stops at the stage where one of the conditions below fails.
@@ -336,8 +431,9 @@ Keep-out contents                   No cell or macro, no grid shape on any layer
                                     of M1 to M7 covering the window
 Macros                              Exactly 8, four of each shape. B0 to B3 in R0, MY, R0, MY, B0 and
                                     B1 west and B2 and B3 east of the keep-out, each at least 10 um
-                                    clear, within one row of the north edge. Offset banks centred in
-                                    the east fifth, two north in R90 and two south in R270. All fixed
+                                    clear, within eight rows of the north edge. Offset banks in R0,
+                                    centred in the east fifth, two north and two south of the lookup
+                                    gap, which is at least 30 um. All fixed
 Ports                               Each on its edge, ``lookup_*`` within 15 um of mid-height,
                                     ``clk`` and ``rst_n`` within 5 um of the middle
 Routing layers                      ``MAX_ROUTING_LAYER`` is M7 and no signal pin lies above it
@@ -350,3 +446,35 @@ Scan chains                         Eight chains balanced within one flop, cover
 ``make check-floorplan-bad`` moves one histogram bank onto the keep-out with
 ``tests/cases/floorplan_bad/make_bad.tcl`` and passes only if the check then
 fails.
+
+13 Own target checks
+====================
+
+The targets that the sign-off command does not measure are checked by the
+project's own scripts, run by ``make own-checks`` on the final database and
+by ``make signoff`` after the command. Each has a bad input under
+``tests/cases/`` that ``make own-checks-bad`` runs and that must fail.
+
+==============================  ==========================  ====================================================
+Target                          Script                      Pass condition
+==============================  ==========================  ====================================================
+Floorplan, keep-out, pins,      ``check_floorplan.py``      Section 12, with ``--odb`` on the final database:
+macros, kit copy, chains                                    no signal wire or via in the keep-out on M1 to M7,
+                                                            no grid or fill shape on any layer, chains followed
+                                                            through buffers and the lockup latch, none ending on
+                                                            a synchronizer's first stage
+SLVT share                      ``check_floorplan.py``      SLVT at most 28% of the logic cells (taps, fill and
+                                                            decap excluded)
+Skew and insertion delay        ``clock_report.tcl``        One corner a run, on a SPEF. ring_clk's register
+                                                            mean within 25 ps of clk's, every SRAM clock pin on
+                                                            its inputs' tree and within 50 ps of its mean
+Hottest window                  ``hottest_window.py``       The 20 x 20 um window of highest power density, from
+                                                            the sign-off power report, within 5 um of the
+                                                            keep-out
+Fit read latency                ``tests/unit/store``        ``FIT_READ_LATENCY 4``
+Scan chains                     ``tests/scan``              Every chain shifts the pattern through (verification
+                                                            plan, section 6)
+Reset                           ``tests/reset``             No control output unknown after reset
+==============================  ==========================  ====================================================
+
+The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -70,6 +70,8 @@ Signal                      Dir    Meaning
 ==========================  =====  ===================================================
 evt_valid                   out    Pulse, one closed sample
 evt_slot[4:0]               out    Slot of the sample
+evt_next_slot[4:0]          out    Not registered. The value that evt_slot takes at the
+                                   next edge.
 evt_step[5:0]               out    Step of the sample
 evt_count[23:0]             out    Count of the sample
 evt_room                    in     Registered. High while the queue can take every event
@@ -79,6 +81,14 @@ cnt_discard_reset           out    Pulse, first sample of a channel after reset 
 
 ``s_axis_tready`` is a register of the ingest: rst_ready low, core_ready and
 evt_room high.
+
+The histogram unit reads the slot table entry of evt_next_slot (state,
+previous step, previous count and sweep count) in the cycle before the event
+and registers it beside evt_slot. Every table write at that edge is applied
+to the registered entry as well: a core reset, a clear written by the store,
+a discard and the outcome of the event of that cycle. The event is therefore
+judged on the entry that the table holds in its own cycle, and the 32-way
+read stays off the paths into the update queue.
 
 5 Histogram, scheduler and commands
 ===================================

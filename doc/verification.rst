@@ -297,7 +297,54 @@ Ring reset during a pending commit                           ring_reset, reset_s
 R4 is covered by the unit testbench of the histogram store. R10, R13 and R15
 are covered by the flow.
 
-6 Not covered
+6 Reset and scan simulations
+============================
+
+Two short simulations stand beside the testbench.
+
+The four-state reset simulation (``tests/reset/``, ``make reset-sim``) runs
+the RTL in Icarus Verilog with every flop unknown at the start. Both resets
+are held for exactly their minimum lengths (16 ``clk`` and 8 ``ring_clk``
+cycles), with every valid input low and every data input unknown. Three
+orders are run (both together, core first, ring first), each at two phases
+of ``ring_clk``. The control outputs listed below must be known in every
+cycle after their own domain's reset ends, for 3,000 ``clk`` and 300
+``ring_clk`` cycles.
+
+=========================  ==========  ==============================
+Output                     Domain      After reset
+=========================  ==========  ==============================
+``s_axis_tready``          clk         Low until initialization ends
+``lookup_req_ready``       clk         Low until initialization ends
+``lookup_rsp_valid``       clk         Low
+``scan_out``               clk         Tied low in the RTL
+``ring_out_valid``         ring_clk    Low while no frame passes
+``irq``                    ring_clk    Low
+=========================  ==========  ==============================
+
+Data outputs are reported but not judged. ``make reset-sim-bad`` runs the
+same simulation on a copy of ``rlt_offset_table.sv`` whose outstanding
+request counter has no reset, and passes only when ``lookup_req_ready``
+fails. Icarus takes the else branch of an unknown condition, so the RTL
+simulation is optimistic where a control register's next state depends on
+an unknown condition. The gate-level runs of sign-off start from random
+states and cover that case.
+
+The scan shift simulation (``tests/scan/``, ``make scan-sim``) runs the
+routed netlist in Verilator, with cell models written from the kit's Liberty
+at run time. ``scan_en`` is 1 and both clock ports are driven from one
+100 MHz clock. A pseudo-random pattern is shifted into all eight chains for
+twice the chain length and more. Each chain's length is measured as the delay
+from ``scan_in`` to ``scan_out`` and must equal N/8 rounded down or up, where
+N is the number of scan flops in the netlist, and the whole flushed sequence
+must equal the input, inverted when the chain holds an odd number of flops.
+The run is repeated with ``ring_clk`` 2 ns late and with ``clk`` 2 ns late,
+so a missing lockup latch shows. ``make scan-sim-bad`` moves one SI pin of a
+copy of the netlist past its neighbour and passes only when that chain fails.
+The simulation has no delays, so hold on the shift paths is left to the
+timing checks.
+
+7 Not covered
 =============
 
 The testbench does not reach the saturation of the 16-bit counters, of a
@@ -305,9 +352,21 @@ The testbench does not reach the saturation of the 16-bit counters, of a
 of samples or a sample of 65,536 beats. It runs at the default parameters
 only, so LANES of 2 and 8 are not simulated. An error injected into the
 write of a clear, a read of a write-only register, interrupt bit 3 across a
-reset and scan shift are not tested.
+reset and scan shift are not tested by the testbench (section 6).
 
 Every ring reset lasts the 8 ``ring_clk`` cycles of its minimum or longer,
 so the node is never judged after a shorter one. The core copies are held to
 their refresh of at most 16 ``ring_clk`` cycles, and the exact cycle in which
 a copy follows the core is not checked.
+
+Capture cycles in scan mode and the order of the flops within a chain are not
+simulated.
+
+Since the look-ahead read of the slot table, an inverted ``accept`` in the
+condition of the slot state write of ``rlt_hist`` (mutant 93 of the sign-off
+command's default draw) no longer reaches the ports in any run. The missed
+write is hidden by the forwarded copy when the next event is of the same
+slot, and shows only when an accepted event is followed in the next cycle by
+an event of another slot, which no run produces. The histogram unit
+testbench catches it. With it, the default draw catches 27 of 30 mutants
+over all modules and 16 of 20 in control logic on the frozen RTL.

@@ -72,6 +72,7 @@ export FLOORPLAN_ASPECT       = 1.6
 export KEEPOUT_SIZE           = 20
 export HIST_KEEPOUT_CLEARANCE = 10
 export LOOKUP_GAP             = 30
+export OFFSET_CHANNEL         = 5
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -102,6 +103,25 @@ export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/place_report.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/read_constraints.tcl
+
+# ----------------------------------------------------------------------------
 # Stage dependencies on the project's own scripts
 # ----------------------------------------------------------------------------
 
@@ -110,9 +130,14 @@ STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(STAGE_RESULTS)/1_synth.odb: $(FLOW_SCRIPTS)/keep_sdc.tcl $(FLOW_SCRIPTS)/set_rc.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/floorplan.tcl \
     $(FLOW_SCRIPTS)/scan_swap.tcl $(SDC_FILE)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)/check_supply.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)/check_constraints.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_repair.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl $(FLOW_SCRIPTS)/path_summary.tcl \
     $(FLOW_SCRIPTS)/check_supply.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+    $(FLOW_SCRIPTS)/cts_post.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/read_constraints.tcl \
+    $(FLOW_SCRIPTS)/keep_sdc.tcl

@@ -14,7 +14,9 @@ FLOW_LOGS       := $(FLOW_ROOT)/build/flow/logs/asap7/hameln_rlt/$(FLOW_VARIANT)
 # DFFHQx4 has no scan twin, and every flop must become an SDFH.
 FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Six threads; FLOW_CPUS pins them to a CPU list (taskset syntax).
+# Six threads through global routing and twelve for detailed routing and
+# the final stages, fixed so that runs repeat. FLOW_CPUS pins them to a CPU
+# list (taskset syntax).
 FLOW_CPUS       ?=
 FLOW_PIN        := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 FLOW_MAKE       := $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,6 +25,7 @@ FLOW_MAKE       := $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
                    OPENROAD_EXE=$(shell command -v openroad) \
                    YOSYS_EXE=$(shell command -v yosys) \
                    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_ROUTE_MAKE := $(subst NUM_CORES=6,NUM_CORES=12,$(FLOW_MAKE))
 
 # ----------------------------------------------------------------------------
 # Platform copy
@@ -54,6 +57,37 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-floorplan
 	$(FLOW_MAKE) place
+
+.PHONY: flow-cts flow-grt flow-route flow-finish
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+
+flow-grt: flow-cts
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: flow-grt
+	$(FLOW_ROUTE_MAKE) route
+
+flow-finish: flow-route
+	$(FLOW_ROUTE_MAKE) finish
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# One repair round on the routed base database, written as the routed stage
+# of the eco variant, which then runs the stock final stages.
+ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/eco
+ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_MAKE))
+
+.PHONY: flow-eco
+flow-eco: flow-route
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_MAKE) do-finish
+	$(ECO_MAKE) do-gds
 
 .PHONY: flow-clean-synth flow-clean-floorplan flow-clean-place
 flow-clean-synth flow-clean-floorplan flow-clean-place:

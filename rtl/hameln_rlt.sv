@@ -62,6 +62,7 @@ module hameln_rlt #(
     // ingest to histogram
     logic         evt_valid;
     logic [4:0]   evt_slot;
+    logic [4:0]   evt_next_slot;
     logic [5:0]   evt_step;
     logic [23:0]  evt_count;
     logic         evt_room;
@@ -188,6 +189,7 @@ module hameln_rlt #(
         .s_axis_tlast      (s_axis_tlast),
         .evt_valid         (evt_valid),
         .evt_slot          (evt_slot),
+        .evt_next_slot     (evt_next_slot),
         .evt_step          (evt_step),
         .evt_count         (evt_count),
         .evt_room          (evt_room),
@@ -199,6 +201,7 @@ module hameln_rlt #(
         .rst                (rst),
         .evt_valid          (evt_valid),
         .evt_slot           (evt_slot),
+        .evt_next_slot      (evt_next_slot),
         .evt_step           (evt_step),
         .evt_count          (evt_count),
         .evt_room           (evt_room),

@@ -8,6 +8,7 @@ module rlt_hist (
 
     input  logic         evt_valid,
     input  logic [4:0]   evt_slot,
+    input  logic [4:0]   evt_next_slot,
     input  logic [5:0]   evt_step,
     input  logic [23:0]  evt_count,
     output logic         evt_room,
@@ -67,6 +68,11 @@ module rlt_hist (
     logic [3:0]  sweeps     [SLOTS];
     logic [SLOTS-1:0] clear_wanted;
 
+    logic [1:0]  evt_state;
+    logic [5:0]  evt_prev_step;
+    logic [23:0] evt_prev_count;
+    logic [3:0]  evt_sweeps;
+
     logic        discard_hit;
     logic [1:0]  event_state;
     logic        step_expected;
@@ -111,9 +117,9 @@ module rlt_hist (
     // already sees its slot busy.
     assign discard_hit = discard_valid && slot_state[discard_slot] == FILLING;
     assign event_state = (discard_valid && discard_slot == evt_slot
-                          && slot_state[evt_slot] == FILLING) ? BUSY : slot_state[evt_slot];
+                          && evt_state == FILLING) ? BUSY : evt_state;
 
-    assign step_expected = prev_step[evt_slot] == evt_step - 6'd1;
+    assign step_expected = evt_prev_step == evt_step - 6'd1;
 
     always_comb begin
         accept        = 1'b0;
@@ -143,7 +149,7 @@ module rlt_hist (
     end
 
     // Bin increment, floored at zero
-    assign difference = {1'b0, evt_count} - {1'b0, prev_count[evt_slot]};
+    assign difference = {1'b0, evt_count} - {1'b0, evt_prev_count};
 
     always_comb begin
         if (evt_step == 6'd0) begin
@@ -157,7 +163,7 @@ module rlt_hist (
 
     // Sweep count
     assign sweep_end     = evt_step == 6'd63;
-    assign sweeps_after  = {1'b0, sweeps[evt_slot]} + 5'd1;
+    assign sweeps_after  = {1'b0, evt_sweeps} + 5'd1;
     assign sweeps_needed = (min_sweeps == 4'd0) ? 4'd1 : min_sweeps;
     assign due_now       = sweep_end && sweeps_after >= {1'b0, sweeps_needed};
 
@@ -214,6 +220,48 @@ module rlt_hist (
         if (accept) begin
             prev_step[evt_slot]  <= evt_step;
             prev_count[evt_slot] <= evt_count;
+        end
+    end
+
+    // Entry of the event's slot
+    //
+    // The entry is read with evt_next_slot in the cycle before the event and
+    // registered beside it, to keep the 32-way read off the paths into the
+    // queue and the table. Every table write of that edge is repeated here
+    // with the same priority, so the registers always equal the entry of
+    // evt_slot.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            evt_state  <= IDLE;
+            evt_sweeps <= 4'd0;
+        end else if (done_valid && done_clear && done_slot == evt_next_slot) begin
+            evt_state  <= IDLE;
+            evt_sweeps <= 4'd0;
+        end else begin
+            evt_state  <= slot_state[evt_next_slot];
+            evt_sweeps <= sweeps[evt_next_slot];
+            if (discard_hit && discard_slot == evt_next_slot) begin
+                evt_state <= BUSY;
+            end else if (evt_slot == evt_next_slot) begin
+                if (accept) begin
+                    evt_state <= due_now ? BUSY : FILLING;
+                    if (sweep_end) begin
+                        evt_sweeps <= sweeps_after[3:0];
+                    end
+                end else if (reject_order) begin
+                    evt_state <= BUSY;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept && evt_slot == evt_next_slot) begin
+            evt_prev_step  <= evt_step;
+            evt_prev_count <= evt_count;
+        end else begin
+            evt_prev_step  <= prev_step[evt_next_slot];
+            evt_prev_count <= prev_count[evt_next_slot];
         end
     end
 

@@ -17,6 +17,7 @@ module rlt_ingest (
 
     output logic         evt_valid,
     output logic [4:0]   evt_slot,
+    output logic [4:0]   evt_next_slot,
     output logic [5:0]   evt_step,
     output logic [23:0]  evt_count,
     input  logic         evt_room,
@@ -257,5 +258,8 @@ module rlt_ingest (
             evt_count <= total;
         end
     end
+
+    // Slot of the next event
+    assign evt_next_slot = close ? pop4_slot : evt_slot;
 
 endmodule

@@ -3,18 +3,40 @@ Hameln-RLT Runs
 ==================
 
 Each run below went through the flow of ``flow/`` on the full design, and each
-that decided something has a record in this folder. Timing is at SS with 5%
-OCV and the locked uncertainty, hold at FF, both with ideal clocks before the
-clock tree. Overflow is that of a global route estimate of the placed design.
-Area is the placed design area (cells and macros) and its share of the core.
+that decided something has a record in this folder. Timing is the flow's own
+figure at the last stage reached: setup at SS with 5% OCV and the locked
+uncertainty, hold at FF, with ideal clocks at placement and propagated clocks
+from the clock tree on. From the clock tree on, the flow times ``scan_en``
+free, so shift paths are included. Overflow is that of global routing (an
+estimate of the placed design for r01 to r03). Area is the design area (cells
+and macros) and its share of the core. Runs r01 to r09 used the RTL of
+commit c742672.
 
-=====  ===========================  ==========  ==========  ========  ========  ========  =====  ===================
-Run    Change                       Stage       WNS ps      TNS ns    Hold ps   Overflow  DRC    Area um2
-=====  ===========================  ==========  ==========  ========  ========  ========  =====  ===================
-r01    First synthesis, stock ABC   Placement   -337.2      -559.6    +1.5      0         --     25,280 (59%)
-r02    Delay mapping (ABC_AREA)     Placement   +22.8       0         +1.8      --        --     24,825 (56%)
-r03    Committed settings, base     Placement   +22.8       0         +1.8      0         --     24,825 (56%)
-=====  ===========================  ==========  ==========  ========  ========  ========  =====  ===================
+=====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
+Run    Change                              Stage           WNS ps      TNS ns    Hold ps   Overflow  DRC         Area um2
+=====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
+r01    First synthesis, stock ABC          Placement       -337.2      -559.6    +1.5      0         --          25,280 (59%)
+r02    Delay mapping (ABC_AREA)            Placement       +22.8       0         +1.8      --        --          24,825 (56%)
+r03    Committed settings, base            Placement       +22.8       0         +1.8      0         --          24,825 (56%)
+r04    Scan chains, first clock tree       Clock tree      +11.1       0         -55.6     --        --          --
+r05    Branch balance, grouped chains      Clock tree      +5.4        0         +9.1      --        --          25,499 (58%)
+r06    Global route of r05                 Pin access      --          --        --        --        --          --
+r07    Turned banks on M5 tracks           Pin access      -84.7       -0.12     +9.9      --        --          --
+r08    Upright offset banks                Global route    -64.9       -0.06     +9.9      --        --          --
+r09    Scan enable tree before routing     Detailed route  -60.5       -0.06     +10.0     0         27 errors   25,761 (58%)
+=====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
+
+r10 starts again from synthesis on the frozen RTL, with the banks on the M4
+tracks, port buffers on the scan chains, no external delay on the scan ports
+in func and the finer branch balance. It had not passed the clock tree
+stage when this table was written, and its figures will be recorded with its
+record.
+
+r07 to r09 each lost their setup figure on one path only, the scan input of
+the chain head in the ring domain against the crossing bound of func (see
+r08). r08's global route was stopped in its repair, so its figures are those
+of the clock tree stage. r09's detailed route stopped in its first iteration
+with 27 "no path" errors, so no DRC count exists yet.
 
 The synthesis and outline figures of the same runs are listed below.
 
@@ -24,11 +46,12 @@ Run    Cells       Area um2    Core um          Placed cells  SLVT placed
 r01    118,991     23,022      262.2 x 163.9    130,202       8.2%
 r02    128,637     23,617      265.7 x 166.1    126,341       8.6%
 r03    128,785     23,651      265.7 x 166.1    126,341       8.6%
+r08    128,785     23,651      265.7 x 166.1    127,449       8.5%
 =====  ==========  ==========  ===============  ============  ===========
 
-No run has reached the clock tree, so DRC is not counted yet. The placement of
-r03 is shown in ``place.png``: cells in grey (LVT) and orange (SLVT), macros in
-blue with their pin edge in red, the keep-out outlined in red.
+The placement of r03 is shown in ``place.png``: cells in grey (LVT) and
+orange (SLVT), macros in blue with their pin edge in red, the keep-out
+outlined in red.
 
 Records:
 
@@ -36,6 +59,15 @@ Records:
 - ``r02_delay_mapping.rst``: the delay mapping meets placement timing.
 - ``r03_base.rst``: the committed settings, checks and congestion at the
   keep-out.
+- ``r04_first_tree.rst``: the first tree and its 10,923 hold buffers.
+- ``r05_branch_balance.rst``: balanced branches and grouped chains, and the
+  tie cells that shorted the chain ends in the netlist.
+- ``r06_pin_access.rst``: r06 and r07, no pin access on the turned offset
+  banks.
+- ``r08_upright_offset.rst``: upright offset banks, and the unbuffered scan
+  enable that stalled the repair on global routes.
+- ``r09_detail_route.rst``: detailed routing finds no path from the banks'
+  off-track pins.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

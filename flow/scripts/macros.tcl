@@ -75,36 +75,59 @@ set placement [list \
 # Offset banks
 # ----------------------------------------------------------------------------
 
-# Turned on their side in the east fifth, two above and two below the lookup
-# pins at mid-height, each with its pin edge towards the middle.
-set offset_banks  [banks_of $block fakeram_256x64]
-set offset_master [[lindex $offset_banks 0] getMaster]
-set turned_width  [$offset_master getHeight]
-set turned_height [$offset_master getWidth]
-set lookup_gap    [expr {round($::env(LOOKUP_GAP) * $dbu)}]
-set middle        [expr {([$core yMin] + [$core yMax]) / 2}]
+# Upright in the east fifth, a pair above and a pair below the lookup pins at
+# mid-height, all with their pins facing west. The east bank of each pair
+# stands against the core edge, and the west bank leaves a channel beside it
+# for the east bank's pins, which cross the west bank on M5 to M7. A turned
+# bank would put its M4 pins on a horizontal edge, where the pin beside the
+# corner has no via access past the M4 supply bar (DRT-0073).
+set offset_banks   [banks_of $block fakeram_256x64]
+set offset_master  [[lindex $offset_banks 0] getMaster]
+set offset_width   [$offset_master getWidth]
+set offset_height  [$offset_master getHeight]
+set offset_channel [expr {round($::env(OFFSET_CHANNEL) * $dbu)}]
+set lookup_gap     [expr {round($::env(LOOKUP_GAP) * $dbu)}]
+set middle         [expr {([$core yMin] + [$core yMax]) / 2}]
 
-set offset_x [snap [expr {[$core xMax] - $turned_width}] [$core xMin] $site_width down]
-set north_1  [snap [expr {$middle + $lookup_gap / 2}] [$core yMin] $row_height up]
-set north_2  [snap [expr {[$core yMax] - $turned_height}] [$core yMin] $row_height down]
-set south_1  [snap [expr {$middle - $lookup_gap / 2 - $turned_height}] [$core yMin] $row_height down]
-set south_2  [$core yMin]
+set east_x  [snap [expr {[$core xMax] - $offset_width}] [$core xMin] $site_width down]
+set west_x  [snap [expr {$east_x - $offset_channel - $offset_width}] [$core xMin] $site_width down]
+set north_y [snap [expr {$middle + $lookup_gap / 2}] [$core yMin] $row_height up]
+set south_y [snap [expr {$middle - $lookup_gap / 2 - $offset_height}] [$core yMin] $row_height down]
 
 lappend placement \
-    [lindex $offset_banks 0] $offset_x $north_1 R90 \
-    [lindex $offset_banks 1] $offset_x $north_2 R90 \
-    [lindex $offset_banks 2] $offset_x $south_1 R270 \
-    [lindex $offset_banks 3] $offset_x $south_2 R270
+    [lindex $offset_banks 0] $east_x $north_y R0 \
+    [lindex $offset_banks 1] $west_x $north_y R0 \
+    [lindex $offset_banks 2] $east_x $south_y R0 \
+    [lindex $offset_banks 3] $west_x $south_y R0
 
 # ----------------------------------------------------------------------------
 # Place and check
 # ----------------------------------------------------------------------------
 
+# Each bank steps down by whole rows until its pin centres lie on the M4
+# tracks. Off-track pins left the router without a path out of most pins
+# of B0 (DRT-0255).
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
+
+set aligned {}
 foreach {inst x y orient} $placement {
     $inst setOrient $orient
-    $inst setLocation $x $y
+    for {set step 0} {$step < 16} {incr step} {
+        $inst setLocation $x $y
+        set box [[$inst findITerm clk] getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch == 0} {
+            break
+        }
+        set y [expr {$y - $row_height}]
+    }
+    if {$step == 16} {
+        utl::error FLW 917 "[$inst getName] finds no row with its pins on M4 tracks"
+    }
     $inst setPlacementStatus FIRM
+    lappend aligned $inst $x $y $orient
 }
+set placement $aligned
 
 set placed {}
 foreach {inst x y orient} $placement {

@@ -50,13 +50,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# Upright banks have M4 supply bars across their width, which the M5 straps
-# cross. The offset banks lie on their side, so their bars run north and are
-# crossed by the M6 straps instead.
+# Every bank stands upright, with M4 supply bars across its width, which
+# the M5 straps cross.
 define_pdn_grid -name upright_banks -voltage_domains CORE -macro \
     -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid upright_banks -layers {M4 M5}
-
-define_pdn_grid -name turned_banks -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid turned_banks -layers {M4 M6}

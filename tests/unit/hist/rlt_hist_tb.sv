@@ -28,6 +28,7 @@ module rlt_hist_tb;
 
     logic                evt_valid;
     logic [4:0]          evt_slot;
+    logic [4:0]          evt_next_slot;
     logic [5:0]          evt_step;
     logic [23:0]         evt_count;
     logic                evt_room;

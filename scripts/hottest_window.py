@@ -1,0 +1,236 @@
+# ============================================================================
+# hottest_window.py : highest power density window against the keep-out
+# ============================================================================
+
+# Run as: openroad -python -exit scripts/hottest_window.py -- --power TSV
+#         --odb FILE --config flow/config.mk
+
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy
+import odb
+
+WINDOW_UM  = 20
+STEP_UM    = 1
+MARGIN_UM  = 5.0
+TIE_SHARE  = 0.01
+
+# Accepted header names. Power columns carry their unit in the name, and a
+# bare total is kept in the report's own unit.
+INSTANCE_COLUMNS = ("instance", "instance_name", "inst", "name")
+POWER_COLUMNS    = {"total_mw": 1.0, "total_power_mw": 1.0, "power_mw": 1.0,
+                    "total_uw": 1e-3, "total_power_uw": 1e-3, "power_uw": 1e-3,
+                    "total_w": 1e3, "total_power_w": 1e3, "power_w": 1e3,
+                    "total": None, "total_power": None}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL  " + message)
+
+
+def passed(message):
+    print("pass  " + message)
+
+
+def note(message):
+    print("note  " + message)
+
+
+def verdict():
+    if failures:
+        print("hottest_window: %d checks failed" % len(failures))
+        sys.exit(1)
+    print("hottest_window: all checks passed")
+    sys.exit(0)
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def keepout_size(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(?:export\s+)?KEEPOUT_SIZE\s*[?:]?=\s*([0-9.]+)\s*$", line)
+            if match:
+                return float(match.group(1))
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--power", required=True, help="power/instances.tsv of a sign-off run")
+parser.add_argument("--odb", required=True)
+parser.add_argument("--config", required=True)
+arguments = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
+
+for path in (arguments.power, arguments.odb, arguments.config):
+    if not os.path.isfile(path):
+        fail("%s does not exist" % path)
+if failures:
+    verdict()
+size_um = keepout_size(arguments.config)
+if size_um is None:
+    fail("KEEPOUT_SIZE not found in %s" % arguments.config)
+    verdict()
+
+# ----------------------------------------------------------------------------
+# Power report
+# ----------------------------------------------------------------------------
+
+with open(arguments.power) as handle:
+    lines = handle.read().splitlines()
+if not lines:
+    fail("%s is empty" % arguments.power)
+    verdict()
+
+header = [field.strip().lower() for field in lines[0].split("\t")]
+instance_column = next((header.index(name) for name in INSTANCE_COLUMNS if name in header), None)
+power_name = next((name for name in POWER_COLUMNS if name in header), None)
+if instance_column is None or power_name is None:
+    fail("unknown header of %s: %s" % (arguments.power, header))
+    verdict()
+power_column = header.index(power_name)
+scale = POWER_COLUMNS[power_name]
+unit = "mW" if scale is not None else "report units"
+print("      power report %s, instance column '%s', power column '%s'"
+      % (arguments.power, header[instance_column], power_name))
+
+power_of = {}
+unparsed = []
+for number, line in enumerate(lines[1:], start=2):
+    if not line.strip():
+        continue
+    fields = line.split("\t")
+    try:
+        if len(fields) != len(header):
+            raise ValueError("%d fields" % len(fields))
+        value = float(fields[power_column])
+        if not math.isfinite(value) or value < 0:
+            raise ValueError("power %s" % fields[power_column])
+    except ValueError as error:
+        unparsed.append("line %d (%s)" % (number, error))
+        continue
+    name = plain_name(fields[instance_column].strip())
+    power_of[name] = power_of.get(name, 0.0) + value * (scale or 1.0)
+if unparsed:
+    fail("%d unparsed lines in %s, such as %s" % (len(unparsed), arguments.power, unparsed[:3]))
+if not power_of:
+    fail("no instance rows in %s" % arguments.power)
+if failures:
+    verdict()
+
+# ----------------------------------------------------------------------------
+# Instance locations
+# ----------------------------------------------------------------------------
+
+db = odb.dbDatabase.create()
+odb.read_db(db, arguments.odb)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+
+boxes = {}
+for inst in block.getInsts():
+    name = plain_name(inst.getName())
+    if name in power_of:
+        box = inst.getBBox()
+        boxes[name] = tuple((value - origin) / dbu for value, origin in
+                            ((box.xMin(), core.xMin()), (box.yMin(), core.yMin()),
+                             (box.xMax(), core.xMin()), (box.yMax(), core.yMin())))
+missing = [name for name in power_of if name not in boxes]
+if missing:
+    fail("%d report instances not in %s, such as %s" % (len(missing), arguments.odb, missing[:3]))
+    verdict()
+print("      %d instances, %.3f %s in total" % (len(power_of), sum(power_of.values()), unit))
+
+# ----------------------------------------------------------------------------
+# Power map
+# ----------------------------------------------------------------------------
+
+# Each instance's power is spread evenly over its outline and summed into
+# 1 um bins from the core origin, so window sums are exact overlap sums.
+width_um = core.dx() / dbu
+height_um = core.dy() / dbu
+columns = int(math.ceil(width_um))
+rows = int(math.ceil(height_um))
+power_map = numpy.zeros((rows, columns))
+
+
+def shares(low, high, count):
+    first = max(int(math.floor(low)), 0)
+    last = min(int(math.ceil(high)), count)
+    edges = numpy.arange(first, last + 1, dtype=float)
+    overlap = numpy.minimum(edges[1:], high) - numpy.maximum(edges[:-1], low)
+    return first, numpy.clip(overlap, 0.0, None)
+
+
+for name, (x1, y1, x2, y2) in boxes.items():
+    area = (x2 - x1) * (y2 - y1)
+    if area <= 0:
+        continue
+    x_first, x_share = shares(x1, x2, columns)
+    y_first, y_share = shares(y1, y2, rows)
+    power_map[y_first:y_first + len(y_share), x_first:x_first + len(x_share)] += \
+        numpy.outer(y_share, x_share) * (power_of[name] / area)
+
+# ----------------------------------------------------------------------------
+# Window search
+# ----------------------------------------------------------------------------
+
+summed = numpy.zeros((rows + 1, columns + 1))
+summed[1:, 1:] = power_map.cumsum(axis=0).cumsum(axis=1)
+last_x = int(math.floor(width_um - WINDOW_UM))
+last_y = int(math.floor(height_um - WINDOW_UM))
+x_starts = numpy.arange(0, last_x + 1, STEP_UM)
+y_starts = numpy.arange(0, last_y + 1, STEP_UM)
+window_power = (summed[numpy.ix_(y_starts + WINDOW_UM, x_starts + WINDOW_UM)]
+                - summed[numpy.ix_(y_starts, x_starts + WINDOW_UM)]
+                - summed[numpy.ix_(y_starts + WINDOW_UM, x_starts)]
+                + summed[numpy.ix_(y_starts, x_starts)])
+row, column = numpy.unravel_index(numpy.argmax(window_power), window_power.shape)
+hottest = window_power[row, column]
+ties = int(numpy.count_nonzero(window_power >= hottest * (1 - TIE_SHARE)))
+
+core_x = core.xMin() / dbu
+core_y = core.yMin() / dbu
+window = (core_x + x_starts[column], core_y + y_starts[row],
+          core_x + x_starts[column] + WINDOW_UM, core_y + y_starts[row] + WINDOW_UM)
+
+centre_x = (die.xMin() + round(die.dx() / 3)) / dbu
+centre_y = (die.yMin() + round(die.dy() / 2)) / dbu
+keepout = (centre_x - size_um / 2, centre_y - size_um / 2, centre_x + size_um / 2, centre_y + size_um / 2)
+gap_x = max(keepout[0] - window[2], window[0] - keepout[2], 0.0)
+gap_y = max(keepout[1] - window[3], window[1] - keepout[3], 0.0)
+distance = math.hypot(gap_x, gap_y)
+
+density = hottest / (WINDOW_UM * WINDOW_UM)
+print("      %d windows of %d x %d um at %d um steps" % (window_power.size, WINDOW_UM, WINDOW_UM, STEP_UM))
+print("      keep-out        %8.3f %8.3f %8.3f %8.3f um" % keepout)
+print("      hottest window  %8.3f %8.3f %8.3f %8.3f um" % window)
+if scale is not None:
+    print("      window power    %.4f mW, %.1f W/cm2" % (hottest, density * 1e5))
+else:
+    print("      window power    %.6g, %.6g per um2 (report units)" % (hottest, density))
+print("      core mean       %.3f of the hottest density" % (power_map.sum() / (width_um * height_um) / density))
+if ties > 1:
+    note("%d windows within %.0f%% of the hottest" % (ties, 100 * TIE_SHARE))
+
+label = "hottest window %.2f um from the keep-out, limit %.0f um" % (distance, MARGIN_UM)
+if distance <= MARGIN_UM:
+    passed(label)
+else:
+    fail(label)
+
+verdict()

@@ -13,27 +13,31 @@ its own 100 MHz clock configures the engine.
 
 ![Placement](runs/place.png)
 
-The block is **not signed off**. The RTL, model and testbench are complete and
-pass, and the design is carried through placement. Clock tree, routing, GDS and
-the full sign-off run are open.
+The block is **not signed off**. The RTL is frozen and its outline fixed.
+Scan chains, clock trees and global routing are in place, but detailed
+routing has not completed yet, so there is no GDS and the full sign-off run
+has not been made. The picture shows the placement of run r03.
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure, with the run and commit that gave it.
+figure, with the run and commit that gave it. Commit c742672 is the RTL
+before the freeze, on which runs r01 to r09 were made.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Stream throughput | 0 stall cycles | 0 | `FIGURE stream_stall_cycles`, test=workload, commit c742672 |
-| Iteration at four lanes | 176 cycles | 172.75 | `FIGURE iteration_cycles`, test=workload, commit c742672 |
-| Offset lookup latency | 4 cycles | 4 | `FIGURE lookup_latency_cycles`, test=workload, commit c742672 |
-| Histogram fit read latency | 4 cycles | 4 | tests/unit/store, commit c742672 |
-| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64) | RTL, commit c742672 |
-| Setup at SS, 5% OCV | WNS >= 0 | +22.8 ps after placement, ideal clocks | run r03, commit 404c7bb |
-| Hold at SS and FF | WNS >= 0 | not measured | needs the clock tree |
-| SLVT share | at most 28% | 8.6% of placed cells | run r03, commit 404c7bb; before the clock tree |
+| Stream throughput | 0 stall cycles | 0 | `FIGURE stream_stall_cycles`, test=workload, frozen RTL |
+| Iteration at four lanes | 176 cycles | 172.75 | `FIGURE iteration_cycles`, test=workload, frozen RTL |
+| Offset lookup latency | 4 cycles | 4 | `FIGURE lookup_latency_cycles`, test=workload, frozen RTL |
+| Histogram fit read latency | 4 cycles | 4 | tests/unit/store, frozen RTL |
+| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check, run r09 |
+| Outline | 1.6:1 at 54% | 265.680 x 166.050 um core, 53.95% | synthesis of the frozen RTL |
+| Setup at SS, 5% OCV | WNS >= 0 | -60.5 ps on one endpoint (scan_in[5], func), every other endpoint met | flow at global routing, run r09, c742672 |
+| Hold at SS and FF | WNS >= 0 | +10.0 ps | flow at global routing, run r09, c742672 |
+| SLVT share | at most 28% | 8.3% of 134,372 logic cells | floorplan check at global routing, run r09 |
+| Keep-out contents | nothing on M1 to M7 | no cell, macro or grid shape; routing not yet judged | floorplan check, run r09 |
 | Static IR drop | 2.5% per rail | not measured | needs a routed layout |
-| Port budgets, skew | limits file | not measured | needs the clock tree |
+| Port budgets, skew | limits file | clk and ring_clk means 2.0 ps apart; two macro clock pins 51 and 53 ps after the mean | clock report at global routing, run r09 |
 | DRC, LVS | no error | not run | needs GDS |
 
 ## Using the repository
@@ -45,37 +49,60 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with the early sign-off run and the floorplan check (also on its bad input) |
+| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input), `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with the early sign-off run and the floorplan check (also on its bad input) |
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
-| `make signoff` | The whole sign-off run |
+| `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
+| `make signoff` | The flow to GDS, the whole sign-off run, and the project's own target checks |
+| `make scan-sim`, `make reset-sim`, `make own-checks` | The project's own checks: scan shift simulation, four-state reset simulation, layout, clock and power-window checks; each has a `-bad` target that must fail |
 
 The design is described in `doc/`: the design specification (floorplan and
 clocking), the interface specification (ports, registers, resets and every
 case in which two requests meet), the fit specification (bit-exact
 arithmetic and cycle table), the unit interfaces, the verification plan, the
 design review and the physical plan. `runs/` holds the table of flow runs
-and their records.
+and their records. The block is one flat level, so timing across a hierarchy
+does not apply.
 
 ## Status
 
 Closed:
 
-- Specification, unit interfaces and design review table.
-- Bit-exact reference model and its generated cases.
-- RTL of every unit at full size, with LANES = 4.
-- Constraints by mode, and the flow through placement on the designed
-  floorplan (core 265.7 x 166.1 um at 54% starting utilization) with placed
-  setup met at SS (run r03).
-- Top-level testbench in twelve runs, all passing. Coverage passes, and the
-  mutation check meets both bars (27 of 30 over all modules, 17 of 20 in
-  control logic on the default draw).
+- Specification, unit interfaces, design review table, bit-exact reference
+  model and its generated cases.
+- RTL of every unit at full size, with LANES = 4, now frozen. The last change
+  reads the histogram unit's slot table a cycle ahead, because every critical
+  path of runs r03 to r09 ran through that read (doc/physical.rst, section
+  3.1). Synthesis of the frozen RTL gives 128,574 cells and 23,630 um2 with
+  the macros.
+- Top-level testbench in twelve runs, all passing. Coverage passes. The
+  mutation check meets both bars on the frozen RTL (27 of 30 over all
+  modules, 16 of 20 in control logic).
+- Four-state reset simulation in Icarus: no control output unknown after
+  either reset, in three reset orders.
+- Scan: every flip-flop a scan flop, eight chains of 1,665 and 1,666 flops
+  stitched by placement with one lockup latch, port buffers at both ends. The
+  scan shift simulation passes on the netlist of run r09.
+- Clock trees with the SRAM clock pins on the register tree and every branch,
+  the ring tree included, balanced at its root (run r09).
+- Global routing without overflow, with setup and hold repaired at SS and FF
+  (run r09).
 
 Open, each listed in `signoff/pending` with its reason:
 
-- Scan stitching, clock trees, routing, GDS and every layout, timing and
-  deck check of the full sign-off run.
-- The synthesized design holds 128,785 cells (23,651 um2 with the macros)
-  against the planned 50,000, and 126,341 cells are placed (run r03). The
-  plan's cell figures were estimates, and the size check allows 150,000. The
-  M-step multipliers and the slot table are the largest excess.
+- Detailed routing: run r09 stopped with 27 "no path" errors at bank pins that
+  the row grid left off the M4 tracks. The banks now stand on track; the next
+  run (r10) restarts from the frozen RTL and had not reached detailed routing
+  at this commit.
+- GDS, the full sign-off run, and the own checks on the final layout (scan
+  shift on the routed netlist, keep-out wiring, skew on extracted parasitics,
+  the hottest window). The scripted ECO stage (`make flow-eco`) is written but
+  has not been run.
+- Two outer histogram banks have their clock pins 51 and 53 ps after the
+  register mean at SS (limit of the project's clock report 50 ps), because
+  the nearest register leaf is 40 um away.
+- Mutant 93 of the default draw (the `accept` condition of the slot state
+  write in `rlt_hist`) survives the top-level testbench since the
+  look-ahead read. The unit testbench of the histogram unit catches it.
+- The synthesized design holds 128,574 cells against the planned 50,000. The
+  plan's cell figures were estimates, and the size check allows 150,000.
