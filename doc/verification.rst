@@ -235,9 +235,12 @@ Refill                  Under ``MIN_SWEEPS`` 2, two rounds of two zero sweeps of
                         samples on all 32 slots, slots s and s + 16 on channel s. No fit
                         may follow the first sweep of a round. Each round writes its own
                         32 groups (0x380 and 0x3A0 upward).
-Order break             On every slot, steps 0 to 2, step 5 and then step 3 in the next
-                        beat. Step 3 must be counted in ``DISCARD_BUSY``, because the
-                        slot is still being cleared.
+Order break             On every slot, steps 0 to 2, step 5 and then step 3 in each of
+                        the next two beats. Both must be counted in ``DISCARD_BUSY``,
+                        because the slot is still being cleared. The first is judged on
+                        the entry forwarded from the break, and the second on the BUSY
+                        state that the break wrote into the slot table (Hameln-RLT Unit
+                        Interfaces, section 4).
 Discard                 On every slot, a discard after 8 of 64 six-beat samples. At least
                         one sample must be busy, and all 64 are counted once.
 Clears back to back     Order breaks on four channels in four cycles, so a clear waits
@@ -362,11 +365,3 @@ a copy follows the core is not checked.
 Capture cycles in scan mode and the order of the flops within a chain are not
 simulated.
 
-Since the look-ahead read of the slot table, an inverted ``accept`` in the
-condition of the slot state write of ``rlt_hist`` (mutant 93 of the sign-off
-command's default draw) no longer reaches the ports in any run. The missed
-write is hidden by the forwarded copy when the next event is of the same
-slot, and shows only when an accepted event is followed in the next cycle by
-an event of another slot, which no run produces. The histogram unit
-testbench catches it. With it, the default draw catches 27 of 30 mutants
-over all modules and 16 of 20 in control logic on the frozen RTL.

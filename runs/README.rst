@@ -28,9 +28,13 @@ r09    Scan enable tree before routing     Detailed route  -60.5       -0.06    
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
 tracks, port buffers on the scan chains, no external delay on the scan ports
-in func and the finer branch balance. It had not passed the clock tree
-stage when this table was written, and its figures will be recorded with its
-record.
+in func and the finer branch balance. Its synthesis gave 128,574 cells and
+23,630 um2, and its placement met setup by +2.0 ps and hold by +0.3 ps, with
+127,534 logic cells of which 7.3% SLVT. The look-ahead read moved the bin
+increment of the histogram unit from the head of the path list (-23.4 to
++4.5 ps in r07 and r08) to +19.6 ps, and the worst group is now the M-step
+product of ``rlt_fit`` (+2.0 ps, 28 levels). r10 had not left the clock tree
+stage when this table was written.
 
 r07 to r09 each lost their setup figure on one path only, the scan input of
 the chain head in the ring domain against the crossing bound of func (see
@@ -49,7 +53,7 @@ r03    128,785     23,651      265.7 x 166.1    126,341       8.6%
 r08    128,785     23,651      265.7 x 166.1    127,449       8.5%
 =====  ==========  ==========  ===============  ============  ===========
 
-The placement of r03 is shown in ``place.png``: cells in grey (LVT) and
+The placement of r10 is shown in ``place.png``: cells in grey (LVT) and
 orange (SLVT), macros in blue with their pin edge in red, the keep-out
 outlined in red.
 

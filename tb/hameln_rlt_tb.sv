@@ -2742,19 +2742,22 @@ module hameln_rlt_tb;
     commit();
   endtask
 
-  // A skipped step on every slot, followed in the next beat by the step that
-  // would have been expected. The slot is still being cleared then, so that
-  // sample is busy.
+  // A skipped step on every slot, followed in each of the next two beats by
+  // the step that would have been expected. The slot is still being cleared
+  // then, so both samples are busy. The first is judged on the entry that the
+  // break forwards, and only the second sees the BUSY state that the break
+  // wrote into the slot table.
   task automatic break_every_slot();
     for (int slot = 0; slot < 32; slot++) begin
       zero_samples(slot, slot % 16, 0, 2);
       queue_sample(slot, 5, slot % 16, 1, 0);
       queue_sample(slot, 3, slot % 16, 1, 0);
+      queue_sample(slot, 3, slot % 16, 1, 0);
       stream_drain();
     end
     count(SAMPLES_ACCEPTED, 32 * 3);
     count(DISCARD_ORDER, 32);
-    count(DISCARD_BUSY, 32);
+    count(DISCARD_BUSY, 2 * 32);
     wait_cycles(600);
     check_counters();
     expect_read(REG_IRQ_STATUS, 32'h1);

@@ -16,7 +16,9 @@ its own 100 MHz clock configures the engine.
 The block is **not signed off**. The RTL is frozen and its outline fixed.
 Scan chains, clock trees and global routing are in place, but detailed
 routing has not completed yet, so there is no GDS and the full sign-off run
-has not been made. The picture shows the placement of run r03.
+has not been made. The picture shows the placement of run r10 on the frozen
+RTL: LVT cells grey, SLVT orange, banks blue with their pin edge red, the
+keep-out outlined in red.
 
 ## Targets
 
@@ -77,7 +79,9 @@ Closed:
   the macros.
 - Top-level testbench in twelve runs, all passing. Coverage passes. The
   mutation check meets both bars on the frozen RTL (27 of 30 over all
-  modules, 16 of 20 in control logic).
+  modules, 17 of 20 in control logic). The order-break test now sends a
+  second busy step on every slot, which catches a dropped BUSY write that the
+  look-ahead read had hidden.
 - Four-state reset simulation in Icarus: no control output unknown after
   either reset, in three reset orders.
 - Scan: every flip-flop a scan flop, eight chains of 1,665 and 1,666 flops
@@ -101,8 +105,5 @@ Open, each listed in `signoff/pending` with its reason:
 - Two outer histogram banks have their clock pins 51 and 53 ps after the
   register mean at SS (limit of the project's clock report 50 ps), because
   the nearest register leaf is 40 um away.
-- Mutant 93 of the default draw (the `accept` condition of the slot state
-  write in `rlt_hist`) survives the top-level testbench since the
-  look-ahead read. The unit testbench of the histogram unit catches it.
 - The synthesized design holds 128,574 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
