@@ -10,7 +10,7 @@ from the clock tree on. From the clock tree on, the flow times ``scan_en``
 free, so shift paths are included. Overflow is that of global routing (an
 estimate of the placed design for r01 to r03). Area is the design area (cells
 and macros) and its share of the core. Runs r01 to r09 used the RTL of
-commit c742672.
+commit c742672, and r10 the frozen RTL.
 
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 Run    Change                              Stage           WNS ps      TNS ns    Hold ps   Overflow  DRC         Area um2
@@ -24,6 +24,7 @@ r06    Global route of r05                 Pin access      --          --       
 r07    Turned banks on M5 tracks           Pin access      -84.7       -0.12     +9.9      --        --          --
 r08    Upright offset banks                Global route    -64.9       -0.06     +9.9      --        --          --
 r09    Scan enable tree before routing     Detailed route  -60.5       -0.06     +10.0     0         27 errors   25,761 (58%)
+r10    Frozen RTL, banks on M4 tracks      Global route    +5.7        0         +10.0     0         --          25,414 (58%)
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -33,8 +34,10 @@ in func and the finer branch balance. Its synthesis gave 128,574 cells and
 127,534 logic cells of which 7.3% SLVT. The look-ahead read moved the bin
 increment of the histogram unit from the head of the path list (-23.4 to
 +4.5 ps in r07 and r08) to +19.6 ps, and the worst group is now the M-step
-product of ``rlt_fit`` (+2.0 ps, 28 levels). r10 had not left the clock tree
-stage when this table was written.
+product of ``rlt_fit`` (+2.0 ps, 28 levels). After the tree, setup and hold
+were met (+10.0 and +7.8 ps). The area in the table is that before the
+tree's repair. Global routing had no overflow and left setup at +5.7 ps and
+hold at +10.0 ps. r10 was in detailed routing when this table was written.
 
 r07 to r09 each lost their setup figure on one path only, the scan input of
 the chain head in the ring domain against the crossing bound of func (see
@@ -72,6 +75,8 @@ Records:
   enable that stalled the repair on global routes.
 - ``r09_detail_route.rst``: detailed routing finds no path from the banks'
   off-track pins.
+- ``r10_frozen_rtl.rst``: the frozen RTL through global routing, with every
+  flow figure met.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

@@ -34,8 +34,8 @@ before the freeze, on which runs r01 to r09 were made.
 | Histogram fit read latency | 4 cycles | 4 | tests/unit/store, frozen RTL |
 | Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check, run r09 |
 | Outline | 1.6:1 at 54% | 265.680 x 166.050 um core, 53.95% | synthesis of the frozen RTL |
-| Setup at SS, 5% OCV | WNS >= 0 | -60.5 ps on one endpoint (scan_in[5], func), every other endpoint met | flow at global routing, run r09, c742672 |
-| Hold at SS and FF | WNS >= 0 | +10.0 ps | flow at global routing, run r09, c742672 |
+| Setup at SS, 5% OCV | WNS >= 0 | +5.7 ps at global routing (flow estimate); r09 read -60.5 ps on one scan input, since fixed | flow, run r10 (frozen RTL) |
+| Hold at SS and FF | WNS >= 0 | +10.0 ps at global routing (flow estimate) | flow, run r10 (frozen RTL) |
 | SLVT share | at most 28% | 8.3% of 134,372 logic cells | floorplan check at global routing, run r09 |
 | Keep-out contents | nothing on M1 to M7 | no cell, macro or grid shape; routing not yet judged | floorplan check, run r09 |
 | Static IR drop | 2.5% per rail | not measured | needs a routed layout |
@@ -88,16 +88,16 @@ Closed:
   stitched by placement with one lockup latch, port buffers at both ends. The
   scan shift simulation passes on the netlist of run r09.
 - Clock trees with the SRAM clock pins on the register tree and every branch,
-  the ring tree included, balanced at its root (run r09).
+  the ring tree included, balanced at its root; setup and hold met by the
+  flow after the tree on the frozen RTL (run r10).
 - Global routing without overflow, with setup and hold repaired at SS and FF
-  (run r09).
+  and met by the flow's estimate (run r10).
 
 Open, each listed in `signoff/pending` with its reason:
 
 - Detailed routing: run r09 stopped with 27 "no path" errors at bank pins that
-  the row grid left off the M4 tracks. The banks now stand on track; the next
-  run (r10) restarts from the frozen RTL and had not reached detailed routing
-  at this commit.
+  the row grid left off the M4 tracks. The banks now stand on track, and run
+  r10 on the frozen RTL was in detailed routing at this commit.
 - GDS, the full sign-off run, and the own checks on the final layout (scan
   shift on the routed netlist, keep-out wiring, skew on extracted parasitics,
   the hottest window). The scripted ECO stage (`make flow-eco`) is written but
