@@ -37,7 +37,9 @@ increment of the histogram unit from the head of the path list (-23.4 to
 product of ``rlt_fit`` (+2.0 ps, 28 levels). After the tree, setup and hold
 were met (+10.0 and +7.8 ps). The area in the table is that before the
 tree's repair. Global routing had no overflow and left setup at +5.7 ps and
-hold at +10.0 ps. r10 was in detailed routing when this table was written.
+hold at +10.0 ps. Its detailed routing found a path for every net in the
+first pass (34,282 violations left to the later passes) and was in the
+second pass when this table was written.
 
 r07 to r09 each lost their setup figure on one path only, the scan input of
 the chain head in the ring domain against the crossing bound of func (see
@@ -80,3 +82,6 @@ Records:
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).
+A clean clone of commit 8f8b249, with an empty HOME, ran it in 38 minutes
+and passed, with the floorplan check and the early sign-off run on its own
+placement of the frozen RTL.

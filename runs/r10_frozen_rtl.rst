@@ -58,6 +58,15 @@ left every endpoint met::
     worst slack max 5.70
       final |  ...  |   10.006 |   0.000 | u_fit.mean_reg[1][12]$_DFFE_PP_/SI   (hold)
 
-Detailed routing started with twelve threads and was still in its first
-iteration when this record was written. Its result, GDS and the sign-off run
-on the final database remain open.
+Detailed routing started with twelve threads. Pin access found every pin,
+and the first pass ended after about 25 minutes with no "no path" error,
+where r09 had stopped with 27::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 24457 violations.
+    [INFO DRT-0199]   Number of violations = 34282.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was in its second pass when this record was written. Whether the
+violations converge, the GDS and the sign-off run on the final database
+remain open.

@@ -97,7 +97,9 @@ Open, each listed in `signoff/pending` with its reason:
 
 - Detailed routing: run r09 stopped with 27 "no path" errors at bank pins that
   the row grid left off the M4 tracks. The banks now stand on track, and run
-  r10 on the frozen RTL was in detailed routing at this commit.
+  r10 on the frozen RTL routed every net in its first detailed-routing pass
+  (34,282 violations left to the later passes). It was in the second pass at
+  this commit.
 - GDS, the full sign-off run, and the own checks on the final layout (scan
   shift on the routed netlist, keep-out wiring, skew on extracted parasitics,
   the hottest window). The scripted ECO stage (`make flow-eco`) is written but
