@@ -24,7 +24,7 @@ r06    Global route of r05                 Pin access      --          --       
 r07    Turned banks on M5 tracks           Pin access      -84.7       -0.12     +9.9      --        --          --
 r08    Upright offset banks                Global route    -64.9       -0.06     +9.9      --        --          --
 r09    Scan enable tree before routing     Detailed route  -60.5       -0.06     +10.0     0         27 errors   25,761 (58%)
-r10    Frozen RTL, banks on M4 tracks      Global route    +5.7        0         +10.0     0         --          25,414 (58%)
+r10    Frozen RTL, banks on M4 tracks      GDS             +9.5        0         +0.4      0         0           25,770 (58%)
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -37,15 +37,17 @@ increment of the histogram unit from the head of the path list (-23.4 to
 product of ``rlt_fit`` (+2.0 ps, 28 levels). After the tree, setup and hold
 were met (+10.0 and +7.8 ps). The area in the table is that before the
 tree's repair. Global routing had no overflow and left setup at +5.7 ps and
-hold at +10.0 ps. Its detailed routing found a path for every net in the
-first pass (34,282 violations left to the later passes) and was in the
-second pass when this table was written.
+hold at +10.0 ps. Detailed routing converged to no violation, and the final
+report on the flow's extraction reads setup +9.5 ps, TNS 0 and hold +0.4 ps.
+The GDS exists; the sign-off run on it has not been made yet.
 
 r07 to r09 each lost their setup figure on one path only, the scan input of
 the chain head in the ring domain against the crossing bound of func (see
 r08). r08's global route was stopped in its repair, so its figures are those
 of the clock tree stage. r09's detailed route stopped in its first iteration
 with 27 "no path" errors, so no DRC count exists yet.
+
+The r10 row gives the flow's final report on its own extraction.
 
 The synthesis and outline figures of the same runs are listed below.
 

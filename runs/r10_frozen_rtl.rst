@@ -67,6 +67,22 @@ where r09 had stopped with 27::
     [INFO DRT-0199]   Number of violations = 34282.
     [INFO DRT-0195] Start 1st optimization iteration.
 
-The run was in its second pass when this record was written. Whether the
-violations converge, the GDS and the sign-off run on the final database
-remain open.
+Detailed routing converged with no violation after 42 minutes at 40 GB::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Filler cells, extraction, the final report and the GDS followed. The flow's
+final report, on its own extraction with both corners, reads::
+
+    finish report_tns          tns max 0.00
+    finish report_worst_slack  worst slack max 9.53
+    finish report_checks -path_delay min   0.44 slack (MET)
+    Design area 25770 um^2 58% utilization.
+
+The flow's own drop analysis printed a worst-case drop of 79 mV on VDD, with
+its default currents and feed. It is not the sign-off analysis (1.5 mW per
+macro, workload activity, feed at the block pins) and is recorded only as a
+warning to be checked there. The GDS was written at 03:36, so the sign-off
+run on this database and the project's own checks on it were not made in
+this stop.

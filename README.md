@@ -14,9 +14,9 @@ its own 100 MHz clock configures the engine.
 ![Placement](runs/place.png)
 
 The block is **not signed off**. The RTL is frozen and its outline fixed.
-Scan chains, clock trees and global routing are in place, but detailed
-routing has not completed yet, so there is no GDS and the full sign-off run
-has not been made. The picture shows the placement of run r10 on the frozen
+Run r10 carried it through scan, clock trees and routing to GDS with no
+router violation, but the full sign-off run on that layout has not been
+made yet. The picture shows the placement of run r10 on the frozen
 RTL: LVT cells grey, SLVT orange, banks blue with their pin edge red, the
 keep-out outlined in red.
 
@@ -34,13 +34,13 @@ before the freeze, on which runs r01 to r09 were made.
 | Histogram fit read latency | 4 cycles | 4 | tests/unit/store, frozen RTL |
 | Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check, run r09 |
 | Outline | 1.6:1 at 54% | 265.680 x 166.050 um core, 53.95% | synthesis of the frozen RTL |
-| Setup at SS, 5% OCV | WNS >= 0 | +5.7 ps at global routing (flow estimate); r09 read -60.5 ps on one scan input, since fixed | flow, run r10 (frozen RTL) |
-| Hold at SS and FF | WNS >= 0 | +10.0 ps at global routing (flow estimate) | flow, run r10 (frozen RTL) |
+| Setup at SS, 5% OCV | WNS >= 0 | +9.5 ps, TNS 0 (flow's final report, its own extraction) | run r10, frozen RTL; not yet sign-off |
+| Hold at SS and FF | WNS >= 0 | +0.4 ps (flow's final report) | run r10, frozen RTL; not yet sign-off |
 | SLVT share | at most 28% | 8.3% of 134,372 logic cells | floorplan check at global routing, run r09 |
 | Keep-out contents | nothing on M1 to M7 | no cell, macro or grid shape; routing not yet judged | floorplan check, run r09 |
 | Static IR drop | 2.5% per rail | not measured | needs a routed layout |
 | Port budgets, skew | limits file | clk and ring_clk means 2.0 ps apart; two macro clock pins 51 and 53 ps after the mean | clock report at global routing, run r09 |
-| DRC, LVS | no error | not run | needs GDS |
+| DRC, LVS | no error | router: 0 violations; decks not run | run r10 |
 
 ## Using the repository
 
@@ -95,12 +95,9 @@ Closed:
 
 Open, each listed in `signoff/pending` with its reason:
 
-- Detailed routing: run r09 stopped with 27 "no path" errors at bank pins that
-  the row grid left off the M4 tracks. The banks now stand on track, and run
-  r10 on the frozen RTL routed every net in its first detailed-routing pass
-  (34,282 violations left to the later passes). It was in the second pass at
-  this commit.
-- GDS, the full sign-off run, and the own checks on the final layout (scan
+- Detailed routing converged to no violation in run r10, and its GDS was
+  written at the end of this stop. The sign-off run on it is next.
+- The full sign-off run, and the own checks on the final layout (scan
   shift on the routed netlist, keep-out wiring, skew on extracted parasitics,
   the hottest window). The scripted ECO stage (`make flow-eco`) is written but
   has not been run.
