@@ -39,6 +39,11 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # Functional mode: the scan flops and clock gates take D and the enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs carry no data here, because scan_en holds every SI
+# deselected. They are held constant so that they take no budget. scan_out
+# is gated by scan_en and stays low.
+set_case_analysis 0 [get_ports scan_in*]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
@@ -69,14 +74,6 @@ set_input_delay  {*}$outside -max 500 $lookup_in
 set_input_delay  {*}$outside -min 0   $lookup_in
 set_output_delay {*}$outside -max 500 $lookup_out
 set_output_delay {*}$outside -min 0   $lookup_out
-
-# Scan chain ends, clk. They carry no data in this mode, because scan_en
-# holds every SI deselected and the tester does not sample scan_out, so they
-# get no external delay, only so that no port is left unconstrained.
-set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Register ring and interrupt, ring_clk
 set ring_in  [get_ports {ring_in_valid ring_in_data*}]

@@ -107,3 +107,22 @@ foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock ring_c
 # so hold on these functional D pins is not a real check in shift. The SI
 # paths stay timed.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_capture_pins
+
+# ----------------------------------------------------------------------------
+# Core to ring capture
+# ----------------------------------------------------------------------------
+
+# The same holds the other way: the ring registers that capture the status
+# mirror and the handshake levels from clk registers take SI in shift, so
+# hold on their functional D pins is not a real check either. Only D pins of
+# ring_clk scan flops are named; their SI pins and the lockup latches stay
+# timed. The scan shift simulation shifts every chain, these flops
+# included, with scan_en at 1.
+set ring_d_pins {}
+foreach register $ring_registers {
+    if {![string match SDFH* [get_property $register ref_name]]} {
+        continue
+    }
+    lappend ring_d_pins [get_pins -of_objects $register -filter "lib_pin_name == D"]
+}
+set_false_path -hold -from [get_clocks clk] -to $ring_d_pins

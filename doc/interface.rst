@@ -62,7 +62,7 @@ Port                        Dir    Width  Clock     Function
 ``irq``                     out    1      ring_clk  Interrupt, level, active high
 ``scan_en``                 in     1      --        Scan shift enable, 0 in functional mode
 ``scan_in``                 in     8      --        Scan chain inputs
-``scan_out``                out    8      --        Scan chain outputs, 0 until stitching
+``scan_out``                out    8      --        Scan chain outputs, 0 while ``scan_en`` is 0
 ==========================  =====  =====  ========  ==========================================
 
 ``s_axis_tuser`` is split into the fields below. Bits 31:15 are ignored.

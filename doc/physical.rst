@@ -295,17 +295,18 @@ Ports                                   Mode    Clock       Max ps
 ======================================  ======  ==========  =========
 ``s_axis_*`` in and out                 func    clk         400
 ``lookup_*`` in and out                 func    clk         500
-``scan_in``, ``scan_out``               func    clk         0
 ``ring_in_*``, ``ring_out_*``, ``irq``  both    ring_clk    4500
 ``scan_*``, ``s_axis_*``, ``lookup_*``  shift   clk         4000
 ``rst_n``, ``ring_rst_n``               both    own clock   0, then bounded
 ======================================  ======  ==========  =========
 
 The scan ports carry no data in func, because ``scan_en`` holds every SI
-deselected and the tester does not sample ``scan_out``. They get an external
-delay of 0 there, only so that no port is left without a delay and
-``check_setup`` stays clean. With the stream's 400 ps budget, the chain head
-in the ring domain missed the 1 ns crossing bound by 60 ps (run r09).
+deselected. ``scan_in`` is held at 0 by case analysis there, and ``scan_out``
+is gated by ``scan_en``, so both take no budget in func. The first sign-off
+run (r10) failed the external delay of 0 that they had before, since the
+limits give scan ports a budget in shift only. The flow itself releases
+``scan_in`` with no external delay, so the hold paths into the chain heads
+are repaired.
 
 8.3 Exceptions
 --------------
@@ -322,7 +323,10 @@ both   The same bound from ``rst_n`` and               Asynchronous resets into 
        ``ring_rst_n``                                  synchronizers.
 shift  ``set_false_path -hold`` from ring_clk to the   The scan flop keeps a hold arc on D although
        D pins of clk registers fed by ring_clk         ``scan_en`` selects SI. The SI paths stay timed.
+shift  ``set_false_path -hold`` from clk to the D      The same, for the ring registers that capture
+       pins of ring_clk scan flops                     the status mirror and the handshake levels.
 both   ``set_case_analysis`` on ``scan_en``            0 in func, 1 in shift.
+func   ``set_case_analysis 0`` on ``scan_in``          SI is deselected, so the inputs carry no data.
 =====  ==============================================  ================================================
 
 The shift-mode hold exception finds its pins by query: every endpoint in the
@@ -330,6 +334,13 @@ fanout of a ring_clk register output whose library pin is D and whose
 register is not clocked by ring_clk. It therefore follows the scan flops and
 their names. The query starts from the ring registers, because the timer
 passes no clock through a clock gate whose SE is held at 1.
+
+The first whole sign-off run (r10) found the second direction missing: 177
+endpoints at FF, all of them D pins of ring registers fed by
+``u_core_regs`` (the status mirror, ``mirror_req``, ``cmd_ack`` and
+``mirror_config_valid``), missed hold in shift by up to 17 ps. That exception
+names the D pins of every ring_clk scan flop and cuts hold only from clk, so
+the lockup latches and SI pins stay timed.
 
 The flow writes each stage's SDC as a copy of the project file, because
 OpenSTA's ``write_sdc`` drops the derates and the case analysis.
@@ -366,9 +377,10 @@ one lockup latch (``DLLx1``, instance ``scan_lockup_6``). The latch is
 clocked by ring_clk and is open while ring_clk is low, so the first clk flop
 takes the ring data half a shift cycle after it left. A chain never ends on
 a synchronizer's first stage. The tie cells that held ``scan_out`` low in
-the RTL are removed. Each chain starts and ends in a ``BUFx2`` placed at its
-port, so the first flop is not driven from the pin and the last flop does not
-drive the wire to the south edge itself.
+the RTL are removed. Each chain starts in a ``BUFx2`` and ends in an
+``AND2x2`` with ``scan_en``, both placed at the port, so the first flop is not
+driven from the pin, the last flop does not drive the wire to the south edge
+itself, and ``scan_out`` stays low in func.
 
 ``scan_en`` reaches all 13,329 scan flops and clock gates. It is held
 constant by case analysis until the clock tree, so repair passes it by.
@@ -384,8 +396,14 @@ The tree builder makes one tree for the ungated registers of clk, one below
 each clock gate (ingest, lanes) and one for ring_clk, with ``BUFx4``,
 ``BUFx8`` and ``BUFx12`` and clock wires estimated on M5. The macro clock
 pins are held off the net while the tree is built, so that the builder makes
-no separate macro tree, and each then joins the leaf of the register tree
-that is nearest to it and has the same clock gates above it.
+no separate macro tree. A macro clock pin loads 25 fF, as much as about fifty
+register clock pins, so each macro then gets a ``BUFx16f`` of its own beside
+its clock pin, fed from the net one level above the register leaves: the
+input net of the nearest leaf buffer with the same clock gates above it.
+Hung on the leaf itself, the pins came 40 to 60 ps after the register mean at
+SS, and one leaf that drove two offset banks broke the 60 ps clock slew limit
+at TT on seven registers (r10). With the buffers, the estimate after the tree
+put every macro pin within 28 ps of the register mean (r11).
 
 ``cts_post.tcl`` then delays each branch at its root by ``BUFx4`` stages of
 about 26 ps, while a stage brings its mean insertion at SS nearer to that of

@@ -434,7 +434,7 @@ def clock_root(inst):
 
 
 def scan_stops(net):
-    """Next SI pins or scan_out ports of a net, through buffers and the lockup latch."""
+    """Next SI pins or scan_out ports of a net, through buffers, gates and the lockup latch."""
     stops = []
     latches = []
     pending = [net]
@@ -453,7 +453,7 @@ def scan_stops(net):
             inst = iterm.getInst()
             master = inst.getMaster().getName()
             pin = iterm.getMTerm().getName()
-            if master.startswith(("BUF", "INV")) and pin == "A":
+            if master.startswith(("BUF", "INV", "AND2")) and pin == "A":
                 output = inst.findITerm("Y").getNet()
             elif master.startswith("DLL") and pin == "D":
                 latches.append(inst)

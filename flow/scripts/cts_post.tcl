@@ -9,9 +9,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro clock pin joins the leaf net nearest to it among those from the
-# same clock port behind the same clock gates, so it sees the latency of the
-# registers beside it. clock_branch comes from scan_stitch.tcl.
+# A macro clock pin loads 25 fF, as much as about fifty register clock pins.
+# Hung on a register leaf net it came 40 to 60 ps after the registers (r10),
+# so each macro gets a BUFx16f of its own beside its clock pin, fed from the
+# net one level above the leaf nets: the nearest leaf buffer's input, among
+# the leaves from the same clock port behind the same clock gates.
+# clock_branch comes from scan_stitch.tcl.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
@@ -29,6 +32,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set macro_buffers 0
 foreach entry $::sram_clocks {
     lassign $entry inst_name net_name
     set inst  [$block findInst $inst_name]
@@ -53,20 +57,40 @@ foreach entry $::sram_clocks {
     if {$best eq ""} {
         utl::error FLW 921 "no register leaf for the clock of $inst_name"
     }
-    $pin connect $best
-    utl::info FLW 922 [format "cts_post: %s clock on %s, driver %.1f um away" \
-        $inst_name [$best getName] [expr {double($best_distance) / $dbu}]]
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        utl::error FLW 926 "leaf [$best getName] has no driven input net"
+    }
+    # The buffer is made in the database itself: the stock script has
+    # estimated parasitics by now, and insert_buffer then stops (EST-0104).
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set macro_box [$inst getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$box xMin] - [$master getWidth] - $dbu / 2}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $dbu / 2}]
+    }
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_buffers]
+    set buffer_net [odb::dbNet_create $block macro_clock_net_$macro_buffers]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    $buffer setLocation $buffer_x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+    utl::info FLW 922 [format "cts_post: %s clock buffered from %s, leaf driver %.1f um away" \
+        $inst_name [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Timing with the built tree
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the tree, so the constraints are read again. Scan
-# enable stays free in the flow, so the shift paths get their hold repair.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+# Port budgets follow the tree, so the constraints are read again, with
+# scan_en and scan_in free for the shift paths' hold repair.
+source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -10,3 +10,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 # Scan enable stays free in the flow, so shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
+
+# The scan inputs are released too, with no external delay against the mean
+# clock arrival, so the hold paths into the chain heads are repaired.
+unset_case_analysis [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]

@@ -167,13 +167,24 @@ proc free_output {block name} {
     return $bterm
 }
 
-proc port_buffer {block name input output bterm} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+proc port_buffer {block name input output bterm {enable ""}} {
+    set master [expr {$enable eq "" ? "BUFx2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$buffer findITerm A] connect $input
+    if {$enable ne ""} {
+        [$buffer findITerm B] connect $enable
+    }
     [$buffer findITerm Y] connect $output
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMax]
     $buffer setPlacementStatus PLACED
+}
+
+# Each scan_out is gated by scan_en, so it stays low in func and takes no
+# budget there.
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 914 "scan_en is not connected"
 }
 
 set lockups 0
@@ -227,11 +238,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # Port buffers at both ends, placed at the pins
+    # Port buffer at the input, scan_en gate at the output, placed at the pins
     set output [free_output $block "scan_out\[$chain\]"]
-    set output_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    set output_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     $output connect $output_net
-    port_buffer $block "scan_out_buffer_$chain" $previous $output_net $output
+    port_buffer $block "scan_out_gate_$chain" $previous $output_net $output $scan_enable
     utl::info FLW 912 "scan_stitch: chain $chain has $position flops"
 }
 
