@@ -63,12 +63,19 @@ export PRE_SYNTH_TCL   = $(FLOW_SCRIPTS)/keep_sdc.tcl
 # bits, which yosys lists as memories before it maps them to gates.
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# Register arrays become flip-flops word by word, under the RTL's names.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memory.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 export FLOORPLAN_UTILIZATION  = 0.54
 export FLOORPLAN_ASPECT       = 1.6
+
+# Core fixed at RTL freeze (synthesis of r10), so later synthesis changes
+# move no pin, bank or strap.
+export CORE_SIZE              = 265.680 166.050
 export KEEPOUT_SIZE           = 20
 export HIST_KEEPOUT_CLEARANCE = 10
 export LOOKUP_GAP             = 30
@@ -128,6 +135,7 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/read_constraints.tcl
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 
 $(STAGE_RESULTS)/1_synth.odb: $(FLOW_SCRIPTS)/keep_sdc.tcl $(FLOW_SCRIPTS)/set_rc.tcl
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_SCRIPTS)/synth_memory.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/floorplan.tcl \
     $(FLOW_SCRIPTS)/scan_swap.tcl $(SDC_FILE)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl

@@ -35,6 +35,12 @@ set aspect      $::env(FLOORPLAN_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+puts "outline: estimate      [format %7.3f $core_width] x [format %7.3f $core_height] um"
+
+# A frozen core size wins over the estimate.
+if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 
 # Margins of four rows and the same ratio keep the die at the core's aspect.
 set margin_y [expr {4 * $row_height}]
