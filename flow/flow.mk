@@ -75,13 +75,20 @@ flow-finish: flow-route
 # ECO
 # ----------------------------------------------------------------------------
 
-# One repair round on the routed base database, written as the routed stage
-# of the eco variant, which then runs the stock final stages.
+# One repair round on the routed base database, with extracted parasitics,
+# written as the routed stage of the eco variant, which then runs the stock
+# final stages. Sign-off reads the eco variant's final views.
 ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/eco
-ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_MAKE))
+ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_ROUTE_MAKE))
 
-.PHONY: flow-eco
-flow-eco: flow-route
+.PHONY: flow-eco flow-eco-views
+flow-eco: flow-finish
+	$(MAKE) --no-print-directory flow-eco-views
+
+flow-eco-views: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
+    $(FLOW_ROOT)/flow/scripts/read_constraints.tcl $(FLOW_ROOT)/constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
@@ -137,3 +144,13 @@ flow-picture:
 	mkdir -p $(FLOW_REPORTS)
 	openroad -python -exit $(FLOW_ROOT)/flow/scripts/picture.py -- \
 	    $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place.png 800
+
+# runs/layout.png is this picture of the final GDS, copied by hand. The
+# Python must have the klayout module.
+PYTHON_EXE ?= python3
+
+.PHONY: flow-layout-picture
+flow-layout-picture:
+	mkdir -p $(FLOW_REPORTS)
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py \
+	    $(ECO_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png 900

@@ -27,20 +27,67 @@ report_tns -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move, so the routing of the rest stands.
+# Only new and resized cells move: every other cell is locked around the
+# legalisation, so the routing of the rest stands. Nets whose pins changed
+# lose their wires and are routed again.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -verbose
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+utl::info FLW 941 "eco: [llength $changed] new or resized cells, [llength $locked] cells locked"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+set touched [dict create]
+set destroyed 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+}
+utl::info FLW 942 "eco: [dict size $touched] nets touched, $destroyed of them still had wires, which were removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# With nothing changed, the routing stands as it is.
+if {[llength $changed]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
