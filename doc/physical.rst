@@ -26,8 +26,9 @@ removing its results.
 =====================  ==========================  ==================================================
 Stage                  Hook                        Work
 =====================  ==========================  ==================================================
-Synthesis              ``keep_sdc.tcl``            Yosys at the slow corner, SDC passed on as is
-Floorplan              ``outline.tcl``             Die and core from the synthesized area
+Synthesis              ``synth_memory.tcl``        Register arrays to flops under their RTL names
+                       ``keep_sdc.tcl``            Yosys at the slow corner, SDC passed on as is
+Floorplan              ``outline.tcl``             Die and core, the core fixed at RTL freeze
                        ``floorplan.tcl``           Keep-out, tie cells unplaced, scan flop swap
 Macro placement        ``macros.tcl``              Eight banks placed, legality checked
 Taps                   ``tapcell.tcl``             Rows cut at the keep-out, taps, short rows removed
@@ -38,11 +39,11 @@ Pin placement          ``pins.tcl``                Port edges
 Repair                 ``place_repair.tcl``        Setup repair before legalization
 Detailed placement     ``place_report.tcl``        Paths, slack, cell mix, supply check again
 Clock tree             ``cts_pre.tcl``             Scan stitching, macro clock pins held off
-                       ``cts_post.tcl``            Macro clocks on leaves, branch balance, repair
+                       ``cts_post.tcl``            Macro clock buffers, branch balance, repair
 Global route           ``grt_pre.tcl``             Project SDC again, ``scan_en`` buffer tree
 Detailed route         (stock)                     M2 to M7, antenna repair
 Fill and final         ``read_constraints.tcl``    Filler cells, extraction, reports, GDS
-ECO                    ``eco.tcl``                 Repair round on the routed database
+ECO                    ``eco.tcl``                 Repair of misses on the extracted routed database
 =====================  ==========================  ==================================================
 
 The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
@@ -61,6 +62,8 @@ Target                      Work
 ``flow-route``              Through detailed routing and filler cells
 ``flow-finish``             Extraction, final reports and GDS
 ``flow-eco``                ECO round on the routed database, as variant eco
+                            (its routing does not converge yet)
+``flow-layout-picture``     Picture of the final GDS (``runs/layout.png``)
 ``flow-clean-STAGE``        Removes the results of synth, floorplan or place
 ``flow-congestion``         Global route of a copy, track use at the keep-out
 ``flow-picture``            Placement picture
@@ -114,6 +117,11 @@ core is inset by four rows (1.08 um) at the top and bottom and by 32 sites
 keeps the core's aspect ratio. The script prints every figure below.
 
 The RTL is frozen (section 3.1), and the outline below is fixed from it.
+``CORE_SIZE`` in ``flow/config.mk`` holds the core at that size, and the
+script then prints its own estimate beside it. From run r12 on, synthesis
+maps register arrays word by word (section 9), which gives 15,328.7 um2 of
+cells. The estimate would then lose a row (265.248 x 165.780 um), and the
+fixed core starts at 53.85%.
 
 =============================  ==================  =======================================
 Quantity                       Value               Note
@@ -354,6 +362,14 @@ placed setup slack was -337 ps. The ``ABC_AREA`` script maps for delay and
 gave +23 ps, for 3% more synthesized area. The runs and their figures are in
 ``runs/``.
 
+Yosys reads every unpacked array as a memory. Its memory passes widened small
+arrays, so a flop named ``u_core_regs.counter[1][0]`` held a bit of
+``counter[4]``, and moved registered reads onto the read address, so their
+flops lost their names. Sign-off's rtl check could then pair 658 RTL
+registers with none of the netlist (run r10). ``synth_memory.tcl`` maps every
+array to flops word by word before those passes, and the synthesis netlist
+passed the rtl check (run r12).
+
 Placement uses a target density of 0.62, timing-driven and routability-driven
 global placement, and a setup repair of every violating endpoint before
 legalization, which the stock flow leaves to the clock tree stage.
@@ -479,7 +495,8 @@ Target                          Script                      Pass condition
 Floorplan, keep-out, pins,      ``check_floorplan.py``      Section 12, with ``--odb`` on the final database:
 macros, kit copy, chains                                    no signal wire or via in the keep-out on M1 to M7,
                                                             no grid or fill shape on any layer, chains followed
-                                                            through buffers and the lockup latch, none ending on
+                                                            through buffers, the scan_en gate and the lockup
+                                                            latch, none ending on
                                                             a synchronizer's first stage
 SLVT share                      ``check_floorplan.py``      SLVT at most 28% of the logic cells (taps, fill and
                                                             decap excluded)

@@ -77,7 +77,8 @@ flow-finish: flow-route
 
 # One repair round on the routed base database, with extracted parasitics,
 # written as the routed stage of the eco variant, which then runs the stock
-# final stages. Sign-off reads the eco variant's final views.
+# final stages. Its detailed route treats the whole design again and did not
+# converge (r11, r12), so sign-off still reads the base variant.
 ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/eco
 ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_ROUTE_MAKE))
 
@@ -153,4 +154,4 @@ PYTHON_EXE ?= python3
 flow-layout-picture:
 	mkdir -p $(FLOW_REPORTS)
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py \
-	    $(ECO_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png 900
+	    $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png 900

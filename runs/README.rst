@@ -10,7 +10,8 @@ from the clock tree on. From the clock tree on, the flow times ``scan_en``
 free, so shift paths are included. Overflow is that of global routing (an
 estimate of the placed design for r01 to r03). Area is the design area (cells
 and macros) and its share of the core. Runs r01 to r09 used the RTL of
-commit c742672, and r10 the frozen RTL.
+commit c742672, and r10 to r12 the frozen RTL. The sign-off figures of r10
+and r12 are in their records.
 
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 Run    Change                              Stage           WNS ps      TNS ns    Hold ps   Overflow  DRC         Area um2
@@ -25,6 +26,8 @@ r07    Turned banks on M5 tracks           Pin access      -84.7       -0.12    
 r08    Upright offset banks                Global route    -64.9       -0.06     +9.9      --        --          --
 r09    Scan enable tree before routing     Detailed route  -60.5       -0.06     +10.0     0         27 errors   25,761 (58%)
 r10    Frozen RTL, banks on M4 tracks      GDS             +9.5        0         +0.4      0         0           25,770 (58%)
+r11    Macro clock buffers, scan ports     Global route    +10.2       0         +9.9      0         --          --
+r12    Arrays mapped in synthesis          GDS             +8.8        0         -2.7      0         0           25,603 (58%)
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -48,6 +51,22 @@ of the clock tree stage. r09's detailed route stopped in its first iteration
 with 27 "no path" errors, so no DRC count exists yet.
 
 The r10 row gives the flow's final report on its own extraction.
+
+r11 took the fixes that the first whole sign-off run (on r10) called for:
+its own clock buffer for each macro, ``scan_in`` held constant and
+``scan_out`` gated by ``scan_en`` in func, and hold cut in shift from clk to
+the ring registers' D pins. It was stopped after global routing, where the
+table's figures come from (the clock tree stage), when the synthesis fix of
+r12 arrived. r12 maps register arrays word by word before synthesis, so that
+the netlist's flops carry the RTL's names, and keeps the frozen core. Its
+final report misses hold by 2.7 ps on one scan input into its chain head.
+
+``signoff.csv`` holds the main figures of the whole sign-off run on r12. It
+is written by ``signoff run signoff/hameln_rlt.toml --record``, and later
+runs are compared with it.
+
+The routed layout of r12 is shown in ``layout.png`` (M2 to M7 filled, the M8
+and M9 supply mesh as outlines), drawn by ``make flow-layout-picture``.
 
 The synthesis and outline figures of the same runs are listed below.
 
@@ -79,8 +98,12 @@ Records:
   enable that stalled the repair on global routes.
 - ``r09_detail_route.rst``: detailed routing finds no path from the banks'
   off-track pins.
-- ``r10_frozen_rtl.rst``: the frozen RTL through global routing, with every
-  flow figure met.
+- ``r10_frozen_rtl.rst``: the frozen RTL to GDS, and the first whole
+  sign-off run.
+- ``r11_macro_clocks.rst``: macro clock buffers, inert scan ports, and the
+  ECO trial on r10.
+- ``r12_array_names.rst``: register arrays mapped before synthesis, the run
+  to GDS and its sign-off run.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

@@ -10,8 +10,8 @@ OWN_PLATFORM  := $(OWN_ROOT)/build/platform/asap7
 OWN_CASES     := $(OWN_ROOT)/tests/cases
 FLOW_HOME     ?= /opt/orfs/flow
 
-ODB           ?= $(OWN_ROOT)/build/flow/results/asap7/hameln_rlt/eco/6_final.odb
-SPEF          ?= $(OWN_ROOT)/build/flow/results/asap7/hameln_rlt/eco/6_final.spef
+ODB           ?= $(OWN_RESULTS)/6_final.odb
+SPEF          ?= $(OWN_RESULTS)/6_final.spef
 SIGNOFF_OUT   ?= $(OWN_ROOT)/build/signoff/hameln_rlt
 BAD_ODB       ?= $(ODB)
 BAD_SPEF      ?= $(SPEF)

@@ -36,10 +36,15 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Only endpoints that miss on the extracted layout are repaired, so a
+# layout that meets timing passes through unchanged. ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN (ps) widen the repair.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -verbose
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
 set locked {}
 set changed {}
