@@ -88,3 +88,10 @@ max = 0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: core 265.680 x 166.050 um (1.6:1) at 54% starting
+# utilization of the frozen RTL, die 269.136 x 168.210 um
+[[goal]]
+figure = "die_area_um2"
+min = 45270
+max = 45273
