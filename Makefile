@@ -60,7 +60,7 @@ signoff-function:
 # The whole sign-off from a clean checkout: the flow to GDS, the command,
 # then the project's own target checks. Every part runs, and any failure
 # fails the target.
-signoff: flow-finish
+signoff: flow-eco
 	status=0; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-targets || status=1; \

@@ -75,12 +75,16 @@ flow-finish: flow-route
 # ECO
 # ----------------------------------------------------------------------------
 
-# One repair round on the routed base database, with extracted parasitics,
+# One repair round on the routed base database with extracted parasitics,
 # written as the routed stage of the eco variant, which then runs the stock
-# final stages. Its detailed route treats the whole design again and did not
-# converge (r11, r12), so sign-off still reads the base variant.
+# final stages. Extraction runs in a session of its own, and the changed
+# nets are routed in a third session that holds every other net as it was.
+# ECO_BASE may name another routed result (5_route.odb and 5_route.sdc).
+ECO_BASE    ?= $(FLOW_RESULTS)
 ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/eco
-ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_ROUTE_MAKE))
+ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_MAKE))
+ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_rc.tcl eco_extract.tcl \
+                   eco_route.tcl eco_clock.tcl port_buffers.tcl read_constraints.tcl)
 
 .PHONY: flow-eco flow-eco-views
 flow-eco: flow-finish
@@ -88,11 +92,11 @@ flow-eco: flow-finish
 
 flow-eco-views: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
-    $(FLOW_ROOT)/flow/scripts/read_constraints.tcl $(FLOW_ROOT)/constraints/func.sdc
+$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_MAKE) do-finish
 	$(ECO_MAKE) do-gds

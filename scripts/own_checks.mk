@@ -10,9 +10,13 @@ OWN_PLATFORM  := $(OWN_ROOT)/build/platform/asap7
 OWN_CASES     := $(OWN_ROOT)/tests/cases
 FLOW_HOME     ?= /opt/orfs/flow
 
-ODB           ?= $(OWN_RESULTS)/6_final.odb
-SPEF          ?= $(OWN_RESULTS)/6_final.spef
+OWN_FINAL     := $(OWN_ROOT)/build/flow/results/asap7/hameln_rlt/eco
 SIGNOFF_OUT   ?= $(OWN_ROOT)/build/signoff/hameln_rlt
+
+# The final database is the ECO stage's, and its parasitics are sign-off's
+# own extraction, which has the via resistances that the flow's lacks.
+ODB           ?= $(OWN_FINAL)/6_final.odb
+SPEF          ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 BAD_ODB       ?= $(ODB)
 BAD_SPEF      ?= $(SPEF)
 
@@ -137,3 +141,15 @@ own-bad-hottest-window:
 	@grep -E '^pass|checks passed' $(OWN_BUILD)/hottest_window/good.log
 	$(call own_expect_fail,hottest_window,bad,$(OWN_WINDOW) --power $(OWN_BUILD)/hottest_window/bad.tsv,hottest window)
 	$(call own_expect_fail,hottest_window,header,$(OWN_WINDOW) --power $(OWN_CASES)/hottest_window/unknown_header.tsv,unknown header)
+
+# ----------------------------------------------------------------------------
+# Power density picture
+# ----------------------------------------------------------------------------
+
+# runs/power_density.png is this picture of the final database, copied by
+# hand after a sign-off run.
+.PHONY: power-density
+power-density:
+	@mkdir -p $(OWN_BUILD)/power_density
+	$(OWN_PYTHON) $(OWN_ROOT)/scripts/power_density.py -- --power $(SIGNOFF_OUT)/power/instances.tsv \
+	    --odb $(ODB) --out $(OWN_BUILD)/power_density --run $(or $(RUN),final)

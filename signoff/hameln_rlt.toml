@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/hameln_rlt/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hameln_rlt/base/6_final.odb"
-gds   = "build/flow/results/asap7/hameln_rlt/base/6_final.gds"
+odb   = "build/flow/results/asap7/hameln_rlt/eco/6_final.odb"
+gds   = "build/flow/results/asap7/hameln_rlt/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,105 +1,393 @@
 # ============================================================================
-# eco.tcl : timing repair round on the routed database
+# eco.tcl : repair round on the extracted routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
 source [file join [file dirname [info script]] read_constraints.tcl]
+source [file join [file dirname [info script]] eco_rc.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+write_def $::env(RESULTS_DIR)/eco_in.def
+
+proc eco_env {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+proc eco_report {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+        set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        utl::info FLW 987 [format "eco %-6s %-4s setup %7.1f ps  hold %7.1f ps" \
+            $stage $corner $setup $hold]
+    }
+    set report $::env(REPORTS_DIR)/5_4_eco_${stage}_drv.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set file [open $report]
+    set count [regexp -all {VIOLATED} [read $file]]
+    close $file
+    utl::info FLW 988 "eco $stage: $count slew, capacitance and fanout violations ($report)"
+}
+
+# Master, place and connections of each cell, to find what the repair changed
+proc eco_cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+}
+
+# Routing text of each net in a DEF written by OpenROAD, keyed by net name
+proc eco_def_routes {file_name} {
+    set routes [dict create]
+    set file [open $file_name]
+    set inside 0
+    set name ""
+    set text ""
+    while {[gets $file line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)} $line -> next]} {
+            set name $next
+            set text ""
+        }
+        set start [string first "+ ROUTED" $line]
+        if {$start >= 0 || $text ne ""} {
+            append text " " [string trim [string range $line [expr {max($start, 0)}] end]]
+        }
+        if {[string index [string trimright $line] end] eq ";"} {
+            dict set routes $name [string trimright [string trim $text] " ;"]
+            set text ""
+        }
+    }
+    close $file
+    return $routes
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_in.spef
+# eco_extract.tcl extracts in a session of its own, because extraction
+# rewrites the wires that this session keeps. Nets that the repair creates
+# or changes lose their SPEF values and are estimated from placement. The
+# source is named without estimating, which would overwrite the SPEF, and
+# detailed_routing as the source stops on the stale global routes (RSZ-0074).
 read_spef -corner slow $::env(RESULTS_DIR)/eco_in.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco_in.spef
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+est::set_parasitics_src placement
+eco_report before
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move: every other cell is locked around the
-# legalisation, so the routing of the rest stands. Nets whose pins changed
-# lose their wires and are routed again.
-set block [ord::get_db_block]
-set masters [dict create]
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [eco_cell_state $inst]
 }
-
-# Only endpoints that miss on the extracted layout are repaired, so a
-# layout that meets timing passes through unchanged. ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN (ps) widen the repair.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
+# Ring trim and port buffers
+source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# On r12 with sign-off's own SPEF, port paths read up to 16.6 ps better for
+# setup and 12.8 ps worse for hold here than at sign-off (their mean-arrival
+# budgets are taken with both corners loaded) and register paths the same, so
+# setup keeps 20 ps and hold the 5 ps that flat timing at a top can take.
+# Slews and loads are sign-off's own, so 5% covers the placement estimate of
+# the repaired nets.
+set setup_margin [eco_env ECO_SETUP_MARGIN 20]
+set hold_margin  [eco_env ECO_HOLD_MARGIN 5]
+set slew_margin  [eco_env ECO_SLEW_MARGIN 5]
+set cap_margin   [eco_env ECO_CAP_MARGIN 5]
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# ----------------------------------------------------------------------------
+# Changed cells and nets
+# ----------------------------------------------------------------------------
+
+set changed_insts {}
+set changed_nets [dict create]
 set locked {}
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    set state [eco_cell_state $inst]
+    if {[dict exists $before $name]} {
+        set previous [dict get $before $name]
+        dict unset before $name
+        if {[lrange $previous 0 2] eq [lrange $state 0 2]} {
+            foreach old_net [lindex $previous 3] new_net [lindex $state 3] {
+                if {$old_net ne $new_net} {
+                    dict set changed_nets $old_net 1
+                    dict set changed_nets $new_net 1
+                }
+            }
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
         }
-    } else {
-        lappend changed $inst
+    }
+    lappend changed_insts $inst
+    foreach net [lindex $state 3] {
+        dict set changed_nets $net 1
     }
 }
-utl::info FLW 941 "eco: [llength $changed] new or resized cells, [llength $locked] cells locked"
+
+# Cells that the repair removed leave their nets changed too.
+set removed 0
+dict for {name state} $before {
+    if {[lindex $state 0] ni $::env(FILL_CELLS)} {
+        incr removed
+    }
+    foreach net [lindex $state 3] {
+        dict set changed_nets $net 1
+    }
+}
+
+# Only new and resized cells move. Every other cell is locked around the
+# legalisation, so the wiring of the rest stays where it is.
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-set touched [dict create]
-set destroyed 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        dict set touched [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
+# Nets that the repair left without wires count as changed as well.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set changed_nets [$net getName] 1
     }
 }
-utl::info FLW 942 "eco: [dict size $touched] nets touched, $destroyed of them still had wires, which were removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# ----------------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------------
-
-# With nothing changed, the routing stands as it is.
-if {[llength $changed]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {[info exists ::eco_touched_nets]} {
+    foreach name $::eco_touched_nets {
+        dict set changed_nets $name 1
+    }
 }
+dict unset changed_nets ""
+
+set route_nets {}
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        dict unset changed_nets $name
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend route_nets $name
+}
+utl::info FLW 989 "eco: [llength $changed_insts] cells new, resized or moved, $removed removed,\
+    [llength $route_nets] nets to route"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# The router in this session would read every held wire as its own and rip
+# up the block. A second session holds each unchanged net as special wiring
+# and routes only the changed ones, whose wiring is then read back here.
+set route_def  $::env(RESULTS_DIR)/eco_route_in.def
+set route_out  $::env(RESULTS_DIR)/eco_route_out.def
+set route_list $::env(RESULTS_DIR)/eco_route_nets.txt
+set route_log  $::env(LOG_DIR)/5_4_eco_route
+
+write_def $route_def
+
+set ::env(ECO_ROUTE_DEF)  $route_def
+set ::env(ECO_ROUTE_NETS) $route_list
+set ::env(ECO_ROUTE_OUT)  $route_out
+set ::env(ECO_ROUTE_DRC)  $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+set ::env(ECO_ROUTE_END_ITER) [eco_env ECO_ROUTE_END_ITER 16]
+set openroad [eco_env OPENROAD_EXE openroad]
+
+# Held nets named in the router's remaining markers join the changed nets,
+# and the routing session starts over, at most ECO_ROUTE_ROUNDS times.
+set rounds [eco_env ECO_ROUTE_ROUNDS 3]
+for {set round 1} {1} {incr round} {
+    set file [open $route_list w]
+    puts $file [join $route_nets \n]
+    close $file
+    set start [clock seconds]
+    if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+            [file join [file dirname [info script]] eco_route.tcl] > ${route_log}_$round.log 2>@1} message]} {
+        utl::error FLW 990 "eco: routing session failed, see ${route_log}_$round.log: $message"
+    }
+    set log [open ${route_log}_$round.log]
+    set text [read $log]
+    close $log
+    if {![regexp {FLW-0986\] eco: (\d+) of (\d+) nets unrouted, (\d+) router violations} \
+            $text -> unrouted count violations]} {
+        utl::error FLW 991 "eco: no routing summary in ${route_log}_$round.log"
+    }
+    utl::info FLW 992 "eco: routing round $round took [expr {[clock seconds] - $start}] s,\
+        $unrouted of $count nets unrouted, $violations router violations"
+    if {!$unrouted && !$violations} {
+        break
+    }
+    set file [open $::env(ECO_ROUTE_DRC)]
+    set markers [read $file]
+    close $file
+    set blocking {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $changed_nets $name] && ![$net isSpecial]
+                && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets $name 1
+            lappend blocking $name
+        }
+    }
+    if {![llength $blocking] || $round >= $rounds} {
+        utl::error FLW 993 "eco: the changed nets did not route clean, see $::env(ECO_ROUTE_DRC)"
+    }
+    utl::info FLW 981 "eco: [llength $blocking] held nets in the markers join the changed nets:\
+        [join $blocking { }]"
+    lappend route_nets {*}$blocking
+}
+
+# ---- Wiring read back -------------------------------------------------------
+set tech [ord::get_db_tech]
+set routes [eco_def_routes $route_out]
+set encoder [odb::dbWireEncoder]
+foreach name $route_nets {
+    set net [$block findNet $name]
+    if {![dict exists $routes $name]} {
+        utl::error FLW 994 "eco: net $name has no wiring in $route_out"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set ndr [$net getNonDefaultRule]
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} [dict get $routes $name]]]
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set index 0
+    set x 0
+    set y 0
+    while {$index < [llength $tokens]} {
+        set token [lindex $tokens $index]
+        switch -- $token {
+            + - ROUTED {
+                incr index
+            }
+            NEW {
+                incr index
+            }
+            ( {
+                lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] px py third fourth
+                if {$px ne "*"} { set x $px }
+                if {$py ne "*"} { set y $py }
+                if {$third eq ")"} {
+                    $encoder addPoint $x $y
+                    incr index 4
+                } elseif {$fourth eq ")"} {
+                    $encoder addPoint $x $y $third
+                    incr index 5
+                } else {
+                    utl::error FLW 995 "eco: unread point in net $name"
+                }
+            }
+            RECT {
+                lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx1 dy1 dx2 dy2
+                $encoder addRect $dx1 $dy1 $dx2 $dy2
+                incr index 7
+            }
+            default {
+                set layer [$tech findLayer $token]
+                set via [$tech findVia $token]
+                if {$layer ne "NULL" && [lindex $tokens [expr {$index - 1}]] in {ROUTED NEW}} {
+                    set next [lindex $tokens [expr {$index + 1}]]
+                    if {$next eq "TAPER"} {
+                        $encoder newPath $layer ROUTED
+                        incr index 2
+                    } elseif {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
+                        $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
+                        incr index
+                    } else {
+                        $encoder newPath $layer ROUTED
+                        incr index
+                    }
+                } elseif {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                    incr index
+                } elseif {[set via [$block findVia $token]] ne "NULL"} {
+                    $encoder addVia $via
+                    incr index
+                } else {
+                    utl::error FLW 996 "eco: unread token $token in net $name"
+                }
+            }
+        }
+    }
+    $encoder end
+}
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Every net outside the changed set must carry exactly its input wiring, and
+# every changed net exactly what the routing session made of it.
+write_def $::env(RESULTS_DIR)/eco_out.def
+set input  [eco_def_routes $::env(RESULTS_DIR)/eco_in.def]
+set output [eco_def_routes $::env(RESULTS_DIR)/eco_out.def]
+set held_differ 0
+set held_same 0
+dict for {name text} $output {
+    if {[dict exists $changed_nets $name]} {
+        if {$text ne [dict get $routes $name]} {
+            utl::error FLW 997 "eco: wiring of $name differs from the routing session's"
+        }
+    } elseif {[dict exists $input $name] && [dict get $input $name] eq $text} {
+        incr held_same
+    } elseif {![dict exists $input $name] && $text eq ""} {
+        continue
+    } else {
+        incr held_differ
+    }
+}
+utl::info FLW 998 "eco: [dict size $changed_nets] nets routed again, $held_same held nets as input,\
+    $held_differ held nets differ"
+if {$held_differ} {
+    utl::error FLW 999 "eco: $held_differ nets outside the changed set lost their input wiring"
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the new wiring
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wires, so it runs after the database is written.
+eco_extract $::env(RESULTS_DIR)/eco_out.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco_out.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_out.spef
+eco_report after

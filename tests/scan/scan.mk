@@ -4,7 +4,7 @@
 
 SCAN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_BUILD   := $(SCAN_ROOT)/build/scan_sim
-NETLIST      ?= build/flow/results/asap7/hameln_rlt/base/6_final.v
+NETLIST      ?= build/flow/results/asap7/hameln_rlt/eco/6_final.v
 
 # Three threads; SCAN_CPUS pins them to a CPU list (taskset syntax).
 SCAN_CPUS    ?=
