@@ -8,6 +8,7 @@ DESIGN  := hameln_rlt
 CONFIG  := signoff/$(DESIGN).toml
 
 include flow/flow.mk
+include flow/size.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/own_checks.mk
