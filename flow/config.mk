@@ -104,7 +104,18 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+# Every repair_design works on estimated parasitics. Sign-off's extraction of
+# r12 put the slew of the 282 nets of 40 loads or more 2% above the global
+# route estimate at the median, at most 27% above on all but two, and 37% and
+# 61% above on those two. A margin of 25% covers the bulk, and the ECO stage
+# repairs the rest on the extracted layout.
+export SLEW_MARGIN            = 25
+export CAP_MARGIN             = 25
+
+# The histogram count registers are held in a region beside the monitor
+# keep-out through global placement, and released after it (hot_region.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/hot_region.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
 export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL        = $(FLOW_SCRIPTS)/place_report.tcl
@@ -140,7 +151,9 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/
     $(FLOW_SCRIPTS)/scan_swap.tcl $(SDC_FILE)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)/check_supply.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)/check_constraints.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)/check_constraints.tcl $(FLOW_SCRIPTS)/place_pre.tcl \
+    $(FLOW_SCRIPTS)/hot_region.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/hot_region.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_repair.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl $(FLOW_SCRIPTS)/path_summary.tcl \

@@ -9,6 +9,6 @@ source [file join [file dirname [info script]] read_constraints.tcl]
 # placement parasitics builds one before the router meets a net of 13,000
 # pins, which the repair on global routes rebuffers one repeater at a time.
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Run as: openroad -python -exit make_tsv.py -- --odb FILE --out DIR
-# Writes good.tsv, with the hot spot beside the keep-out, and bad.tsv, with
-# it in the south-east of the core, more than 50 um from the keep-out.
+# Writes good.tsv, with the hot spot of standard cells beside the keep-out
+# and a far offset bank hotter still, which must pass, and bad.tsv, with the
+# hot spot in the south-east of the core, more than 50 um from the keep-out.
 
 import argparse
 import os
@@ -14,6 +15,8 @@ import odb
 
 BASE_MW_PER_UM2 = 2e-4
 HOT_FACTOR      = 20
+MACRO_FACTOR    = 100
+HOT_MACRO       = "u_offset_table.g_bank[1].u_sram.u_macro"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -39,9 +42,14 @@ spots = {
 }
 
 cells = []
+macros = []
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getType() != "CORE":
+    if master.isBlock():
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        macros.append((inst.getName().replace("\\", ""), master.getName(), area))
+        continue
+    if master.getType() != "CORE":
         continue
     box = inst.getBBox()
     x = (box.xMin() + box.xMax()) / 2 / dbu
@@ -61,7 +69,16 @@ for case, (x1, y1, x2, y2) in spots.items():
                 power *= HOT_FACTOR
                 hot += 1
             handle.write("%s\t%s\t%.6e\n" % (name, master, power))
+        for name, master, area in macros:
+            power = BASE_MW_PER_UM2 * area
+            if case == "good" and name == HOT_MACRO:
+                power *= MACRO_FACTOR
+            handle.write("%s\t%s\t%.6e\n" % (name, master, power))
     print("make_tsv: %s, %d cells, %d in the hot spot %.1f %.1f %.1f %.1f um"
           % (path, len(cells), hot, x1, y1, x2, y2))
     if hot == 0:
         sys.exit(1)
+if HOT_MACRO not in [name for name, _, _ in macros]:
+    print("make_tsv: %s not in %s" % (HOT_MACRO, arguments.odb))
+    sys.exit(1)
+print("make_tsv: good.tsv has %s at %d times the base density" % (HOT_MACRO, MACRO_FACTOR))
