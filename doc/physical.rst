@@ -34,7 +34,9 @@ Macro placement        ``macros.tcl``              Eight banks placed, legality 
 Taps                   ``tapcell.tcl``             Rows cut at the keep-out, taps, short rows removed
 Power grid             ``pdn.tcl``                 M1 to M9 grid, macro grids
                        ``check_supply.tcl``        Supply pins and grid connectivity
-Global placement       ``check_constraints.tcl``   SDC warnings and ``check_setup`` are errors
+Global placement       ``place_pre.tcl``           SDC warnings and ``check_setup`` are errors,
+                                                   hot register region (section 16)
+                       ``hot_region.tcl``          Region released after global placement
 Pin placement          ``pins.tcl``                Port edges
 Repair                 ``place_repair.tcl``        Setup repair before legalization
 Detailed placement     ``place_report.tcl``        Paths, slack, cell mix, supply check again
@@ -43,7 +45,9 @@ Clock tree             ``cts_pre.tcl``             Scan stitching, macro clock p
 Global route           ``grt_pre.tcl``             Project SDC again, ``scan_en`` buffer tree
 Detailed route         (stock)                     M2 to M7, antenna repair
 Fill and final         ``read_constraints.tcl``    Filler cells, extraction, reports, GDS
-ECO                    ``eco.tcl``                 Repair of misses on the extracted routed database
+ECO                    ``eco_extract.tcl``         Extraction with sign-off's via resistances
+                       ``eco.tcl``                 Ring trim, port buffers, repair on the extraction
+                       ``eco_route.tcl``           Changed nets routed, every other net held
 =====================  ==========================  ==================================================
 
 The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
@@ -61,8 +65,9 @@ Target                      Work
 ``flow-grt``                Through global routing and its repair
 ``flow-route``              Through detailed routing and filler cells
 ``flow-finish``             Extraction, final reports and GDS
-``flow-eco``                ECO round on the routed database, as variant eco
-                            (its routing does not converge yet)
+``flow-eco``                ECO stage on the routed database, as variant eco,
+                            to GDS (the database that sign-off reads)
+``flow-synth-lanes2``       Synthesis alone at ``LANES = 2`` (run r13)
 ``flow-layout-picture``     Picture of the final GDS (``runs/layout.png``)
 ``flow-clean-STAGE``        Removes the results of synth, floorplan or place
 ``flow-congestion``         Global route of a copy, track use at the keep-out
@@ -433,6 +438,27 @@ the built tree's mean arrival, and setup and hold are repaired with margins
 of 10 ps each at SS and FF. ``scan_en`` is left free in the flow, so the
 shift paths take part in the hold repair.
 
+The balance works on placement estimates, which put both trees later than
+sign-off's extraction and the clk tree by more. The register means of r12
+at SS are given below for each source of parasitics.
+
+==========================  ============  ============  ============
+Parasitics                  clk (ps)      ring_clk      Difference
+==========================  ============  ============  ============
+Placement estimate          461.6         474.9         +13.3
+Global route estimate       485.3         487.0         +1.7
+Sign-off extraction         416.6         454.2         +37.6
+==========================  ============  ============  ============
+
+The placement estimate is 45.0 ps late on the long clk tree and 20.7 ps
+late on the short ring tree, and the cause of the difference between the
+two was not traced further. The ring chain is therefore trimmed in the ECO stage on the extracted layout
+(``eco_clock.tcl``, section 15). The stage removes the number of chain
+stages, the first aside, that brings the two means closest at both corners,
+from each stage's own delay (26.6 ps late and 13.6 ps early on r12). It only
+removes stages, so a ring tree that comes out early is left as it is and
+shows in the clock report.
+
 12 Checks
 =========
 
@@ -503,9 +529,10 @@ SLVT share                      ``check_floorplan.py``      SLVT at most 28% of 
 Skew and insertion delay        ``clock_report.tcl``        One corner a run, on a SPEF. ring_clk's register
                                                             mean within 25 ps of clk's, every SRAM clock pin on
                                                             its inputs' tree and within 50 ps of its mean
-Hottest window                  ``hottest_window.py``       The 20 x 20 um window of highest power density, from
-                                                            the sign-off power report, within 5 um of the
-                                                            keep-out
+Hottest window                  ``hottest_window.py``       The 20 x 20 um window of highest standard-cell power
+                                                            density, from the sign-off power report, within 5 um
+                                                            of the keep-out (section 16); the window with macros
+                                                            is printed as a figure
 Fit read latency                ``tests/unit/store``        ``FIT_READ_LATENCY 4``
 Scan chains                     ``tests/scan``              Every chain shifts the pattern through (verification
                                                             plan, section 6)
@@ -513,3 +540,229 @@ Reset                           ``tests/reset``             No control output un
 ==============================  ==========================  ====================================================
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
+
+14 Repair margins
+=================
+
+Every repair before routing works on estimated parasitics, so it aims below
+the limits by a margin taken from the gap between the estimate and
+sign-off's extraction. The gaps were measured on the routed database of r12
+against the SPEF of its sign-off run. The margins of each step are listed
+below.
+
+======================  =================================  ==========================================
+Step                    Margins                            Reason
+======================  =================================  ==========================================
+Placement repair        ``SLEW_MARGIN`` 25%,               Extracted slew of the 282 nets of 40 loads
+(``repair_design``)     ``CAP_MARGIN`` 25%                 or more was 2% above the global route
+                                                           estimate at the median and at most 27%
+                                                           above on all but two nets
+Scan enable tree        the same                           Same estimate, in ``grt_pre.tcl``
+Global route repair     the same                           Same estimate
+Setup and hold after    ``SETUP_SLACK_MARGIN`` 10 ps,      Flow slack on the routed layout of r12
+the tree and at         ``HOLD_SLACK_MARGIN`` 10 ps        was +8.8 ps setup and -2.7 ps hold where
+global route                                               sign-off read +2.4 and +4.1 ps
+ECO                     slew and capacitance 5%,           Parasitics are sign-off's own, so only the
+                        setup 20 ps, hold 5 ps             port budgets differ (section 15)
+======================  =================================  ==========================================
+
+The two nets that the margin does not cover were 37% and 61% above their
+estimates. The larger, ``net15473`` of r12, is a buffer that timing-driven
+global placement made for 113 AO21 loads in the ingest. Its slew was
+140.5 ps on placement parasitics and 232.5 ps on global routes, so none of
+the repairs touched it, and nothing repaired slew after routing. It reached
+373.2 ps at SS on the extraction against the limit of 320 ps. The ECO stage
+now repairs slew and load on the extracted layout. The capacitance margin
+was set equal to the slew margin, because wire capacitance drives both, and
+the capacitance gap was not measured on its own.
+
+15 ECO stage
+============
+
+The ECO stage takes the routed database of the base variant and writes the
+routed database of the eco variant, from which the stock final stages make
+the views that sign-off reads. It runs in three sessions.
+
+#. ``eco_extract.tcl`` sets the via resistances that sign-off uses (17.2,
+   11.8, 8.2 and 6.3 ohm for V1 to V3, V4 and V5, V6 and V7, V8 and V9),
+   extracts with the kit's rules and writes the SPEF. Its SPEF of r12
+   equals that of sign-off apart from the date line. Extraction rewrites
+   the wires and drops the router's patches, so it runs in a session of its
+   own.
+#. ``eco.tcl`` reads that SPEF at both corners. ``eco_clock.tcl`` trims the
+   ring delay chain (section 11), ``port_buffers.tcl`` puts a ``BUFx2``
+   behind every output port that a gate drives (the ``scan_out`` gates),
+   and ``repair_design`` and ``repair_timing`` repair slew, load, setup and
+   hold with the margins of section 14. Unchanged cells are locked while
+   the changed ones are legalized.
+#. ``eco_route.tcl`` reads the repaired design from a DEF, holds every
+   unchanged net as special wiring with its own shapes, and routes only the
+   nets whose cells were added, resized, moved or reconnected. The wiring
+   is read back into the database, filler cells are placed again, and the
+   stage fails if any net outside the changed set has wiring other than its
+   input.
+
+The earlier single-session stage extracted and then routed in one session.
+The router then met every held net without its patches, found markers
+across the whole block and ripped it up (1.4 million markers at 30% of the
+first iteration on r12, run r14).
+
+The ECO session times the design on sign-off's parasitics, so its gap to
+sign-off comes from the port budgets, which it counts from the mean clock
+arrival with both corners loaded. Register paths read the same slack in
+both. On r12 the worst setup slack of the session was 6.4 ps better than
+sign-off's at SS and 11.6 ps better at FF, and its worst hold slack 12.8 ps
+worse at SS and 1.7 ps worse at FF. Path by path, the input path from
+``lookup_rsp_ready`` read +19.0 ps in the session and +2.4 ps at sign-off,
+and the hold path from ``scan_in[3]`` -2.7 ps and +10.1 ps. The setup
+margin of 20 ps covers the 16.6 ps of that input path, and the hold margin
+of 5 ps is kept for the flat timing of a top level.
+
+16 Hottest logic
+================
+
+The process and thermal monitor sits in the 20 x 20 um keep-out (section 4),
+and the statement of work places it by the controller's hottest logic. The
+hottest logic is the 20 x 20 um window of highest standard-cell power
+density, counting registers, the clock tree and combinational cells. Macros
+are left out, because their power is spread evenly over their outlines and
+does not show where a bank's heat is. The window must lie within 5 um of the
+keep-out. ``hottest_window.py`` judges the standard-cell window on the
+sign-off power report and prints the window with macros, and its distance,
+as a note.
+
+16.1 Power by unit
+------------------
+
+Power is taken per instance from the sign-off power report of run r12, at
+the typical corner and the workload's activity. Registers belong to the unit
+named first in their RTL name (``u_hist.prev_count[3][2]`` is in
+``u_hist``). Clock cells, clock gates included, are shared among the units
+of the registers and macros below them in proportion to their number.
+Combinational cells, whose names are flat, are shared in the same way among
+the units of the first registers and macros that their outputs reach.
+Density is given over the unit's own cell area and over its hottest window.
+The table below is written by ``scripts/power_density.py``.
+
+==================  =========  ========  ========  ========  ========  =========  ==========  ==========
+Unit                Registers  Register  Clock     Logic     Macros    Cell area  Density     Hottest
+                               (mW)      (mW)      (mW)      (mW)      (um2)      over cells  window
+                                                                                  (W/cm2)     (W/cm2)
+==================  =========  ========  ========  ========  ========  =========  ==========  ==========
+``u_fit``           6,518      6.28      5.91      4.04      0         10,646     152         190
+``u_hist``          2,208      2.71      2.70      0.15      0         1,565      355         207
+``u_core_regs``     940        1.18      1.21      0.01      0         618        387         141
+``u_ingest``        980        0.83      0.73      0.51      0         918        226         199
+``u_hist_store``    587        0.75      0.84      0.28      11.34     789        236         133
+``u_offset_table``  423        0.56      0.56      0.12      11.30     358        348         189
+``u_valley``        492        0.59      0.58      0.05      0         949        129         110
+``u_sched``         177        0.21      0.22      0.00      0         172        251         59
+``u_ring``          990        0.13      0.14      0.02      0         696        42          18
+``u_core_reset``    15         0.02      0.02      0.00      0         10         431         6
+Unassigned logic    0          0         0         0.05      0         311        17          3
+Total               13,331     13.26     12.92     5.23      22.64     17,032     184         214
+==================  =========  ========  ========  ========  ========  =========  ==========  ==========
+
+Standard cells draw 31.4 mW of the block's 54.0 mW, and registers and their
+clock tree draw 83% of that, about 2 uW a register, most of it on the clock
+pins. The hottest windows are therefore those that hold the most registers.
+``u_fit`` draws the most power but spreads it over the largest area.
+
+16.2 Hottest windows
+--------------------
+
+The hottest standard-cell windows of r12 are listed below, in core
+coordinates (lower left corner).
+
+==========  =========  ======  =========  =======  =======  ===================================================
+Window      From the   Power   Registers  Clock    Logic    Registers in the window
+(um)        keep-out   (mW)    (mW)       (mW)     (mW)
+            (um)
+==========  =========  ======  =========  =======  =======  ===================================================
+71, 145     52.0       0.857   0.402      0.430    0.026    ``u_hist.queue_increment`` 255, ``queue_bin`` 73
+154, 48     56.2       0.805   0.321      0.325    0.160    ``u_core_regs.init_mean``, ``u_fit.mean_sq``
+83, 117     24.0       0.799   0.362      0.396    0.042    ``u_hist.prev_count`` 192
+1, 111      59.8       0.797   0.327      0.250    0.220    ``u_ingest.beat_data`` 151, ``pop1_count`` 73
+244, 76     146.0      0.789   0.384      0.337    0.068    ``u_offset_table.queue_data`` 186
+==========  =========  ======  =========  =======  =======  ===================================================
+
+The histogram unit fills the two hottest windows of the channel between B1
+and B2, with its queue (``queue_increment``, ``queue_bin``, ``queue_slot``)
+at the north end and its count registers (``prev_count``, ``prev_step``)
+above the keep-out. The hottest window that touches the keep-out (x 85,
+y 93) reached 0.777 mW, with 219 ``prev_count`` and 51 ``prev_step``
+registers. With macros the hottest window lies on offset bank T1, 128.9 um
+from the keep-out (1.369 mW).
+
+16.3 Hot register region
+------------------------
+
+``flow/scripts/hot_region.tcl`` is sourced twice. Before global placement it
+puts the 768 ``u_hist.prev_count`` registers in a region that reaches from
+the keep-out's south edge to 20 um above its north edge, centred on the
+keep-out and within the rows of the B1 to B2 channel. Every window inside
+the region touches the keep-out. After global placement it removes the
+region and leaves the registers where gpl put them.
+
+The region box takes in the keep-out, because gpl counts the keep-out
+blockage against the free area of every region wherever it lies. Its width
+is chosen so that the registers fill 48% of its free area (x 77.436 to
+102.006 um, y 73.980 to 113.940 um). gpl spreads a region's cells evenly
+over it at a lower fill. The region is removed before detailed placement,
+because detailed placement keeps every cell outside a group out of a
+region, inclusive or not, and the leaf buffers of the registers' clock tree
+then stood on the region's edges.
+
+No cell, activity or macro was added or moved, and the keep-out and outline
+are unchanged.
+
+16.4 Placement trials
+---------------------
+
+The region was set on placement trials from the r12 floorplan database. At
+global and detailed placement a window is judged by the r12 power of its
+cells, each register carrying its share of the r12 clock tree. After the
+clock tree the power was analysed again at the r12 activity, with parasitics
+estimated from placement. That analysis gave 0.861 mW at 52.0 um on the
+r12 clock tree database, against 0.857 mW at 52.0 um from sign-off. The
+table below gives, in mW, the hottest window within 5 um of the keep-out and
+the hottest window beyond it at placement, and the hottest window with its
+distance from the keep-out after the clock tree.
+
+=====================================  ===========  ===========  ===============  ==========
+Trial                                  Global       Detailed     Clock tree       Placed
+                                       placement    placement                     setup
+                                                                                  WNS (ps)
+=====================================  ===========  ===========  ===============  ==========
+r12, no region                         0.78 / 0.86  0.78 / 0.86  0.86 at 52.0 um  -3.1
+Region above the keep-out only         1.40 / 0.86  1.31 / 0.86  not run          +3.7
+Region over the channel width, 27%     0.58 / 0.84  not run      not run          not run
+Region at 40%, kept                    0.94 / 0.85  0.89 / 0.86  0.89 at 48.0 um  +10.8
+Region at 44%, removed after gpl       1.18 / 0.84  1.08 / 0.84  0.97 at 0 um     +10.0
+Region at 48%, removed after gpl       1.30 / 0.87  1.30 / 0.85  1.21 at 0 um     +7.1
+=====================================  ===========  ===========  ===============  ==========
+
+The region above the keep-out alone met gpl's miscount of its free area, and
+gpl packed the registers to a density of 0.84. With the region kept through
+the clock tree stage, the leaf buffers stood outside it and the window
+beside the keep-out fell to 0.59 mW. At 44% the window beside the keep-out
+led the queue window at the north end of the channel (0.92 mW) by only 5%.
+
+With the region at 48%, the hottest standard-cell window after the clock tree
+is x 79.728 to 99.728 um, y 94.080 to 114.080 um (1.205 mW, 301 W/cm2,
+``u_hist.prev_count`` 525 registers), directly above the keep-out. The next
+is the queue window, 50.0 um away (0.858 mW). The setup slack at placement
+was +7.1 ps against -3.1 ps without the region, with no negative total, and
++12.9 ps after the clock tree and its repair, against +10.5 ps.
+
+The region costs wire. Global route estimates on the placed databases are
+compared below. None had overflow.
+
+=====================  ===============  =============  =========================
+Placed database        Wirelength (um)  Track demand   Busiest 10 um tile within
+                                                       40 um of the keep-out
+=====================  ===============  =============  =========================
+r12, no region         749,553          16.9%          53%
+Region at 44%          759,501          17.2%          45%
+Region at 48%          816,098          18.6%          69%
+=====================  ===============  =============  =========================

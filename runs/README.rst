@@ -28,6 +28,8 @@ r09    Scan enable tree before routing     Detailed route  -60.5       -0.06    
 r10    Frozen RTL, banks on M4 tracks      GDS             +9.5        0         +0.4      0         0           25,770 (58%)
 r11    Macro clock buffers, scan ports     Global route    +10.2       0         +9.9      0         --          --
 r12    Arrays mapped in synthesis          GDS             +8.8        0         -2.7      0         0           25,603 (58%)
+r13    Synthesis at LANES = 2              Synthesis       --          --        --        --        --          22,129
+r14    ECO stage on r12                    GDS             +26.1       0         +6.2      --        0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -61,11 +63,19 @@ r12 arrived. r12 maps register arrays word by word before synthesis, so that
 the netlist's flops carry the RTL's names, and keeps the frozen core. Its
 final report misses hold by 2.7 ps on one scan input into its chain head.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on r12. It
+r13 is a synthesis alone at two lanes, to put a size beside the choice of
+four (``r13_lanes_two.rst``). r14 runs the ECO stage on the routed database
+of r12: sign-off's extraction, one ring delay stage removed, a buffer at each
+``scan_out`` port, and repair of slew, setup and hold, with only the 40
+changed nets routed again (``r14_eco.rst``). Its figures are those of the
+ECO session on its own extraction, and its DRC column is the ECO router's
+count.
+
+``signoff.csv`` holds the main figures of the whole sign-off run on r14. It
 is written by ``signoff run signoff/hameln_rlt.toml --record``, and later
 runs are compared with it.
 
-The routed layout of r12 is shown in ``layout.png`` (M2 to M7 filled, the M8
+The routed layout of r14 is shown in ``layout.png`` (M2 to M7 filled, the M8
 and M9 supply mesh as outlines), drawn by ``make flow-layout-picture``.
 
 The synthesis and outline figures of the same runs are listed below.
@@ -78,6 +88,12 @@ r02    128,637     23,617      265.7 x 166.1    126,341       8.6%
 r03    128,785     23,651      265.7 x 166.1    126,341       8.6%
 r08    128,785     23,651      265.7 x 166.1    127,449       8.5%
 =====  ==========  ==========  ===============  ============  ===========
+
+``power_density.png`` is the power density of r14's workload, written by
+``scripts/power_density.py`` (``make power-density``) from the sign-off
+power report: standard cells in 1 um bins smoothed to the 20 x 20 um
+window, the macros outlined in white, the keep-out in cyan and the hottest
+standard-cell window in red. The scale runs from 0 to 214 W/cm2.
 
 The placement of r10 is shown in ``place.png``: cells in grey (LVT) and
 orange (SLVT), macros in blue with their pin edge in red, the keep-out
@@ -104,6 +120,9 @@ Records:
   ECO trial on r10.
 - ``r12_array_names.rst``: register arrays mapped before synthesis, the run
   to GDS and its sign-off run.
+- ``r13_lanes_two.rst``: synthesis at two lanes, for size.
+- ``r14_eco.rst``: the ECO stage that routes only its own nets, on r12, and
+  the whole sign-off run on its result.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

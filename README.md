@@ -14,21 +14,27 @@ its own 100 MHz clock configures the engine.
 ![Layout](runs/layout.png)
 
 The block is **not signed off**. The RTL is frozen and the core fixed. Run
-r12 carried it through scan, clock trees and routing to GDS, and the whole
-sign-off run on that layout, made from the flow, constraints and sign-off
-configuration of this commit, passed 26 checks and failed two: electrical
-(slew on one high-fanout net, and no buffer behind the scan_out gates) and
-slack, whose pending row was stale (every slack item passed). With that
-row removed, a run of electrical and slack alone read OPEN for electrical,
-whose misses are all on the pending list, and PASS for slack. The picture
-shows the routed GDS of r12: M2 to M7 filled, the M8 and M9 supply mesh as
-outlines, the eight banks and the keep-out left of centre.
+r12 (flow of commit 9f5a50c) carried it to a routed database, and r14 ran
+the ECO stage of this commit on that database: sign-off's extraction, one
+ring clock delay stage removed, a buffer behind each `scan_out` gate, and
+repair of slew, setup and hold, with only the 40 changed nets routed again.
+The whole sign-off run on r14 passed 26 checks and failed two, drc and
+routing, on 24 corner spacing markers beside nets that the ECO stage routed.
+Those markers are now on the pending list, with the hottest-window target.
+The picture shows the routed GDS of r14: M2 to M7 filled, the M8 and M9
+supply mesh as outlines, the eight banks and the keep-out left of centre.
+
+The flow of this commit differs from r12's ahead of the ECO stage in two
+ways that no routed run has yet: slew and capacitance margins of 25% in
+every repair before routing, and a placement region for the histogram
+count registers beside the keep-out (doc/physical.rst, sections 14 and 16).
+A clean `make signoff` therefore builds a new layout, not r14.
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure. Sign-off figures come from the whole run on r12; the flow and own
-checks name their run.
+figure. Sign-off figures come from the whole run on r14 (the ECO stage of
+this commit on r12); the flow and own checks name their run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,24 +42,26 @@ checks name their run.
 | Iteration at four lanes | 176 cycles | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
 | Offset lookup latency | 4 cycles | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
 | Histogram fit read latency | 4 cycles | 4 | tests/unit/store |
-| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check on the r12 final database |
+| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 (269.136 x 168.210 um) | sign-off goals, r14 |
+| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check on the r14 final database |
 | Outline | 1.6:1 at 54% | 265.680 x 166.050 um core (fixed at freeze), 53.85% | outline script, r12 |
-| Setup at SS, 5% OCV | WNS >= 0 | +2.4 ps (func SS) | sign-off, r12 |
-| Hold, every mode and corner | WNS >= 0 | +4.1 ps (FF) | sign-off, r12 |
-| Clock slew, port skew | 60 ps, 50 ps | 19.2 ps, 25.2 ps | sign-off clocks, r12 |
-| Electrical (slew, port buffers) | no violation | 105 to 125 pins over 320 ps on one net; scan_out gates unbuffered | sign-off, r12, **open** |
-| SLVT share | at most 28% | 7.1% of the logic cells | floorplan check, r12 |
-| Keep-out contents | nothing on M1 to M7, no grid | no cell, macro, wire or grid shape | floorplan check on the r12 final database |
-| Static IR drop | 2.5% per rail | 1.82% (12.8 mV) | sign-off ir, r12 |
-| Power on the workload | none | 66.0 mW (34.6 mW macros) | sign-off power, r12 |
-| DRC, LVS, routing | no error | 0 markers judged, LVS pass, 0 router violations | sign-off, r12 |
-| Equivalence, RTL, gate simulation | pass | pass (rtl 6 of 6 items, gatesim 24 of 24) | sign-off, r12 |
-| Coverage | 90% lines and branches | 99.1%, 99.2% | sign-off coverage |
-| Mutants | bars of the limits | 90% all, 85% control | sign-off mutants |
-| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +37.5 ps at SS (+21.4 at FF); macros within 13.1 ps | clock report on r12 with its SPEF, **open** |
-| Hottest window | adjoins the keep-out (5 um) | 128.9 um (on an offset bank); 52.0 um for standard cells alone | hottest-window check on the r12 power report, **open** |
-| Scan chains | every chain shifts | 8 chains of 1,666 and 1,667 flops, SCAN PASS | scan shift simulation of the r12 routed netlist |
+| Setup at SS, 5% OCV | WNS >= 0 | +9.9 ps (func SS) | sign-off, r14 |
+| Hold, every mode and corner | WNS >= 0 | +6.2 ps (FF) | sign-off, r14 |
+| Clock slew, port skew | 60 ps, 50 ps | 19.2 ps, 25.1 ps | sign-off clocks, r14 |
+| Electrical (slew, load, port buffers) | no violation | every item passes at SS, TT and FF in both modes | sign-off, r14 |
+| SLVT share | at most 28% | 7.0% of the logic cells | floorplan check, r14 |
+| Keep-out contents | nothing on M1 to M7, no grid | no cell, macro, wire or grid shape | floorplan check on the r14 final database |
+| Static IR drop | 2.5% per rail | 1.82% (12.8 mV) | sign-off ir, r14 |
+| Power on the workload | none | 66.0 mW (34.6 mW macros) | sign-off power, r14 |
+| DRC, LVS, routing | no error | 14 corner-to-corner markers (M2.S.6, M3.S.6), LVS pass, 24 corner spacing markers, all beside ECO-routed nets | sign-off, r14, **open** |
+| Equivalence, RTL, gate simulation | pass | pass (rtl 6 of 6 items, gatesim 24 of 24) | sign-off, r14 |
+| Coverage | 90% lines and branches | 99.1%, 99.2% | sign-off coverage, r14 run |
+| Mutants | bars of the limits | 90% all, 85% control | sign-off mutants, r14 run |
+| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +11.5 ps at SS, +6.3 ps at FF; macros -4.0 to +13.1 ps | clock report on r14 with sign-off's SPEF |
+| Hottest window of standard-cell logic | adjoins the keep-out (5 um) | 52.0 um (with macros 128.9 um, on an offset bank) | hottest-window check on the r14 power report, **open** |
+| Scan chains | every chain shifts | 8 chains of 1,666 and 1,667 flops, SCAN PASS | scan shift simulation of the r14 routed netlist |
 | Reset | no control output unknown | pass | Icarus four-state simulation |
+| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four | synthesis r13 |
 
 ## Using the repository
 
@@ -68,7 +76,10 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
-| `make signoff` | The flow to GDS, the whole sign-off run, and the project's own target checks |
+| `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
+| `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
+| `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
+| `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
 | `make scan-sim`, `make reset-sim`, `make own-checks` | The project's own checks: scan shift simulation, four-state reset simulation, layout, clock and power-window checks; each has a `-bad` target that must fail |
 
 The design is described in `doc/`: the design specification (floorplan and
@@ -93,29 +104,44 @@ Closed:
 - Top-level testbench in twelve runs, all passing; coverage and both mutant
   bars met; four-state reset simulation passes.
 - Scan: eight chains of 1,666 and 1,667 flops stitched by placement with one
-  lockup latch, a port buffer at each input and a `scan_en` gate at each
-  output. The scan shift simulation passes on the routed netlist of r12.
+  lockup latch, a port buffer at each input, and a `scan_en` gate with a
+  `BUFx2` behind it at each output. The scan shift simulation passes on the
+  routed netlist of r14.
 - Clock trees: every macro clock pin has its own buffer one level above the
-  register leaves (within 13.1 ps of the register mean at SS, was 59 ps in
-  r10), and every branch is balanced at its root.
-- Layout of r12: no router violation, DRC and LVS pass, IR drop 1.82%, setup
-  and hold met in both modes at SS, TT and FF on sign-off's extraction, and
-  the equivalence, rtl, gate-level simulation, crossings and structure
-  checks pass on the routed netlist.
+  register leaves, and every branch is balanced at its root. The ECO stage
+  trims the ring delay chain on the extracted layout, which put ring_clk's
+  register mean 11.5 ps after clk's at SS and 6.3 ps at FF (r14, was 37.5
+  and 21.4 ps), with the macro pins within -4.0 to +13.1 ps of their mean.
+- Electrical: the repairs before routing keep 25% slew and capacitance
+  margins, measured against sign-off's extraction, and the ECO stage repairs
+  slew and load on the extracted layout. Every electrical item of sign-off
+  passes at SS, TT and FF in both modes (r14).
+- ECO stage (`make flow-eco`): extraction as sign-off does it, repair, and
+  routing of the changed nets alone while every other net keeps its wiring
+  (r14: 40 nets routed in 338 s, 132,739 held nets unchanged, wire length
+  +36 um). `make signoff` runs it, and sign-off reads its result.
+- Layout of r14: LVS pass, IR drop 1.82%, setup and hold met in both modes
+  at SS, TT and FF (+9.9 ps and +6.2 ps), and the equivalence, rtl,
+  gate-level simulation, crossings and structure checks pass on the routed
+  netlist.
+- Size at two lanes recorded beside the four-lane design (r13).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Electrical: one 113-load net in the ingest (`net15473`, one BUFx10) has
-  105 to 125 pins over the 320 ps slew limit, and the `scan_out` gates drive
-  their ports with no buffer between.
-- Skew and insertion delay (own check): ring_clk's register mean is 37.5 ps
-  after clk's at SS on the extracted layout, against 25 ps, because the
-  branch balance works on estimated parasitics.
-- Hottest window (own check): the hottest window lies on an offset bank, and
-  the hottest window of standard cells 52 um north of the keep-out.
-- The ECO stage (`make flow-eco`) repairs misses on the extracted layout,
-  but its detailed route starts on the whole design again and did not
-  converge (r11, r12), so no ECO is in the layout.
+- DRC and routing: 24 corner spacing markers on M2 and M3 (14 of them also
+  in the deck's corner-to-corner rule), each between a net that the ECO
+  stage routed again and a held neighbour. The routing session holds the
+  other nets as special wiring, against which the router does not check
+  corner spacing. The planned fix checks the assembled database around the
+  changed nets and routes the named neighbours again.
+- Hottest window (own check): the hottest window of standard cells lies
+  52.0 um north of the keep-out in r14, filled by the histogram update
+  queue. The flow now holds the histogram count registers in a region
+  beside the keep-out through global placement, which put the hottest
+  window on the keep-out's edge in placement trials, but no routed run has
+  it yet.
+- The flow ahead of the ECO stage (repair margins, placement region) has
+  not yet been run to GDS.
 - The synthesized design holds 128,338 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
 
