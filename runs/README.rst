@@ -129,3 +129,7 @@ repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).
 A clean clone of commit 8f8b249, with an empty HOME, ran it in 38 minutes
 and passed, with the floorplan check and the early sign-off run on its own
 placement of the frozen RTL.
+The placement part of the CI command, run on the settings of commit a2163cb
+(repair margins and the hot register region) from synthesis, placed the
+design with setup at +7.1 ps and hold at +0.4 ps, and the floorplan check and
+the early sign-off run passed.
