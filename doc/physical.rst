@@ -607,6 +607,22 @@ The router then met every held net without its patches, found markers
 across the whole block and ripped it up (1.4 million markers at 30% of the
 first iteration on r12, run r14).
 
+After the wiring is read back, the detailed router's own checker runs on
+the assembled database in a box around each rerouted net and lists every
+marker that names one (``5_4_eco_check_*.rpt``). It finds what sign-off's
+routing check finds. The router does not see corner spacing against held
+special wiring, and the checker does not see it in the routing session
+either, even between two nets that were both routed there. On r12 the
+checker listed the 24 corner-spacing markers that sign-off reported on r14,
+each between a rerouted net and a held neighbour. Releasing the named
+neighbours into a second and third routing round left the same markers in
+place and added three (run r15). Release rounds therefore stay off
+(``ECO_CHECK_ROUNDS`` 0), and the stage warns with the count (FLW-0965).
+Corner spacing between ECO routes and held wiring is open.
+
+15.1 Timing agreement
+---------------------
+
 The ECO session times the design on sign-off's parasitics, so its gap to
 sign-off comes from the port budgets, which it counts from the mean clock
 arrival with both corners loaded. Register paths read the same slack in
@@ -617,6 +633,25 @@ worse at SS and 1.7 ps worse at FF. Path by path, the input path from
 and the hold path from ``scan_in[3]`` -2.7 ps and +10.1 ps. The setup
 margin of 20 ps covers the 16.6 ps of that input path, and the hold margin
 of 5 ps is kept for the flat timing of a top level.
+
+The stock final report extracts without via resistances and reads its SPEF
+once for both corners. The ECO variant therefore ends with a final timing
+of its own (``final_timing.tcl``): one extraction with sign-off's via
+resistances, then one session for each corner and mode with that corner's
+libraries alone and the project SDC read as sign-off reads it. Its figures
+on r14 equal sign-off's, as the table shows.
+
+=========  ======  =====================  =====================
+Corner     Mode    Final timing (ps)      Sign-off (ps)
+                   setup / hold           setup / hold
+=========  ======  =====================  =====================
+SS         func    +9.9 / +27.9           +9.9 / +27.9
+SS         shift   +927.7 / +27.9         +927.7 / +27.9
+FF         func    +163.5 / +6.2          +163.5 / +6.2
+FF         shift   +961.1 / +6.2          +961.1 / +6.2
+=========  ======  =====================  =====================
+
+TT is not timed there, because no repair aims at it.
 
 16 Hottest logic
 ================

@@ -79,18 +79,20 @@ flow-finish: flow-route
 # written as the routed stage of the eco variant, which then runs the stock
 # final stages. Extraction runs in a session of its own, and the changed
 # nets are routed in a third session that holds every other net as it was.
-# ECO_BASE may name another routed result (5_route.odb and 5_route.sdc).
+# ECO_BASE may name another routed result (5_route.odb and 5_route.sdc), and
+# ECO_VARIANT another variant to write.
 ECO_BASE    ?= $(FLOW_RESULTS)
-ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/eco
-ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(FLOW_MAKE))
-ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_rc.tcl eco_extract.tcl \
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/$(ECO_VARIANT)
+ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(FLOW_MAKE))
+ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_def.tcl eco_rc.tcl eco_extract.tcl \
                    eco_route.tcl eco_clock.tcl port_buffers.tcl read_constraints.tcl)
 
 .PHONY: flow-eco flow-eco-views
 flow-eco: flow-finish
 	$(MAKE) --no-print-directory flow-eco-views
 
-flow-eco-views: $(ECO_RESULTS)/6_final.gds
+flow-eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_timing.done
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
@@ -100,6 +102,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_MAKE) do-finish
 	$(ECO_MAKE) do-gds
+
+# Final timing as sign-off times it: extraction with its via resistances,
+# then one session for each corner and mode (reports/6_timing_*.rpt).
+$(ECO_RESULTS)/6_timing.done: $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/scripts/final_timing.tcl \
+        $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
+	rm -f $@
+	EXTRACT_DB=6_final.odb EXTRACT_SPEF=6_final_signoff_rc.spef \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_2_extract
+	for corner in slow fast; do for mode in func shift; do \
+	    FLOW_ROOT=$(FLOW_ROOT) FINAL_CORNER=$$corner FINAL_MODE=$$mode \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/final_timing.tcl \
+	        RUN_LOG_NAME_STEM=6_3_timing_$${corner}_$$mode || exit 1; \
+	done; done
+	touch $@
 
 .PHONY: flow-clean-synth flow-clean-floorplan flow-clean-place
 flow-clean-synth flow-clean-floorplan flow-clean-place:

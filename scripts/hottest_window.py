@@ -14,18 +14,13 @@ import sys
 import numpy
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_report import plain_name, read_instance_power  # noqa: E402
+
 WINDOW_UM  = 20
 STEP_UM    = 1
 MARGIN_UM  = 5.0
 TIE_SHARE  = 0.01
-
-# Accepted header names. Power columns carry their unit in the name, and a
-# bare total is kept in the report's own unit.
-INSTANCE_COLUMNS = ("instance", "instance_name", "inst", "name")
-POWER_COLUMNS    = {"total_mw": 1.0, "total_power_mw": 1.0, "power_mw": 1.0,
-                    "total_uw": 1e-3, "total_power_uw": 1e-3, "power_uw": 1e-3,
-                    "total_w": 1e3, "total_power_w": 1e3, "power_w": 1e3,
-                    "total": None, "total_power": None}
 
 failures = []
 
@@ -49,10 +44,6 @@ def verdict():
         sys.exit(1)
     print("hottest_window: all checks passed")
     sys.exit(0)
-
-
-def plain_name(name):
-    return name.replace("\\", "")
 
 
 def keepout_size(path):
@@ -88,45 +79,12 @@ if size_um is None:
 # Power report
 # ----------------------------------------------------------------------------
 
-with open(arguments.power) as handle:
-    lines = handle.read().splitlines()
-if not lines:
-    fail("%s is empty" % arguments.power)
-    verdict()
-
-header = [field.strip().lower() for field in lines[0].split("\t")]
-instance_column = next((header.index(name) for name in INSTANCE_COLUMNS if name in header), None)
-power_name = next((name for name in POWER_COLUMNS if name in header), None)
-if instance_column is None or power_name is None:
-    fail("unknown header of %s: %s" % (arguments.power, header))
-    verdict()
-power_column = header.index(power_name)
-scale = POWER_COLUMNS[power_name]
-unit = "mW" if scale is not None else "report units"
-print("      power report %s, instance column '%s', power column '%s'"
-      % (arguments.power, header[instance_column], power_name))
-
-power_of = {}
-unparsed = []
-for number, line in enumerate(lines[1:], start=2):
-    if not line.strip():
-        continue
-    fields = line.split("\t")
-    try:
-        if len(fields) != len(header):
-            raise ValueError("%d fields" % len(fields))
-        value = float(fields[power_column])
-        if not math.isfinite(value) or value < 0:
-            raise ValueError("power %s" % fields[power_column])
-    except ValueError as error:
-        unparsed.append("line %d (%s)" % (number, error))
-        continue
-    name = plain_name(fields[instance_column].strip())
-    power_of[name] = power_of.get(name, 0.0) + value * (scale or 1.0)
-if unparsed:
-    fail("%d unparsed lines in %s, such as %s" % (len(unparsed), arguments.power, unparsed[:3]))
-if not power_of:
-    fail("no instance rows in %s" % arguments.power)
+power_of, unit, columns, errors = read_instance_power(arguments.power)
+for error in errors:
+    fail(error)
+if columns:
+    print("      power report %s, instance column '%s', power column '%s'"
+          % (arguments.power, columns[0], columns[1]))
 if failures:
     verdict()
 
@@ -228,7 +186,7 @@ def hottest(power_map):
 
 def power_text(power):
     density = power / (WINDOW_UM * WINDOW_UM)
-    if scale is not None:
+    if unit == "mW":
         return "%.4f mW, %.1f W/cm2" % (power, density * 1e5)
     return "%.6g, %.6g per um2 (report units)" % (power, density)
 

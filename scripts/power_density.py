@@ -17,6 +17,9 @@ import zlib
 import numpy
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_report import plain_name, read_instance_power  # noqa: E402
+
 WINDOW_UM  = 20
 HOT_COUNT  = 5
 PIXELS_UM  = 4
@@ -34,10 +37,6 @@ def stop_if_failed():
     if failures:
         print("power_density: %d checks failed" % len(failures))
         sys.exit(1)
-
-
-def plain_name(name):
-    return name.replace("\\", "")
 
 
 def unit_of(name):
@@ -64,36 +63,11 @@ for path in (arguments.power, arguments.odb):
         fail("%s does not exist" % path)
 stop_if_failed()
 
-with open(arguments.power) as handle:
-    lines = handle.read().splitlines()
-header = [field.strip().lower() for field in lines[0].split("\t")] if lines else []
-if "instance" not in header or "total_w" not in header:
-    fail("unknown header of %s: %s" % (arguments.power, header))
-stop_if_failed()
-instance_column = header.index("instance")
-total_column = header.index("total_w")
-
-power_of = {}
-unparsed = []
-for number, line in enumerate(lines[1:], start=2):
-    if not line.strip():
-        continue
-    fields = line.split("\t")
-    try:
-        if len(fields) != len(header):
-            raise ValueError("%d fields" % len(fields))
-        value = float(fields[total_column]) * 1e3
-        if not math.isfinite(value) or value < 0:
-            raise ValueError("power %s" % fields[total_column])
-    except ValueError as error:
-        unparsed.append("line %d (%s)" % (number, error))
-        continue
-    name = plain_name(fields[instance_column].strip())
-    power_of[name] = power_of.get(name, 0.0) + value
-if unparsed:
-    fail("%d unparsed lines in %s, such as %s" % (len(unparsed), arguments.power, unparsed[:3]))
-if not power_of:
-    fail("no instance rows in %s" % arguments.power)
+power_of, unit, columns, errors = read_instance_power(arguments.power)
+for error in errors:
+    fail(error)
+if columns and unit != "mW":
+    fail("power column '%s' of %s carries no unit" % (columns[1], arguments.power))
 stop_if_failed()
 
 db = odb.dbDatabase.create()

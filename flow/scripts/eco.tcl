@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_def.tcl]
 load_design 5_route_in.odb 5_route_in.sdc
 source [file join [file dirname [info script]] read_constraints.tcl]
 source [file join [file dirname [info script]] eco_rc.tcl]
@@ -40,38 +41,6 @@ proc eco_cell_state {inst} {
         lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
-}
-
-# Routing text of each net in a DEF written by OpenROAD, keyed by net name
-proc eco_def_routes {file_name} {
-    set routes [dict create]
-    set file [open $file_name]
-    set inside 0
-    set name ""
-    set text ""
-    while {[gets $file line] >= 0} {
-        if {!$inside} {
-            set inside [string match "NETS *" $line]
-            continue
-        }
-        if {[string match "END NETS*" $line]} {
-            break
-        }
-        if {[regexp {^\s*-\s+(\S+)} $line -> next]} {
-            set name $next
-            set text ""
-        }
-        set start [string first "+ ROUTED" $line]
-        if {$start >= 0 || $text ne ""} {
-            append text " " [string trim [string range $line [expr {max($start, 0)}] end]]
-        }
-        if {[string index [string trimright $line] end] eq ";"} {
-            dict set routes $name [string trimright [string trim $text] " ;"]
-            set text ""
-        }
-    }
-    close $file
-    return $routes
 }
 
 # ----------------------------------------------------------------------------
@@ -224,9 +193,159 @@ set ::env(ECO_ROUTE_DRC)  $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 set ::env(ECO_ROUTE_END_ITER) [eco_env ECO_ROUTE_END_ITER 16]
 set openroad [eco_env OPENROAD_EXE openroad]
 
+# Wiring of the routing session's nets replaces theirs in this database.
+proc eco_read_back {block route_nets routes route_out} {
+    set tech [ord::get_db_tech]
+    set encoder [odb::dbWireEncoder]
+    foreach name $route_nets {
+        set net [$block findNet $name]
+        if {![dict exists $routes $name]} {
+            utl::error FLW 994 "eco: net $name has no wiring in $route_out"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set ndr [$net getNonDefaultRule]
+        set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} [dict get $routes $name]]]
+        set wire [odb::dbWire_create $net]
+        $encoder begin $wire
+        set index 0
+        set x 0
+        set y 0
+        while {$index < [llength $tokens]} {
+            set token [lindex $tokens $index]
+            switch -- $token {
+                + - ROUTED {
+                    incr index
+                }
+                NEW {
+                    incr index
+                }
+                ( {
+                    lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] px py third fourth
+                    if {$px ne "*"} { set x $px }
+                    if {$py ne "*"} { set y $py }
+                    if {$third eq ")"} {
+                        $encoder addPoint $x $y
+                        incr index 4
+                    } elseif {$fourth eq ")"} {
+                        $encoder addPoint $x $y $third
+                        incr index 5
+                    } else {
+                        utl::error FLW 995 "eco: unread point in net $name"
+                    }
+                }
+                RECT {
+                    lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx1 dy1 dx2 dy2
+                    $encoder addRect $dx1 $dy1 $dx2 $dy2
+                    incr index 7
+                }
+                default {
+                    set layer [$tech findLayer $token]
+                    set via [$tech findVia $token]
+                    if {$layer ne "NULL" && [lindex $tokens [expr {$index - 1}]] in {ROUTED NEW}} {
+                        set next [lindex $tokens [expr {$index + 1}]]
+                        if {$next eq "TAPER"} {
+                            $encoder newPath $layer ROUTED
+                            incr index 2
+                        } elseif {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
+                            $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
+                            incr index
+                        } else {
+                            $encoder newPath $layer ROUTED
+                            incr index
+                        }
+                    } elseif {$via ne "NULL"} {
+                        $encoder addTechVia $via
+                        incr index
+                    } elseif {[set via [$block findVia $token]] ne "NULL"} {
+                        $encoder addVia $via
+                        incr index
+                    } else {
+                        utl::error FLW 996 "eco: unread token $token in net $name"
+                    }
+                }
+            }
+        }
+        $encoder end
+    }
+}
+
+# The routing session holds the other nets as special wiring. The detailed
+# router's checker runs on the assembled wiring, in a box around each
+# rerouted net, and returns each marker that names a rerouted net.
+proc eco_check_wiring {block route_nets changed_nets round} {
+    set walker [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set piece  [odb::dbWirePathShape]
+    set bloat  [expr {2 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach name $route_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box {}
+        $walker begin $wire
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $piece]} {
+                set shape [[$piece cget -shape] getBox]
+                set next [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {$box eq {}} {
+                    set box $next
+                } else {
+                    set box [list [expr {min([lindex $box 0], [lindex $next 0])}] \
+                        [expr {min([lindex $box 1], [lindex $next 1])}] \
+                        [expr {max([lindex $box 2], [lindex $next 2])}] \
+                        [expr {max([lindex $box 3], [lindex $next 3])}]]
+                }
+            }
+        }
+        if {$box ne {}} {
+            lassign $box x1 y1 x2 y2
+            lappend boxes [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
+                [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+        }
+    }
+    set markers {}
+    set index 0
+    foreach box $boxes {
+        incr index
+        set report $::env(REPORTS_DIR)/5_4_eco_check_${round}_$index.rpt
+        drt::check_drc -box $box -output_file $report -marker_name eco_check_${round}_$index
+        odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_check_${round}_$index]
+        set file [open $report]
+        set text [read $file]
+        close $file
+        foreach {match type sources} [regexp -all -inline \
+                {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n} $text] {
+            set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+            set nets [lmap source $nets { string range $source 4 end }]
+            set ours [lmap name $nets { expr {[dict exists $changed_nets $name] ? $name : [continue]} }]
+            if {![llength $ours]} {
+                continue
+            }
+            lappend markers [list [string trim $type] $nets]
+        }
+        if {[regexp -all {violation type:} $text] != [regexp -all {srcs:} $text]} {
+            utl::error FLW 979 "eco: unread marker in $report"
+        }
+    }
+    return [lsort -unique $markers]
+}
+
 # Held nets named in the router's remaining markers join the changed nets,
 # and the routing session starts over, at most ECO_ROUTE_ROUNDS times.
-set rounds [eco_env ECO_ROUTE_ROUNDS 3]
+#
+# The router does not see corner spacing against the held special wiring,
+# and the checker does not see it in the routing session either, even
+# between two routed nets. The checker sees it on the assembled wiring, as
+# sign-off does. On r12 a second and third round with the named neighbours
+# released left the same 24 corner-spacing markers in place, so the
+# checker's neighbours are released only when ECO_CHECK_ROUNDS asks for it.
+set rounds       [eco_env ECO_ROUTE_ROUNDS 3]
+set check_rounds [eco_env ECO_CHECK_ROUNDS 0]
+set check_round  0
 for {set round 1} {1} {incr round} {
     set file [open $route_list w]
     puts $file [join $route_nets \n]
@@ -245,104 +364,62 @@ for {set round 1} {1} {incr round} {
     }
     utl::info FLW 992 "eco: routing round $round took [expr {[clock seconds] - $start}] s,\
         $unrouted of $count nets unrouted, $violations router violations"
-    if {!$unrouted && !$violations} {
+    set blocking {}
+    if {$unrouted || $violations} {
+        set file [open $::env(ECO_ROUTE_DRC)]
+        set markers [read $file]
+        close $file
+        foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![dict exists $changed_nets $name] && ![$net isSpecial]
+                    && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets $name 1
+                lappend blocking $name
+            }
+        }
+        if {![llength $blocking] || $round >= $rounds} {
+            utl::error FLW 993 "eco: the changed nets did not route clean, see $::env(ECO_ROUTE_DRC)"
+        }
+        utl::info FLW 981 "eco: [llength $blocking] held nets in the router's markers join\
+            the changed nets: [join $blocking { }]"
+        lappend route_nets {*}$blocking
+        continue
+    }
+
+    set routes [eco_def_routes $route_out]
+    eco_read_back $block $route_nets $routes $route_out
+    set start [clock seconds]
+    set markers [eco_check_wiring $block $route_nets $changed_nets $round]
+    incr check_round
+    foreach marker $markers {
+        foreach name [lindex $marker 1] {
+            set net [$block findNet $name]
+            if {![dict exists $changed_nets $name] && ![$net isSpecial]
+                    && [$net getSigType] ni {POWER GROUND}} {
+                lappend blocking $name
+            }
+        }
+    }
+    set blocking [lsort -unique $blocking]
+    utl::info FLW 978 "eco: check of round $round took [expr {[clock seconds] - $start}] s,\
+        [llength $markers] markers on rerouted nets, [llength $blocking] held nets in them"
+    foreach marker $markers {
+        utl::info FLW 977 "eco: marker [lindex $marker 0] on [join [lindex $marker 1] { and }]"
+    }
+    if {![llength $markers]} {
         break
     }
-    set file [open $::env(ECO_ROUTE_DRC)]
-    set markers [read $file]
-    close $file
-    set blocking {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![dict exists $changed_nets $name] && ![$net isSpecial]
-                && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed_nets $name 1
-            lappend blocking $name
-        }
+    if {![llength $blocking] || $check_round > $check_rounds} {
+        utl::warn FLW 965 "eco: [llength $markers] markers on rerouted nets remain after\
+            round $round; sign-off's routing and DRC checks judge them"
+        break
     }
-    if {![llength $blocking] || $round >= $rounds} {
-        utl::error FLW 993 "eco: the changed nets did not route clean, see $::env(ECO_ROUTE_DRC)"
+    utl::info FLW 966 "eco: [llength $blocking] held nets in the checker's markers join\
+        the changed nets: [join $blocking { }]"
+    foreach name $blocking {
+        dict set changed_nets $name 1
     }
-    utl::info FLW 981 "eco: [llength $blocking] held nets in the markers join the changed nets:\
-        [join $blocking { }]"
     lappend route_nets {*}$blocking
-}
-
-# ---- Wiring read back -------------------------------------------------------
-set tech [ord::get_db_tech]
-set routes [eco_def_routes $route_out]
-set encoder [odb::dbWireEncoder]
-foreach name $route_nets {
-    set net [$block findNet $name]
-    if {![dict exists $routes $name]} {
-        utl::error FLW 994 "eco: net $name has no wiring in $route_out"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set ndr [$net getNonDefaultRule]
-    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} [dict get $routes $name]]]
-    set wire [odb::dbWire_create $net]
-    $encoder begin $wire
-    set index 0
-    set x 0
-    set y 0
-    while {$index < [llength $tokens]} {
-        set token [lindex $tokens $index]
-        switch -- $token {
-            + - ROUTED {
-                incr index
-            }
-            NEW {
-                incr index
-            }
-            ( {
-                lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] px py third fourth
-                if {$px ne "*"} { set x $px }
-                if {$py ne "*"} { set y $py }
-                if {$third eq ")"} {
-                    $encoder addPoint $x $y
-                    incr index 4
-                } elseif {$fourth eq ")"} {
-                    $encoder addPoint $x $y $third
-                    incr index 5
-                } else {
-                    utl::error FLW 995 "eco: unread point in net $name"
-                }
-            }
-            RECT {
-                lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx1 dy1 dx2 dy2
-                $encoder addRect $dx1 $dy1 $dx2 $dy2
-                incr index 7
-            }
-            default {
-                set layer [$tech findLayer $token]
-                set via [$tech findVia $token]
-                if {$layer ne "NULL" && [lindex $tokens [expr {$index - 1}]] in {ROUTED NEW}} {
-                    set next [lindex $tokens [expr {$index + 1}]]
-                    if {$next eq "TAPER"} {
-                        $encoder newPath $layer ROUTED
-                        incr index 2
-                    } elseif {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
-                        $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
-                        incr index
-                    } else {
-                        $encoder newPath $layer ROUTED
-                        incr index
-                    }
-                } elseif {$via ne "NULL"} {
-                    $encoder addTechVia $via
-                    incr index
-                } elseif {[set via [$block findVia $token]] ne "NULL"} {
-                    $encoder addVia $via
-                    incr index
-                } else {
-                    utl::error FLW 996 "eco: unread token $token in net $name"
-                }
-            }
-        }
-    }
-    $encoder end
 }
 
 # ----------------------------------------------------------------------------

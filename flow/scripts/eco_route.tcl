@@ -20,35 +20,12 @@ close $file
 # Patch rectangles
 # ----------------------------------------------------------------------------
 
-# The wire path iterator skips the router's patch rectangles, so they are
-# taken from the DEF text. A RECT in any other form than the writer's stops
-# the run, since a held net would lose a shape.
-set patches [dict create]
+source [file join [file dirname [info script]] eco_def.tcl]
+set patches [eco_def_patches [eco_def_routes $::env(ECO_ROUTE_DEF)]]
 set rect_count 0
-set file [open $::env(ECO_ROUTE_DEF)]
-set inside 0
-set name ""
-while {[gets $file line] >= 0} {
-    if {!$inside} {
-        set inside [string match "NETS *" $line]
-        continue
-    }
-    if {[string match "END NETS*" $line]} {
-        break
-    }
-    regexp {^\s*-\s+(\S+)} $line -> name
-    if {[string first RECT $line] < 0} {
-        continue
-    }
-    incr rect_count
-    if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
-            $line -> layer x y dx1 dy1 dx2 dy2]} {
-        utl::error FLW 980 "eco: unread patch of net $name: $line"
-    }
-    dict lappend patches $name \
-        [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+dict for {name patch_list} $patches {
+    incr rect_count [llength $patch_list]
 }
-close $file
 
 # ----------------------------------------------------------------------------
 # Held nets
