@@ -60,10 +60,12 @@ signoff-function:
 
 # The whole sign-off from a clean checkout: the flow to GDS, the command,
 # then the project's own target checks. Every part runs, and any failure
-# fails the target.
+# fails the target. SIGNOFF_ARGS=--record writes the figures to runs/.
+SIGNOFF_ARGS ?=
+
 signoff: flow-eco
 	status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-targets || status=1; \
 	exit $$status
 
