@@ -9,9 +9,11 @@ CONFIG  := signoff/$(DESIGN).toml
 
 include flow/flow.mk
 include flow/size.mk
+include flow/read_path.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/own_checks.mk
+include flow/handoff.mk
 
 .PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
         early floorplan-check signoff model-check
@@ -81,5 +83,17 @@ own-targets:
 # The test command of the README, run by CI
 # ----------------------------------------------------------------------------
 
-test: model cases-check lint unit reset-sim reset-sim-bad signoff-function flow-place check-floorplan \
-      check-floorplan-bad signoff-early
+# The function checks and the flow run side by side, each in order. Their
+# build folders are disjoint.
+TEST_FUNCTION := model cases-check lint unit reset-sim reset-sim-bad signoff-function
+TEST_FLOW     := flow-place check-floorplan check-floorplan-bad signoff-early
+
+.PHONY: test-function test-flow
+test:
+	$(MAKE) --no-print-directory -j2 test-function test-flow
+
+test-function:
+	$(MAKE) --no-print-directory -j1 $(TEST_FUNCTION)
+
+test-flow:
+	$(MAKE) --no-print-directory -j1 $(TEST_FLOW)

@@ -385,16 +385,16 @@ legalization, which the stock flow leaves to the clock tree stage.
 Every flip-flop is swapped for its scan twin (SDFH) after the floorplan, with
 SE on ``scan_en`` and SI looped to the flop's own QN. ``scan_stitch.tcl``
 stitches the chains before the clock tree, from the placed positions. The
-13,326 scan flops form eight chains of 1,665 or 1,666 flops. Each chain
+13,330 scan flops of r12 form eight chains of 1,666 or 1,667 flops. Each chain
 covers one vertical strip of the core, up the strip's west half and down its
 east half, so both of its ends lie near the scan pins on the south edge.
 Within a strip, the flops of one clock branch (the ungated registers, the
 ingest gate, the lane gate) stay together, because shift paths between
 branches carry their difference in latency.
 
-The 1,003 ring_clk flops stand at the head of the chain whose strip holds
-their centre (chain 6), in the same order, and pass to the clk flops through
-one lockup latch (``DLLx1``, instance ``scan_lockup_6``). The latch is
+The 990 ring_clk flops stand at the head of the chain whose strip holds
+their centre (chain 5 in r12), in the same order, and pass to the clk flops
+through one lockup latch (``DLLx1``, instance ``scan_lockup_5``). The latch is
 clocked by ring_clk and is open while ring_clk is low, so the first clk flop
 takes the ring data half a shift cycle after it left. A chain never ends on
 a synchronizer's first stage. The tie cells that held ``scan_out`` low in
@@ -403,7 +403,7 @@ the RTL are removed. Each chain starts in a ``BUFx2`` and ends in an
 driven from the pin, the last flop does not drive the wire to the south edge
 itself, and ``scan_out`` stays low in func.
 
-``scan_en`` reaches all 13,329 scan flops and clock gates. It is held
+``scan_en`` reaches every scan flop and clock gate. It is held
 constant by case analysis until the clock tree, so repair passes it by.
 ``grt_pre.tcl`` repairs the design on placement parasitics before global
 routing with ``scan_en`` free, which gives it a buffer tree (about 1,000

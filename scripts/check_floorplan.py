@@ -15,6 +15,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verdict import fail, note, passed, verdict  # noqa: E402
+
 UTILIZATION_TOLERANCE = 0.01     # absolute, on 0.54
 ASPECT_TOLERANCE      = 0.01     # relative, on 1.6
 SLVT_LIMIT            = 0.28
@@ -33,20 +36,6 @@ PHYSICAL_TYPES        = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "END
 PHYSICAL_PREFIXES     = ("TAPCELL", "FILLER", "DECAP")
 FIRST_STAGE           = re.compile(r"sync\.meta(\$\S*)?$")
 
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print("FAIL  " + message)
-
-
-def passed(message):
-    print("pass  " + message)
-
-
-def note(message):
-    print("note  " + message)
 
 
 def read_settings(path):
@@ -110,8 +99,7 @@ layout_path = arguments.odb or os.path.join(arguments.results, "3_place.odb")
 placed = read_block(layout_path)
 synthesized = read_block(os.path.join(arguments.results, "1_synth.odb"))
 if placed is None or synthesized is None:
-    print("check_floorplan: %d checks failed" % len(failures))
-    sys.exit(1)
+    verdict("check_floorplan")
 print("      database %s" % layout_path)
 
 dbu = placed.getDbUnitsPerMicron()
@@ -551,8 +539,4 @@ else:
 # Verdict
 # ----------------------------------------------------------------------------
 
-if failures:
-    print("check_floorplan: %d checks failed" % len(failures))
-    sys.exit(1)
-print("check_floorplan: all checks passed")
-sys.exit(0)
+verdict("check_floorplan")

@@ -16,35 +16,12 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_report import plain_name, read_instance_power  # noqa: E402
+from verdict import fail, failures, note, passed, verdict  # noqa: E402
 
 WINDOW_UM  = 20
 STEP_UM    = 1
 MARGIN_UM  = 5.0
 TIE_SHARE  = 0.01
-
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print("FAIL  " + message)
-
-
-def passed(message):
-    print("pass  " + message)
-
-
-def note(message):
-    print("note  " + message)
-
-
-def verdict():
-    if failures:
-        print("hottest_window: %d checks failed" % len(failures))
-        sys.exit(1)
-    print("hottest_window: all checks passed")
-    sys.exit(0)
-
 
 def keepout_size(path):
     with open(path) as handle:
@@ -69,11 +46,11 @@ for path in (arguments.power, arguments.odb, arguments.config):
     if not os.path.isfile(path):
         fail("%s does not exist" % path)
 if failures:
-    verdict()
+    verdict("hottest_window")
 size_um = keepout_size(arguments.config)
 if size_um is None:
     fail("KEEPOUT_SIZE not found in %s" % arguments.config)
-    verdict()
+    verdict("hottest_window")
 
 # ----------------------------------------------------------------------------
 # Power report
@@ -86,7 +63,7 @@ if columns:
     print("      power report %s, instance column '%s', power column '%s'"
           % (arguments.power, columns[0], columns[1]))
 if failures:
-    verdict()
+    verdict("hottest_window")
 
 # ----------------------------------------------------------------------------
 # Instance locations
@@ -113,7 +90,7 @@ for inst in block.getInsts():
 missing = [name for name in power_of if name not in boxes]
 if missing:
     fail("%d report instances not in %s, such as %s" % (len(missing), arguments.odb, missing[:3]))
-    verdict()
+    verdict("hottest_window")
 macro_power = sum(power_of[name] for name in macros)
 print("      %d instances, %.3f %s in total, of which %d macros %.3f %s"
       % (len(power_of), sum(power_of.values()), unit, len(macros), macro_power, unit))
@@ -219,4 +196,4 @@ else:
     else:
         fail(label)
 
-verdict()
+verdict("hottest_window")

@@ -1,0 +1,205 @@
+=====================================
+Hameln-RLT Integration Notes
+=====================================
+
+``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
+eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
+100 MHz) and two modes (func and shift). Its views are built by
+``make handoff`` from the final routed database after ``make signoff`` and
+are listed in ``build/handoff/MANIFEST.json`` with the database, commit and
+run they come from and a checksum each. Figures in these notes come from
+the sign-off run on run r14 unless another run is named.
+
+1 Views
+=======
+
+The views are listed below.
+
+===========================  ==============================  =================================================
+View                         File                            Content
+===========================  ==============================  =================================================
+Layout                       ``gds/hameln_rlt.gds``          The GDS that sign-off read
+Abstract                     ``lef/hameln_rlt.lef``          Outline, pins, supply pins, obstructions
+Timing models                ``lib/*.lib``                   func and shift at SS and FF (section 7)
+Netlist                      ``verilog/hameln_rlt.v``        For simulation and equivalence, no physical cells
+Netlist for LVS              ``verilog/hameln_rlt.lvs.v``    With fill, tap and decap cells and supply pins
+Parasitics                   ``spef/hameln_rlt.CORNER.spef``  Sign-off's extraction, SS, TT and FF
+Constraints                  ``sdc/func.sdc``,               As signed off (section 6)
+                             ``sdc/shift.sdc``
+Scan chains                  ``scan/hameln_rlt.scan.json``   Ports, length, order and lockup latch of each chain
+===========================  ==============================  =================================================
+
+``make handoff-check`` compares the abstract with the routed database, the
+netlists' ports with the RTL's, and each timing model's port slacks with
+flat timing of the block. The extraction is one run of the kit's rules, so
+the three SPEF files differ in name only.
+
+2 Pins
+======
+
+Signal pins stand on three edges, on M4 at the west and east edges and on
+M5 at the south edge, as listed below. Positions are pin centres along the
+edge from the die origin.
+
+==========================  ======  =====  ======  ===================
+Ports                       Edge    Layer  Pins    Position um
+==========================  ======  =====  ======  ===================
+``s_axis_tdata``            West    M4     256     108.972 to 139.404
+``s_axis_tuser``            West    M4     32      123.948 to 167.340
+``s_axis_tvalid``,          West    M4     3       124.620 to 131.052
+``tlast``, ``tready``
+``lookup_rsp_offsets``      East    M4     64      77.388 to 96.396
+``lookup_req_group``        East    M4     10      95.244 to 97.068
+``lookup_req_*``,           East    M4     4       95.340 to 96.876
+``lookup_rsp_*`` handshake
+``scan_in``                 South   M5     8       0.780 to 1.452
+``scan_en``                 South   M5     1       2.604
+``scan_out``                South   M5     8       2.796 to 257.484
+``clk``                     South   M5     1       129.612
+``rst_n``                   South   M5     1       139.500
+``ring_clk``                South   M5     1       154.380
+``ring_in_*``               South   M5     9       161.004 to 178.860
+``ring_out_*``              South   M5     9       177.036 to 192.876
+``ring_rst_n``              South   M5     1       187.788
+``irq``                     South   M5     1       175.500
+==========================  ======  =====  ======  ===================
+
+The pin placer orders the pins within each region, so the order of a bus
+is taken from the abstract and not from its index. No pin stands on the
+north edge.
+
+3 Supply
+========
+
+The supply pins are the block's M9 straps, 1.6 um wide at a 21.6 um
+pitch, VDD and VSS in turn, with horizontal M8 straps of the same size
+below them. The chip top connects to the M9 straps. The M8 and M9 mesh
+continues down through M7, M6 and M5 straps to the rails (physical
+specification, section 6). The abstract obstructs M1 to M7 over the whole
+die and M8 except its straps, which stand in the abstract as obstructions
+of their own.
+
+The static IR drop of r14 is 1.82% (12.8 mV) per rail on the workload's
+power of 66.0 mW, with the straps fed at their top ends. It rests on
+1.5 mW counted for each of the eight macros, whose views give no power. A
+drop in the chip top's grid comes on top of it.
+
+4 Clocks and resets
+===================
+
+Both clocks enter at the south edge. The insertion delay from each clock
+pin to the mean of its registers is listed below (sign-off, r14).
+
+========  ============  ============  ============
+Clock     SS (ps)       TT (ps)       FF (ps)
+========  ============  ============  ============
+clk       391.2         286.3         227.4
+ring_clk  403.0         296.7         234.1
+========  ============  ============  ============
+
+In shift both clocks come from one tester clock at 100 MHz and must arrive
+in phase at the pins, because shift paths and the lockup latch cross
+between them. In func they are asynchronous. ``rst_n`` must stay low for at
+least 16 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk``
+cycles (interface specification, section 10). Both may be asserted
+asynchronously and are synchronized inside the block.
+
+5 Keep-out and hottest logic
+============================
+
+The process and thermal monitor of the chip top goes into the 20 x 20 um
+keep-out centred at (89.712, 84.105) um. The block holds no cell, macro,
+signal wire or supply shape there on any layer, and the abstract obstructs
+it on every layer from M1 to M9. The monitor must bring its own supply
+and wires from above or through the keep-out's edge at the chip top.
+
+The hottest 20 x 20 um window of standard-cell power density in r14 lies
+52.0 um north of the keep-out (0.857 mW, the histogram update queue), and
+the hottest window with macros 128.9 um away on an offset bank.
+
+6 Scan and constraints
+======================
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz in
+shift mode, with ``scan_en`` high. Chains 0 and 1 hold 1,667 flops and the
+others 1,666. The 990 ring_clk flops stand at the head of chain 5 and pass
+to its clk flops through the lockup latch ``scan_lockup_5`` (``DLLx1``),
+clocked by ring_clk. ``scan/hameln_rlt.scan.json`` gives the order of
+every chain. ASAP7's scan flops have only an inverted output, so chains 0
+and 1 invert the pattern and the others do not.
+
+In func ``scan_en`` must be held low. ``scan_in`` is then not read, and
+each ``scan_out`` is gated to 0 by ``scan_en``.
+
+The port budgets are those of the physical specification, section 8.2.
+Every input and output is budgeted from the mean clock arrival at the
+registers, driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The
+``s_axis_*`` ports have 400 ps and the ``lookup_*`` ports 500 ps of each
+clk cycle outside the block in func, the ring ports 4.5 ns of each
+``ring_clk`` cycle, and every port 4.0 ns of the shift cycle.
+
+7 Timing models
+===============
+
+The models are written by OpenSTA from the netlist and sign-off's
+extraction, one corner in each session, for func and shift at SS and FF.
+They are valid for the port budgets above and for the derates of the
+constraints. Their SDC leaves out ``set_driving_cell``, because the model
+writer would count the driver into every arc. The SRAM macros have a
+typical view only, so every arc through a macro at SS and FF is an
+estimate, marked as such in each model. The fakeram abstracts are the
+kit's own and not silicon views.
+
+8 Histogram bank map and read path
+==================================
+
+The histogram store replaces the withdrawn 2048x39 macro with four
+``fakeram_256x128`` banks. A count is addressed by its slot (0 to 31) and
+bin (0 to 63) as listed below, and each 32-bit count is held as a Hsiao
+(39,32) code word, two code words to a 128-bit row (bits 0 to 38 and 39
+to 77).
+
+=======  ==================  ==========================================
+Field    Bits                Meaning
+=======  ==================  ==========================================
+Bank     bin[1:0]            One of the four banks, B0 to B3
+Row      {slot, bin[5:3]}    256 rows of eight bins each
+Word     bin[2]              Lower or upper code word of the row
+=======  ==================  ==========================================
+
+The fit reads a count in four cycles: the request register drives the
+bank's address, the bank and word select captures the code word, the
+SEC-DED correction fixes a single error and flags a double one, and the
+count is copied for the four lanes. The worst slacks of each stage from
+the sign-off timing of r14 (func, one corner per session) are listed
+below in ps. The record ``runs/read_path_slack.rst`` gives each path's
+start and end points.
+
+================================  =========  =======  =========  =======
+Stage                             SS setup   SS hold  FF setup   FF hold
+================================  =========  =======  =========  =======
+Request to macro pins             208.0      56.8     545.5      6.9
+Macro, bank and word select       297.3      77.8     592.8      34.1
+SEC-DED correction                127.8      61.5     526.2      26.8
+Copy for the lanes                620.9      47.1     791.3      17.6
+Lane count register               445.1      55.5     684.6      18.1
+================================  =========  =======  =========  =======
+
+The offset table holds 1,024 block groups of 64 bits on four
+``fakeram_256x64`` banks, with the bank taken from the group's low two bits
+and the row from the rest. A lookup is answered in four cycles through the
+stages below.
+
+================================  =========  =======  =========  =======
+Stage                             SS setup   SS hold  FF setup   FF hold
+================================  =========  =======  =========  =======
+Request register                  243.3      58.5     346.7      25.0
+Macro read                        619.3      70.2     759.7      11.4
+Bank select and capture           484.7      65.8     619.0      27.6
+Response register and queue       9.9        54.8     163.5      22.6
+================================  =========  =======  =========  =======
+
+The response stage holds the block's worst setup path, from the
+``lookup_rsp_ready`` port into the response queue. The hold slack of the
+macro address pins at FF (6.5 to 6.9 ps) is the closest to the block's
+worst hold of 6.2 ps.

@@ -1,0 +1,136 @@
+# ============================================================================
+# liberty.mk : block timing models and their check
+# ============================================================================
+
+HANDOFF_DIR         ?= build/handoff
+LIBERTY_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LIBERTY_SCRIPTS     := $(LIBERTY_ROOT)/flow/handoff
+LIBERTY_WORK        := $(HANDOFF_DIR)/liberty
+LIBERTY_CASE        := $(LIBERTY_ROOT)/tests/cases/handoff_liberty_bad
+
+LIBERTY_ODB         ?= $(LIBERTY_ROOT)/build/flow/results/asap7/hameln_rlt/eco/6_final.odb
+LIBERTY_PARASITICS  ?= $(LIBERTY_ROOT)/build/signoff/hameln_rlt/parasitics
+LIBERTY_NLDM        := $(LIBERTY_ROOT)/build/platform/asap7/lib/NLDM
+LIBERTY_VIEWS       := func_SS func_FF shift_SS shift_FF
+
+# The machine is shared with routing runs: one session at a time, on three
+# CPUs, started only with 8 GB free.
+LIBERTY_CPUS        ?= 12-14
+LIBERTY_MEMORY_KB   ?= 8000000
+LIBERTY_WAIT_S      ?= 7200
+LIBERTY_RUN         := python3 $(LIBERTY_SCRIPTS)/liberty_run.py --lock $(LIBERTY_WORK)/session.lock \
+                       --cpus $(LIBERTY_CPUS) --memory-kb $(LIBERTY_MEMORY_KB) --wait-s $(LIBERTY_WAIT_S)
+LIBERTY_OPENROAD    := openroad -no_init -no_splash -threads 3 -exit
+LIBERTY_STA         := sta -no_init -no_splash -threads 3 -exit
+
+# View name parts, and Liberty of one corner: LVT and SLVT cells with the
+# run-time copy of the sequential cells, and the SRAMs
+liberty_mode        = $(word 1,$(subst _, ,$(1)))
+liberty_corner      = $(word 2,$(subst _, ,$(1)))
+liberty_role        = $(if $(filter SS,$(1)),slow,fast)
+liberty_platform    = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+                      $(wildcard $(LIBERTY_NLDM)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib.gz))) \
+                      $(wildcard $(LIBERTY_NLDM)/fakeram_256x128.lib $(LIBERTY_NLDM)/fakeram_256x64.lib)
+liberty_seq         = $(foreach flavour,LVT SLVT,$(LIBERTY_WORK)/lib/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
+
+# ----------------------------------------------------------------------------
+# Run-time copies
+# ----------------------------------------------------------------------------
+
+# The models are written from an SDC without set_driving_cell, which
+# write_timing_model would add to every arc from the clock port.
+$(LIBERTY_WORK)/%.sdc: $(LIBERTY_ROOT)/constraints/%.sdc $(LIBERTY_SCRIPTS)/liberty_copy.py
+	@mkdir -p $(@D)
+	python3 $(LIBERTY_SCRIPTS)/liberty_copy.py sdc $< $@
+
+# A clock gate with SE held at 1 passes no rising edge in the timer unless
+# the condition on its clock arc is taken off.
+$(LIBERTY_WORK)/lib/%.lib: $(LIBERTY_NLDM)/%.lib $(LIBERTY_SCRIPTS)/liberty_copy.py
+	@mkdir -p $(@D)
+	python3 $(LIBERTY_SCRIPTS)/liberty_copy.py seq $< $@
+
+# ----------------------------------------------------------------------------
+# Sessions on the routed block
+# ----------------------------------------------------------------------------
+
+# $(1) view, $(2) script (model or flat), $(3) its main output: one session
+# with one corner loaded
+define liberty_session
+$(LIBERTY_WORK)/$(1).$(3): $(LIBERTY_WORK)/$(call liberty_mode,$(1)).sdc $(LIBERTY_ODB) \
+        $(LIBERTY_PARASITICS)/$(call liberty_corner,$(1)).spef $(call liberty_seq,$(call liberty_corner,$(1))) \
+        $(LIBERTY_SCRIPTS)/liberty_$(2).tcl $(LIBERTY_SCRIPTS)/liberty_load.tcl
+	@test $$(words $(call liberty_platform,$(call liberty_corner,$(1)))) -eq 10 || \
+	    { echo "$(1): eight cell libraries and two SRAM views wanted in $(LIBERTY_NLDM)"; exit 1; }
+	@echo "$(1): $(2) session"
+	@LIBERTY_MODE=$(call liberty_mode,$(1)) LIBERTY_CORNER=$(call liberty_corner,$(1)) \
+	    LIBERTY_ROLE=$(call liberty_role,$(call liberty_corner,$(1))) \
+	    LIBERTY_SDC=$(LIBERTY_WORK)/$(call liberty_mode,$(1)).sdc LIBERTY_ODB=$(LIBERTY_ODB) \
+	    LIBERTY_SPEF=$(LIBERTY_PARASITICS)/$(call liberty_corner,$(1)).spef LIBERTY_OUT=$(LIBERTY_WORK)/$(1) \
+	    LIBERTY_LIBS="$(strip $(call liberty_platform,$(call liberty_corner,$(1))) $(call liberty_seq,$(call liberty_corner,$(1))))" \
+	    $(LIBERTY_RUN) --usage $(LIBERTY_WORK)/$(1).$(2).usage -- \
+	    $(LIBERTY_OPENROAD) $(LIBERTY_SCRIPTS)/liberty_$(2).tcl > $(LIBERTY_WORK)/$(1).$(2).log 2>&1 || \
+	    { rm -f $$@; tail -20 $(LIBERTY_WORK)/$(1).$(2).log; exit 1; }
+	@grep -E "after|SRAMs" $(LIBERTY_WORK)/$(1).$(2).log
+	@echo "$(1) $(2) session: $$$$(cat $(LIBERTY_WORK)/$(1).$(2).usage)"
+endef
+$(foreach view,$(LIBERTY_VIEWS),$(eval $(call liberty_session,$(view),model,raw.lib)))
+$(foreach view,$(LIBERTY_VIEWS),$(eval $(call liberty_session,$(view),flat,flat.tsv)))
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff-liberty handoff-liberty-check handoff-liberty-check-bad
+handoff-liberty: $(foreach view,$(LIBERTY_VIEWS),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib)
+
+$(HANDOFF_DIR)/lib/hameln_rlt_%.lib: $(LIBERTY_WORK)/%.raw.lib $(LIBERTY_SCRIPTS)/liberty_finish.py
+	@mkdir -p $(@D)
+	python3 $(LIBERTY_SCRIPTS)/liberty_finish.py $< $@ --mode $(call liberty_mode,$*) \
+	    --corner $(call liberty_corner,$*) --sdc $(LIBERTY_WORK)/$(call liberty_mode,$*).sdc \
+	    --spef $(LIBERTY_PARASITICS)/$(call liberty_corner,$*).spef \
+	    --estimated $(LIBERTY_WORK)/$*.estimated.txt --supplies $(LIBERTY_WORK)/$*.supplies.txt
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# $(1) view, $(2) model, $(3) folder: the model alone in a wrapper, with
+# the flat session's port budgets, against the flat port slack
+define liberty_check
+mkdir -p $(3) && \
+python3 $(LIBERTY_SCRIPTS)/liberty_wrapper.py --model $(2) --sdc $(LIBERTY_WORK)/$(1).flat.sdc \
+    --references $(LIBERTY_WORK)/$(1).reference.tsv --verilog $(3)/$(1).wrapper.v \
+    --out-sdc $(3)/$(1).wrapper.sdc --unmodelled $(3)/$(1).unmodelled.txt && \
+rm -f $(3)/$(1).model.tsv && \
+LIBERTY_MODEL=$(2) LIBERTY_WRAPPER=$(3)/$(1).wrapper.v LIBERTY_WRAPPER_SDC=$(3)/$(1).wrapper.sdc \
+LIBERTY_SLACK=$(3)/$(1).model.tsv $(LIBERTY_RUN) --usage $(3)/$(1).check.usage -- \
+    $(LIBERTY_STA) $(LIBERTY_SCRIPTS)/liberty_check.tcl > $(3)/$(1).check.log 2>&1 && \
+python3 $(LIBERTY_SCRIPTS)/liberty_compare.py $(LIBERTY_WORK)/$(1).flat.tsv $(3)/$(1).model.tsv \
+    --name $(1) --unmodelled $(3)/$(1).unmodelled.txt
+endef
+
+handoff-liberty-check: $(foreach view,$(LIBERTY_VIEWS),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib \
+        $(LIBERTY_WORK)/$(view).flat.tsv)
+	@status=0; \
+	$(foreach view,$(LIBERTY_VIEWS),{ $(call liberty_check,$(view),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib,$(LIBERTY_WORK)/check); } \
+	    > $(LIBERTY_WORK)/check_$(view).log 2>&1 || status=1; cat $(LIBERTY_WORK)/check_$(view).log;) \
+	exit $$status
+
+# The recipe scales one arc of a copy of a model. The check must fail, and
+# on that arc's port.
+LIBERTY_BAD_VIEW    := $(shell awk '$$1 == "view" {print $$2}' $(LIBERTY_CASE)/recipe.txt)
+LIBERTY_BAD_PIN     := $(shell awk '$$1 == "pin" {print $$2}' $(LIBERTY_CASE)/recipe.txt)
+
+handoff-liberty-check-bad: $(HANDOFF_DIR)/lib/hameln_rlt_$(LIBERTY_BAD_VIEW).lib \
+        $(LIBERTY_WORK)/$(LIBERTY_BAD_VIEW).flat.tsv
+	@mkdir -p $(LIBERTY_WORK)/bad
+	python3 $(LIBERTY_SCRIPTS)/liberty_bad.py $(LIBERTY_CASE)/recipe.txt $< $(LIBERTY_WORK)/bad/model.lib
+	@if { $(call liberty_check,$(LIBERTY_BAD_VIEW),$(LIBERTY_WORK)/bad/model.lib,$(LIBERTY_WORK)/bad); } \
+	    > $(LIBERTY_WORK)/bad/check.log 2>&1; then \
+	    cat $(LIBERTY_WORK)/bad/check.log; echo "handoff_liberty_bad: the check passed a bad model"; exit 1; \
+	fi
+	@cat $(LIBERTY_WORK)/bad/check.log
+	@if ! grep -q '^FAIL .* $(LIBERTY_BAD_PIN): ' $(LIBERTY_WORK)/bad/check.log; then \
+	    echo "handoff_liberty_bad: no FAIL line on $(LIBERTY_BAD_PIN)"; exit 1; \
+	fi
+	@echo "handoff_liberty_bad: the check failed as it must"
