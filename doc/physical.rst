@@ -600,7 +600,10 @@ the views that sign-off reads. It runs in three sessions.
    nets whose cells were added, resized, moved or reconnected. The wiring
    is read back into the database, filler cells are placed again, and the
    stage fails if any net outside the changed set has wiring other than its
-   input.
+   input. Held nets named in the router's remaining markers are released
+   into another round, up to ``ECO_ROUTE_ROUNDS`` (3) rounds. Markers left
+   after the last round are kept with a warning (FLW-0967), so that
+   sign-off's routing and DRC checks report them.
 
 The earlier single-session stage extracted and then routed in one session.
 The router then met every held net without its patches, found markers

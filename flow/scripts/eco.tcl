@@ -377,13 +377,24 @@ for {set round 1} {1} {incr round} {
                 lappend blocking $name
             }
         }
-        if {![llength $blocking] || $round >= $rounds} {
-            utl::error FLW 993 "eco: the changed nets did not route clean, see $::env(ECO_ROUTE_DRC)"
+        if {$unrouted} {
+            utl::error FLW 993 "eco: $unrouted changed nets are unrouted, see $::env(ECO_ROUTE_DRC)"
         }
-        utl::info FLW 981 "eco: [llength $blocking] held nets in the router's markers join\
-            the changed nets: [join $blocking { }]"
-        lappend route_nets {*}$blocking
-        continue
+        if {[llength $blocking] && $round < $rounds} {
+            utl::info FLW 981 "eco: [llength $blocking] held nets in the router's markers join\
+                the changed nets: [join $blocking { }]"
+            lappend route_nets {*}$blocking
+            continue
+        }
+        foreach name $blocking {
+            dict unset changed_nets $name
+        }
+        set blocking {}
+
+        # The wiring is kept with its markers, so that sign-off's routing and
+        # DRC checks report them, rather than leaving no layout to judge.
+        utl::warn FLW 967 "eco: $violations router violations remain after round $round,\
+            see $::env(ECO_ROUTE_DRC)"
     }
 
     set routes [eco_def_routes $route_out]
