@@ -147,8 +147,19 @@ They are valid for the port budgets above and for the derates of the
 constraints. Their SDC leaves out ``set_driving_cell``, because the model
 writer would count the driver into every arc. The SRAM macros have a
 typical view only, so every arc through a macro at SS and FF is an
-estimate, marked as such in each model. The fakeram abstracts are the
-kit's own and not silicon views.
+estimate, marked as such in each model. No arc of the four models passes
+through a macro, since every macro path starts and ends at registers. The
+fakeram abstracts are the kit's own and not silicon views.
+
+Against flat timing of the block with the same budgets, the models read
+port slacks up to 37 ps better for setup and up to 82 ps better for hold
+at SS (25 ps and 46 ps at FF). The model writer leaves the derates off the
+input arcs and times output hold from the latest clock-to-output arc. A top
+that closes hold on the models must keep that margin at the block's outputs
+or time the block flat. The reset ports are bounded by a maximum delay that
+the models cannot hold, so their setup is taken from flat timing.
+``make handoff-check`` fails when a port differs by more than -10 to +45 ps
+for setup or -10 to +90 ps for hold.
 
 8 Histogram bank map and read path
 ==================================

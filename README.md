@@ -11,24 +11,14 @@ as 8-bit read offsets into a table of 1,024 block groups on four 256x64 banks.
 The sequencer reads the table on a valid/ready lookup port. A register ring on
 its own 100 MHz clock configures the engine.
 
-![Layout](runs/layout.png)
+<img src="runs/layout.png" alt="Routed layout of r14" width="450">
 
-The block is **not signed off**. The RTL is frozen and the core fixed. Run
-r12 (flow of commit 9f5a50c) carried it to a routed database, and r14 ran
-the ECO stage of this commit on that database: sign-off's extraction, one
-ring clock delay stage removed, a buffer behind each `scan_out` gate, and
-repair of slew, setup and hold, with only the 40 changed nets routed again.
-The whole sign-off run on r14 passed 26 checks and failed two, drc and
-routing, on 24 corner spacing markers beside nets that the ECO stage routed.
-Those markers are now on the pending list, with the hottest-window target.
-The picture shows the routed GDS of r14: M2 to M7 filled, the M8 and M9
-supply mesh as outlines, the eight banks and the keep-out left of centre.
-
-The flow of this commit differs from r12's ahead of the ECO stage in two
-ways that no routed run has yet: slew and capacitance margins of 25% in
-every repair before routing, and a placement region for the histogram
-count registers beside the keep-out (doc/physical.rst, sections 14 and 16).
-A clean `make signoff` therefore builds a new layout, not r14.
+Release: no release yet. Release 1.0 waits for a release run of
+`make signoff` and `make handoff` from a clean checkout; the block is
+**not signed off**. The figures below come from run r14 (the ECO stage of
+commit 8409893 on the routed database of r12, flow of commit 9f5a50c) and
+its whole sign-off run, unless a row names another run. Open items are in
+`signoff/pending` and under Status.
 
 ## Targets
 
@@ -72,18 +62,22 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input), `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with the early sign-off run and the floorplan check (also on its bad input) |
+| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input) and `signoff run --only lock,design,bench,coverage,mutants`, side by side with the flow through placement, the floorplan check (also on its bad input) and the early sign-off run |
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
+| `make handoff` | After `make signoff`: GDS, LEF abstract, Liberty models (func and shift at SS and FF), netlists for simulation and LVS, SPEF, SDC, scan chain list and a manifest with checksums, in `build/handoff/` |
+| `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, Liberty port slacks against flat timing), and each check on its bad input |
+| `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
 | `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
 | `make scan-sim`, `make reset-sim`, `make own-checks` | The project's own checks: scan shift simulation, four-state reset simulation, layout, clock and power-window checks; each has a `-bad` target that must fail |
 
 The design is described in `doc/`: the design specification (floorplan and
-clocking), the interface specification (ports, registers, resets and every
+clocking), the integration notes (views, pins, supply, clocks, scan and the
+bank map with its read-path slack), the interface specification (ports, registers, resets and every
 case in which two requests meet), the fit specification (bit-exact
 arithmetic and cycle table), the unit interfaces, the verification plan, the
 design review and the physical plan. `runs/` holds the table of flow runs
@@ -118,30 +112,40 @@ Closed:
   passes at SS, TT and FF in both modes (r14).
 - ECO stage (`make flow-eco`): extraction as sign-off does it, repair, and
   routing of the changed nets alone while every other net keeps its wiring
-  (r14: 40 nets routed in 338 s, 132,739 held nets unchanged, wire length
-  +36 um). `make signoff` runs it, and sign-off reads its result.
+  (r14: 40 nets routed in 338 s, 132,739 held nets unchanged). The detailed
+  router's checker then lists the markers on the assembled wiring. The
+  eco variant ends with its own final timing, one session a corner and
+  mode with sign-off's extraction rules, which read exactly sign-off's
+  worst slacks on r14 (+9.9 ps setup at SS, +6.2 ps hold at FF).
 - Layout of r14: LVS pass, IR drop 1.82%, setup and hold met in both modes
-  at SS, TT and FF (+9.9 ps and +6.2 ps), and the equivalence, rtl,
-  gate-level simulation, crossings and structure checks pass on the routed
-  netlist.
+  at SS, TT and FF, and the equivalence, rtl, gate-level simulation,
+  crossings and structure checks pass on the routed netlist.
+- Hand-off scripts: `make handoff` builds every view from the final
+  database and `make handoff-check` checks them, each check seen to fail on
+  its bad input (run on r14). The integration notes (doc/integration.rst)
+  give the pins, supply, clocks, keep-out, scan, port budgets, models and
+  the bank map with each read stage's slack from r14's sign-off timing.
 - Size at two lanes recorded beside the four-lane design (r13).
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each listed in `signoff/pending` with its figure and cause where it
+comes from a sign-off run:
 
-- DRC and routing: 24 corner spacing markers on M2 and M3 (14 of them also
-  in the deck's corner-to-corner rule), each between a net that the ECO
-  stage routed again and a held neighbour. The routing session holds the
-  other nets as special wiring, against which the router does not check
-  corner spacing. The planned fix checks the assembled database around the
-  changed nets and routes the named neighbours again.
-- Hottest window (own check): the hottest window of standard cells lies
-  52.0 um north of the keep-out in r14, filled by the histogram update
-  queue. The flow now holds the histogram count registers in a region
-  beside the keep-out through global placement, which put the hottest
-  window on the keep-out's edge in placement trials, but no routed run has
-  it yet.
-- The flow ahead of the ECO stage (repair margins, placement region) has
-  not yet been run to GDS.
+- DRC and routing: 24 corner spacing markers on M2 and M3 in r14 (14 of
+  them also in the deck's corner-to-corner rule), each between a net that
+  the ECO stage routed again and a held neighbour. The routing session
+  holds the other nets as special wiring, and neither the router nor its
+  checker sees corner spacing there. Releasing the neighbours into further
+  rounds left the markers in place (r15). Routing the changed nets where
+  every other net is regular wiring has not been tried.
+- Hottest window (own check): 52.0 um north of the keep-out in r14. The
+  flow now holds the histogram count registers in a region beside the
+  keep-out; run r16 is the first routed run with it.
+- Release 1.0: the release run from a clean checkout of the release
+  commit, `signoff run --release` and the tag are not done.
+- The Liberty models are optimistic against flat timing by up to 37 ps for
+  setup and 82 ps for hold at SS (input arcs without the derates, output
+  hold from the latest clock-to-output arc); the check's tolerance allows
+  it. No TT model and no early view per corner are written.
 - The synthesized design holds 128,338 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
 
