@@ -113,9 +113,14 @@ signal wire or supply shape there on any layer, and the abstract obstructs
 it on every layer from M1 to M9. The monitor must bring its own supply
 and wires from above or through the keep-out's edge at the chip top.
 
-The hottest 20 x 20 um window of standard-cell power density in r14 lies
-52.0 um north of the keep-out (0.857 mW, the histogram update queue), and
-the hottest window with macros 128.9 um away on an offset bank.
+The flow holds the 768 histogram count registers (``u_hist.prev_count``)
+beside the keep-out through global placement. In run r16, the first routed
+layout with that placement, the hottest 20 x 20 um window of standard-cell
+power density is x 79.728 to 99.728 um, y 94.080 to 114.080 um, directly
+on the keep-out's north edge (1.216 mW, 304 W/cm2 on the workload). The
+hottest window with macros lies 126.2 um away on an offset bank. In r14,
+whose figures the rest of these notes give, the standard-cell window lay
+52.0 um north of the keep-out.
 
 6 Scan and constraints
 ======================

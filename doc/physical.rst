@@ -804,3 +804,22 @@ r12, no region         749,553          16.9%          53%
 Region at 44%          759,501          17.2%          45%
 Region at 48%          816,098          18.6%          69%
 =====================  ===============  =============  =========================
+
+16.5 Routed result
+------------------
+
+Run r16 is the first routed layout with the region. On its sign-off power
+report the hottest standard-cell window is x 79.728 to 99.728 um, y 94.080
+to 114.080 um (1.216 mW, 304.0 W/cm2, 525 ``u_hist.prev_count``
+registers), directly above the keep-out, so the check passes. The next
+windows are on the offset table's response queue (0.883 mW, 147.0 um away)
+and the histogram update queue (0.863 mW, 50.0 um away). The hottest window
+with macros lies on an offset bank, 126.2 um away (1.373 mW).
+
+The region has a cost in timing and routing. The detailed route was 7.7%
+longer than r12's (703,908 against 653,388 um). The enables and event paths
+from the ingest in the south-west to the count registers are long, and one
+of them sets the worst setup path of r16 (-0.7 ps at SS, from
+``u_ingest.pop4_last`` to ``u_hist.evt_prev_count[15]``). The ECO stage's
+routing session met shorts and spacing markers at the keep-out's north-west
+corner, where the region is densest (runs/r16_closing.rst).

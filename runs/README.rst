@@ -31,6 +31,7 @@ r12    Arrays mapped in synthesis          GDS             +8.8        0        
 r13    Synthesis at LANES = 2              Synthesis       --          --        --        --        --          22,129
 r14    ECO stage on r12                    GDS             +26.1       0         +6.2      --        0           --
 r15    ECO release rounds on r12           ECO routing     +24.9       0         +6.2      --        27 markers  --
+r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         66 markers  --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
