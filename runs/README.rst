@@ -31,7 +31,7 @@ r12    Arrays mapped in synthesis          GDS             +8.8        0        
 r13    Synthesis at LANES = 2              Synthesis       --          --        --        --        --          22,129
 r14    ECO stage on r12                    GDS             +26.1       0         +6.2      --        0           --
 r15    ECO release rounds on r12           ECO routing     +24.9       0         +6.2      --        27 markers  --
-r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         66 markers  --
+r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         29 + 65     --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -125,6 +125,13 @@ Records:
 - ``r13_lanes_two.rst``: synthesis at two lanes, for size.
 - ``r14_eco.rst``: the ECO stage that routes only its own nets, on r12, and
   the whole sign-off run on its result.
+- ``r15_eco_release.rst``: the checker on the assembled wiring and release
+  rounds against corner spacing, on r12.
+- ``r16_closing.rst``: ``make signoff`` from a clean checkout with the repair
+  margins and the hot register region. Its DRC column gives the deck's
+  markers and the routing check's markers. ``layout_r16.png`` is its GDS.
+- ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
+  on r14, written by ``make read-path-slack``.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).
@@ -135,3 +142,6 @@ The placement part of the CI command, run on the settings of commit a2163cb
 (repair margins and the hot register region) from synthesis, placed the
 design with setup at +7.1 ps and hold at +0.4 ps, and the floorplan check and
 the early sign-off run passed.
+A clean clone of commit a13093d, with an empty HOME, ran the CI command
+with the function checks and the flow side by side in 32 minutes and passed,
+while the ECO stage of r16 ran beside it.

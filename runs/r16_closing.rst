@@ -19,9 +19,9 @@ SS and hold at FF).
 ==================  ==========  ==========  ===================  =================
 Stage               Setup ps    Hold ps     Wire                 Time
 ==================  ==========  ==========  ===================  =================
-Placement           +7.1        +0.4        521,809 um (est.)    27 min to here
-Global route        +1.7        +9.2        919,978 um, no       3 min route,
-                                            overflow             31 min stage
+Placement           +7.1        +0.4        521,809 um (est.)    --
+Global route        +1.7        +9.2        919,978 um, no       31 min stage
+                                            overflow
 Detailed route      --          --          703,908 um,          47 min, 42.1 GB
                                             0 violations
 Final (stock)       -26.0       -6.6        --                   9 min
@@ -108,3 +108,54 @@ ingest branch, 481.4 ps from the clock pin at its output::
     wire17947/Y (BUFx6f)          13 loads     970.2
     _190826_/Y (AO21x1)                       1284.9
     slack (VIOLATED)                            -0.7
+
+Sign-off
+========
+
+The whole sign-off run (``signoff run signoff/hameln_rlt.toml -j 8
+--record``, 34 minutes) ended::
+
+    SIGNOFF FAIL hameln_rlt (not signed off): 23 passed; failed: routing, lvs, slack; open: drc
+    fail setup/func/SS: -0.000739 ns, u_ingest.pop4_last$_DFFE_PP_/QN to u_hist.evt_prev_count[15]$_DFF_P_/D; 2 of 27303 endpoints miss
+    fail shorts: 3 shorts: _002621_ to _118974_ on M2 at 79.569 94.185 um, _003190_ to net11617 on M3 at 77.193 94.406 um, _022353_ to net11413 on M3 at 77.985 96.804 um
+    fail rule/M2.S.6: 10 ... fail rule/M3.S.6: 19
+    fail rules/Corner_Spacing/M2: 19, M3: 38, M6: 1; rules/Metal_Spacing/M3: 4; rules/Short/M2: 1, M3: 2
+
+The lock check was not applicable, because the clean checkout stood in a
+folder of its own. Every routing and DRC marker lies within the nets that
+the ECO stage routed again or beside them, most at the keep-out's
+north-west corner. The final timing of the eco variant gave exactly
+sign-off's worst setup slack (-0.7 ps). The figures of both runs are
+compared below.
+
+==============================  ===============  ===============
+Figure                          r14              r16
+==============================  ===============  ===============
+Setup, func SS                  +9.9 ps          -0.7 ps
+Hold, FF                        +6.2 ps          +4.4 ps
+Clock slew, port skew           19.2, 25.1 ps    19.9, 32.9 ps
+IR drop                         1.82%            1.82%
+Power                           66.0 mW          66.3 mW
+Wire length                     653,425 um       703,455 um
+DRC corner-to-corner markers    14               29
+Routing markers                 24               65 (3 shorts)
+LVS                             pass             3 shorts
+ring_clk after clk, SS / FF     +11.5 / +6.3 ps  +6.3 / +3.4 ps
+Hottest standard-cell window    52.0 um          0 um
+==============================  ===============  ===============
+
+The project's own checks on r16 passed: floorplan and keep-out (SLVT
+6.9%), clock report at SS and FF, hottest window, scan shift of the routed
+netlist (8 chains, 13,330 flops, SCAN PASS), the store's four-cycle read
+and the reset simulation.
+
+Result
+======
+
+The hot register region meets the hottest-window target, and the repair
+margins left 23 slew and load misses for the ECO stage instead of 125. The
+region costs 7.7% of wire and a setup path of -0.7 ps, and the ECO stage's
+routing session cannot clear the crowded corner beside the keep-out. The
+next runs must shorten the ingest-to-count paths (a narrower region, or
+the event registers placed with the counts) and route the ECO's changed
+nets among regular wiring, which the router can see.

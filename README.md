@@ -15,43 +15,49 @@ its own 100 MHz clock configures the engine.
 
 Release: no release yet. Release 1.0 waits for a release run of
 `make signoff` and `make handoff` from a clean checkout; the block is
-**not signed off**. The figures below come from run r14 (the ECO stage of
-commit 8409893 on the routed database of r12, flow of commit 9f5a50c) and
-its whole sign-off run, unless a row names another run. Open items are in
-`signoff/pending` and under Status.
+**not signed off**. The last whole sign-off run, r16 (`make signoff` from a
+clean checkout of commit 6e7bd7c), failed slack, routing and LVS, with drc
+open. The picture shows r14, the best routed database so far. Open items
+are in `signoff/pending` and under Status.
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure. Sign-off figures come from the whole run on r14 (the ECO stage of
-this commit on r12); the flow and own checks name their run.
+figure in the two latest layouts. r14 is the ECO stage of commit 8409893 on
+the routed database of r12 (flow of commit 9f5a50c) and the best database
+so far. r16 is `make signoff` from a clean checkout with the flow of commit
+a96db8c (repair margins, hot register region) and the ECO stage of commit
+6e7bd7c, run with one routing round; `runs/signoff.csv` holds its figures.
+Sign-off figures come from each run's whole sign-off run, the others name
+their check.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Stream throughput | 0 stall cycles | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
-| Iteration at four lanes | 176 cycles | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
-| Offset lookup latency | 4 cycles | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
-| Histogram fit read latency | 4 cycles | 4 | tests/unit/store |
-| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 (269.136 x 168.210 um) | sign-off goals, r14 |
-| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64), absent from the kit copy | floorplan check on the r14 final database |
-| Outline | 1.6:1 at 54% | 265.680 x 166.050 um core (fixed at freeze), 53.85% | outline script, r12 |
-| Setup at SS, 5% OCV | WNS >= 0 | +9.9 ps (func SS) | sign-off, r14 |
-| Hold, every mode and corner | WNS >= 0 | +6.2 ps (FF) | sign-off, r14 |
-| Clock slew, port skew | 60 ps, 50 ps | 19.2 ps, 25.1 ps | sign-off clocks, r14 |
-| Electrical (slew, load, port buffers) | no violation | every item passes at SS, TT and FF in both modes | sign-off, r14 |
-| SLVT share | at most 28% | 7.0% of the logic cells | floorplan check, r14 |
-| Keep-out contents | nothing on M1 to M7, no grid | no cell, macro, wire or grid shape | floorplan check on the r14 final database |
-| Static IR drop | 2.5% per rail | 1.82% (12.8 mV) | sign-off ir, r14 |
-| Power on the workload | none | 66.0 mW (34.6 mW macros) | sign-off power, r14 |
-| DRC, LVS, routing | no error | 14 corner-to-corner markers (M2.S.6, M3.S.6), LVS pass, 24 corner spacing markers, all beside ECO-routed nets | sign-off, r14, **open** |
-| Equivalence, RTL, gate simulation | pass | pass (rtl 6 of 6 items, gatesim 24 of 24) | sign-off, r14 |
-| Coverage | 90% lines and branches | 99.1%, 99.2% | sign-off coverage, r14 run |
-| Mutants | bars of the limits | 90% all, 85% control | sign-off mutants, r14 run |
-| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +11.5 ps at SS, +6.3 ps at FF; macros -4.0 to +13.1 ps | clock report on r14 with sign-off's SPEF |
-| Hottest window of standard-cell logic | adjoins the keep-out (5 um) | 52.0 um (with macros 128.9 um, on an offset bank) | hottest-window check on the r14 power report, **open** |
-| Scan chains | every chain shifts | 8 chains of 1,666 and 1,667 flops, SCAN PASS | scan shift simulation of the r14 routed netlist |
-| Reset | no control output unknown | pass | Icarus four-state simulation |
-| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four | synthesis r13 |
+| Target | Limit | r14 | r16 | Source |
+|---|---|---|---|---|
+| Stream throughput | 0 stall cycles | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
+| Iteration at four lanes | 176 cycles | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
+| Offset lookup latency | 4 cycles | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
+| Histogram fit read latency | 4 cycles | 4 | 4 | tests/unit/store |
+| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
+| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64) | 8 | floorplan check and sign-off macros |
+| Setup at SS, 5% OCV | WNS >= 0 | +9.9 ps | **-0.7 ps**, 2 endpoints | sign-off slack |
+| Hold, every mode and corner | WNS >= 0 | +6.2 ps (FF) | +4.4 ps (FF) | sign-off slack |
+| Clock slew, port skew | 60 ps, 50 ps | 19.2 ps, 25.1 ps | 19.9 ps, 32.9 ps | sign-off clocks |
+| Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | sign-off electrical |
+| SLVT share | at most 28% | 7.0% | 6.9% | floorplan check |
+| Keep-out contents | nothing on M1 to M7, no grid | none | none | floorplan check |
+| Static IR drop | 2.5% per rail | 1.82% | 1.82% | sign-off ir |
+| Power on the workload | none | 66.0 mW | 66.3 mW | sign-off power |
+| DRC | no error | **14** corner-to-corner markers | **29** corner-to-corner markers | sign-off drc |
+| Routing | no error | **24** corner spacing markers | **57** corner spacing, 4 spacing, **3 shorts** | sign-off routing |
+| LVS | pass | pass | **3 shorts** | sign-off lvs |
+| Equivalence, RTL, gate simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
+| Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
+| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control | sign-off mutants |
+| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +11.5 ps SS, +6.3 ps FF | ring +6.3 ps SS, +3.4 ps FF | clock report on sign-off's SPEF |
+| Hottest window of standard-cell logic | within 5 um of the keep-out | **52.0 um** | 0 um (1.216 mW) | hottest-window check on sign-off's power report |
+| Scan chains | every chain shifts | SCAN PASS, 8 chains | SCAN PASS, 8 chains, 13,330 flops | scan shift simulation of the routed netlist |
+| Reset | no control output unknown | pass | pass | four-state reset simulation (RTL) |
+| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four | | synthesis r13 |
 
 ## Using the repository
 
@@ -125,23 +131,28 @@ Closed:
   its bad input (run on r14). The integration notes (doc/integration.rst)
   give the pins, supply, clocks, keep-out, scan, port budgets, models and
   the bank map with each read stage's slack from r14's sign-off timing.
+- Hottest window: the histogram count registers are held beside the
+  keep-out through global placement, and in r16 the hottest standard-cell
+  window lies directly on the keep-out's north edge (0 um, 1.216 mW).
 - Size at two lanes recorded beside the four-lane design (r13).
 
-Open, each listed in `signoff/pending` with its figure and cause where it
-comes from a sign-off run:
+Open, each listed in `signoff/pending` with its figure and cause from the
+r16 sign-off run:
 
-- DRC and routing: 24 corner spacing markers on M2 and M3 in r14 (14 of
-  them also in the deck's corner-to-corner rule), each between a net that
-  the ECO stage routed again and a held neighbour. The routing session
+- Setup at SS: -0.7 ps on 2 endpoints in r16, from the ingest to the
+  histogram count registers, which the hot register region now places
+  beside the keep-out. r14, without the region, met setup by +9.9 ps.
+- DRC, routing and LVS: corner spacing markers beside nets that the ECO
+  stage routed again (r14: 24; r16: 57 with 29 in the deck), and in r16
+  also 3 shorts and 4 spacing markers that the ECO routing session left at
+  the keep-out's north-west corner after one round. The routing session
   holds the other nets as special wiring, and neither the router nor its
-  checker sees corner spacing there. Releasing the neighbours into further
-  rounds left the markers in place (r15). Routing the changed nets where
-  every other net is regular wiring has not been tried.
-- Hottest window (own check): 52.0 um north of the keep-out in r14. The
-  flow now holds the histogram count registers in a region beside the
-  keep-out; run r16 is the first routed run with it.
+  checker sees corner spacing there; releasing the neighbours into further
+  rounds did not remove the markers (r15). Routing the changed nets among
+  regular wiring has not been tried.
 - Release 1.0: the release run from a clean checkout of the release
-  commit, `signoff run --release` and the tag are not done.
+  commit, `signoff run --release` and the tag are not done, and the
+  hand-off views have been built from r14 only.
 - The Liberty models are optimistic against flat timing by up to 37 ps for
   setup and 82 ps for hold at SS (input arcs without the derates, output
   hold from the latest clock-to-output arc); the check's tolerance allows
