@@ -151,8 +151,9 @@ r16 sign-off run:
   rounds did not remove the markers (r15). Routing the changed nets among
   regular wiring has not been tried.
 - Release 1.0: the release run from a clean checkout of the release
-  commit, `signoff run --release` and the tag are not done, and the
-  hand-off views have been built from r14 only.
+  commit, `signoff run --release` and the tag are not done. `make handoff`
+  and `make handoff-check` ran on r14 and on r16 (every view built, every
+  check passed: LEF, netlists, and 742 to 774 Liberty port checks a view).
 - The Liberty models are optimistic against flat timing by up to 37 ps for
   setup and 82 ps for hold at SS (input arcs without the derates, output
   hold from the latest clock-to-output arc); the check's tolerance allows
