@@ -132,11 +132,22 @@ HANDOFF_CHECK_NETLIST = cd $(HANDOFF_ROOT) && python3 $(HANDOFF_SCRIPTS)/check_n
                         --netlist $(1)/verilog/hameln_rlt.v --lvs-netlist $(1)/verilog/hameln_rlt.lvs.v \
                         --models $(HANDOFF_MODELS)
 
-.PHONY: handoff-check handoff-check-lef handoff-check-netlist
+# The GDS is checked against the DEF beside the manifest's database.
+# HANDOFF_DATABASE_DIR names that folder where it has moved since.
+HANDOFF_DATABASE_DIR ?= $(HANDOFF_ECO)
+HANDOFF_PLATFORM      := $(HANDOFF_ROOT)/build/platform/asap7
+HANDOFF_CHECK_GDS      = cd $(HANDOFF_ROOT) && $(HANDOFF_PIN) $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py \
+                         --gds $(1)/gds/hameln_rlt.gds --lef $(HANDOFF_OUT)/lef/hameln_rlt.lef \
+                         --def $(HANDOFF_DATABASE_DIR)/6_final.def --database-folder $(HANDOFF_DATABASE_DIR) \
+                         --manifest $(HANDOFF_OUT)/MANIFEST.json --layers $(HANDOFF_PLATFORM)/KLayout/asap7.lyt \
+                         --cells $(wildcard $(HANDOFF_PLATFORM)/lef/*.lef)
+
+.PHONY: handoff-check handoff-check-lef handoff-check-netlist handoff-check-gds
 handoff-check: $(if $(filter yes,$(HANDOFF_LIBERTY)),handoff-liberty-check)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check-lef || status=1; \
 	$(MAKE) --no-print-directory handoff-check-netlist || status=1; \
+	$(MAKE) --no-print-directory handoff-check-gds || status=1; \
 	exit $$status
 
 handoff-check-lef:
@@ -144,6 +155,9 @@ handoff-check-lef:
 
 handoff-check-netlist:
 	$(call HANDOFF_CHECK_NETLIST,$(HANDOFF_OUT))
+
+handoff-check-gds:
+	$(call HANDOFF_CHECK_GDS,$(HANDOFF_OUT))
 
 # ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail
@@ -172,13 +186,33 @@ define handoff_expect_fail
 	@echo "$(1): the check failed as it must"
 endef
 
-.PHONY: handoff-check-bad handoff-bad-lef handoff-bad-netlist
+.PHONY: handoff-check-bad handoff-bad-lef handoff-bad-netlist handoff-bad-gds
 handoff-check-bad:
 	@$(MAKE) --no-print-directory handoff-bad-lef
 	@$(MAKE) --no-print-directory handoff-bad-netlist
+	@$(MAKE) --no-print-directory handoff-bad-gds
 
 handoff-bad-lef:
 	$(call handoff_expect_fail,handoff_lef_bad,lef/hameln_rlt.lef,$(call HANDOFF_CHECK_LEF,$(HANDOFF_BAD)/handoff_lef_bad))
 
 handoff-bad-netlist:
 	$(call handoff_expect_fail,handoff_netlist_bad,verilog/hameln_rlt.v verilog/hameln_rlt.lvs.v,$(call HANDOFF_CHECK_NETLIST,$(HANDOFF_BAD)/handoff_netlist_bad))
+
+# GDS is binary, so the case's bad.py writes the broken copy in place of
+# bad.sed. The check reads the real manifest, whose checksums the copy fails.
+HANDOFF_GDS_BAD := $(HANDOFF_BAD)/handoff_gds_bad
+
+handoff-bad-gds:
+	@rm -rf $(HANDOFF_GDS_BAD)
+	@mkdir -p $(HANDOFF_GDS_BAD)/gds
+	$(HANDOFF_PIN) $(PYTHON_EXE) $(HANDOFF_CASES)/handoff_gds_bad/bad.py $(HANDOFF_OUT)/gds/hameln_rlt.gds \
+	    $(HANDOFF_GDS_BAD)/gds/hameln_rlt.gds
+	@if ($(call HANDOFF_CHECK_GDS,$(HANDOFF_GDS_BAD))) > $(HANDOFF_GDS_BAD)/check.log 2>&1; then \
+	    echo "handoff_gds_bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep -E '^FAIL|checks failed' $(HANDOFF_GDS_BAD)/check.log
+	@grep -vE '^(#|$$)' $(HANDOFF_CASES)/handoff_gds_bad/expected.txt | while read -r pattern; do \
+	    grep -qE "^FAIL .*$$pattern" $(HANDOFF_GDS_BAD)/check.log \
+	        || { echo "handoff_gds_bad: no FAIL line matches '$$pattern'"; exit 1; }; \
+	done
+	@echo "handoff_gds_bad: the check failed as it must"
