@@ -34,6 +34,19 @@ netlists' ports with the RTL's, and each timing model's port slacks with
 flat timing of the block. The extraction is one run of the kit's rules, so
 the three SPEF files differ in name only.
 
+The same target reads the layout view against the DEF that the flow wrote
+beside the final database and against the abstract. The view must hold one
+top cell, ``hameln_rlt``, whose extent and DIEAREA box (layer 235/0) equal
+the die of the DEF and the size of the abstract exactly. Each DEF component
+must appear as one reference in the top cell, found by the instance name
+that the GDS merge stores in property 1, with the master, orientation and
+origin of the DEF. Any other reference must be a via of the DEF or the
+technology LEF. Each pin must carry a label of its name on datatype 2 of
+its layer inside its pin shape on datatype 251, and the checksum of the view
+must equal the manifest's and its source's. The SRAM cells are empty in the
+view, because the kit gives no layout for them, and the wiring is not
+compared with the DEF.
+
 2 Pins
 ======
 
