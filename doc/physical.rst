@@ -47,7 +47,9 @@ Detailed route         (stock)                     M2 to M7, antenna repair
 Fill and final         ``read_constraints.tcl``    Filler cells, extraction, reports, GDS
 ECO                    ``eco_extract.tcl``         Extraction with sign-off's via resistances
                        ``eco.tcl``                 Ring trim, port buffers, repair on the extraction
-                       ``eco_route.tcl``           Changed nets routed, every other net held
+                       ``eco_reroute.tcl``         First pass, the whole block routed again
+                       ``eco_route.tcl``           Second pass, changed nets routed, every other
+                                                   net held
 =====================  ==========================  ==================================================
 
 The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
@@ -581,7 +583,8 @@ the capacitance gap was not measured on its own.
 
 The ECO stage takes the routed database of the base variant and writes the
 routed database of the eco variant, from which the stock final stages make
-the views that sign-off reads. It runs in three sessions.
+the views that sign-off reads. It runs two repair passes, each on an
+extraction of the database that it starts from.
 
 #. ``eco_extract.tcl`` sets the via resistances that sign-off uses (17.2,
    11.8, 8.2 and 6.3 ohm for V1 to V3, V4 and V5, V6 and V7, V8 and V9),
@@ -594,34 +597,48 @@ the views that sign-off reads. It runs in three sessions.
    behind every output port that a gate drives (the ``scan_out`` gates),
    and ``repair_design`` and ``repair_timing`` repair slew, load, setup and
    hold with the margins of section 14. Unchanged cells are locked while
-   the changed ones are legalized.
-#. ``eco_route.tcl`` reads the repaired design from a DEF, holds every
+   the changed ones are legalized. A cell whose master changed to one of
+   the same size, pin shapes and routing obstructions in the same place (a
+   threshold voltage swap) keeps its wiring.
+#. In the first pass (``ECO_ROUTE_MODE`` reroute) the global router routes
+   the changed nets from its incremental state, and ``eco_reroute.tcl``
+   clears every signal wire and routes the whole block again from the
+   global routes, on twelve threads as the base flow's detailed route.
+#. The second pass repairs what the new wiring left. For setup it only
+   swaps threshold voltages (``ECO_SETUP_MOVES`` vt_swap), which keeps
+   the wiring, and it routes only the nets that slew, load or hold repair
+   changed (``ECO_ROUTE_MODE`` held, one round).
+   ``eco_route.tcl`` reads the repaired design from a DEF, holds every
    unchanged net as special wiring with its own shapes, and routes only the
-   nets whose cells were added, resized, moved or reconnected. The wiring
-   is read back into the database, filler cells are placed again, and the
-   stage fails if any net outside the changed set has wiring other than its
-   input. Held nets named in the router's remaining markers are released
-   into another round, up to ``ECO_ROUTE_ROUNDS`` (3) rounds. Markers left
-   after the last round are kept with a warning (FLW-0967), so that
-   sign-off's routing and DRC checks report them.
+   changed nets. The wiring is read back into the database, filler cells
+   are placed again, and the stage fails if any net outside the changed set
+   has wiring other than its input. Markers left after the round are kept
+   with a warning (FLW-0967), so that sign-off's routing and DRC checks
+   report them.
 
-The earlier single-session stage extracted and then routed in one session.
-The router then met every held net without its patches, found markers
-across the whole block and ripped it up (1.4 million markers at 30% of the
-first iteration on r12, run r14).
+The first pass routes the whole block because the detailed router meets
+every rule only among regular wiring. A route of the changed nets alone,
+with every other net held as special wiring, converged in minutes (r14 on
+r12, 40 nets in 338 s), but the router does not see corner spacing against
+held special wiring, and its checker does not see it in the routing
+session either, even between two nets that were both routed there. On the
+assembled database the checker listed the 24 corner-spacing markers that
+sign-off reported on r14, each between a rerouted net and a held
+neighbour. Releasing the named neighbours into a second and third round
+left the same markers and added three (r15), and r16 ended with 58
+corner-spacing markers and three shorts at the hot region's corner. The
+checker (``5_4_eco_check_*.rpt``) still runs after a held round, and the
+stage warns with its count (FLW-0965).
 
-After the wiring is read back, the detailed router's own checker runs on
-the assembled database in a box around each rerouted net and lists every
-marker that names one (``5_4_eco_check_*.rpt``). It finds what sign-off's
-routing check finds. The router does not see corner spacing against held
-special wiring, and the checker does not see it in the routing session
-either, even between two nets that were both routed there. On r12 the
-checker listed the 24 corner-spacing markers that sign-off reported on r14,
-each between a rerouted net and a held neighbour. Releasing the named
-neighbours into a second and third routing round left the same markers in
-place and added three (run r15). Release rounds therefore stay off
-(``ECO_CHECK_ROUNDS`` 0), and the stage warns with the count (FLW-0965).
-Corner spacing between ECO routes and held wiring is open.
+Routing the changed nets among regular wiring in the repair session was
+tried on r16's base database (run r17). The detailed router on a routed
+database ripped up and routed every net in its first iteration, and at 40%
+of it the session stood at 40.5 GB beside the repair session's timing data,
+so the trial was stopped. The full route therefore runs in a session of its
+own, from a database with every signal wire cleared. The earlier
+single-session stage had also extracted first, so the router met every net
+without its patches and found 1.4 million markers at 30% of the first
+iteration (r11 on r10).
 
 15.1 Timing agreement
 ---------------------

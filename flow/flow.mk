@@ -75,18 +75,21 @@ flow-finish: flow-route
 # ECO
 # ----------------------------------------------------------------------------
 
-# One repair round on the routed base database with extracted parasitics,
+# Two repair passes on the routed base database with extracted parasitics,
 # written as the routed stage of the eco variant, which then runs the stock
-# final stages. Extraction runs in a session of its own, and the changed
-# nets are routed in a third session that holds every other net as it was.
+# final stages. Extraction runs in a session of its own before each pass.
+# The first pass routes the repaired block again in a session of its own on
+# twelve threads, as the base flow's detailed route, and the second routes
+# only the nets that it changed, holding every other net as it was.
 # ECO_BASE may name another routed result (5_route.odb and 5_route.sdc), and
 # ECO_VARIANT another variant to write.
 ECO_BASE    ?= $(FLOW_RESULTS)
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/$(ECO_VARIANT)
 ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(FLOW_MAKE))
+ECO_ROUTE_MAKE := $(subst NUM_CORES=6,NUM_CORES=12,$(ECO_MAKE))
 ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_def.tcl eco_rc.tcl eco_extract.tcl \
-                   eco_route.tcl eco_clock.tcl port_buffers.tcl read_constraints.tcl)
+                   eco_route.tcl eco_reroute.tcl eco_clock.tcl port_buffers.tcl read_constraints.tcl)
 
 .PHONY: flow-eco flow-eco-views
 flow-eco: flow-finish
@@ -99,7 +102,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/
 	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUTE_MODE=reroute \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ROUTE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_eco_in.odb
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+	ECO_ROUTE_MODE=held ECO_ROUTE_ROUNDS=1 ECO_SETUP_MOVES=vt_swap ECO_STEM=5_5_eco \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(ECO_MAKE) do-finish
 	$(ECO_MAKE) do-gds
 
