@@ -671,7 +671,9 @@ FF         func    +163.5 / +6.2          +163.5 / +6.2
 FF         shift   +961.1 / +6.2          +961.1 / +6.2
 =========  ======  =====================  =====================
 
-TT is not timed there, because no repair aims at it.
+On r17 the final timing read +20.9 ps setup at SS and +5.1 ps hold at FF
+in func, and sign-off read the same. TT is not timed there, because no
+repair aims at it.
 
 16 Hottest logic
 ================
@@ -839,4 +841,10 @@ from the ingest in the south-west to the count registers are long, and one
 of them sets the worst setup path of r16 (-0.7 ps at SS, from
 ``u_ingest.pop4_last`` to ``u_hist.evt_prev_count[15]``). The ECO stage's
 routing session met shorts and spacing markers at the keep-out's north-west
-corner, where the region is densest (runs/r16_closing.rst).
+corner, where the region is densest (r16 record in runs/).
+
+Run r17 took r16's routed base database through the two-pass ECO stage of
+section 15. Its hottest standard-cell window is the same (1.216 mW,
+304.1 W/cm2, 0 um from the keep-out), setup at SS is +20.9 ps with the M-step
+product of the fit as the worst path again, and the routing, DRC and LVS
+checks of sign-off pass.

@@ -32,6 +32,7 @@ r13    Synthesis at LANES = 2              Synthesis       --          --       
 r14    ECO stage on r12                    GDS             +26.1       0         +6.2      --        0           --
 r15    ECO release rounds on r12           ECO routing     +24.9       0         +6.2      --        27 markers  --
 r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         29 + 65     --
+r17    Two-pass ECO on r16                 GDS             +20.9       0         +5.1      --        0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -130,6 +131,10 @@ Records:
 - ``r16_closing.rst``: ``make signoff`` from a clean checkout with the repair
   margins and the hot register region. Its DRC column gives the deck's
   markers and the routing check's markers. ``layout_r16.png`` is its GDS.
+- ``r17_two_pass_eco.rst``: the ECO stage in two passes on r16's routed base
+  database, with the block routed again in the first pass and threshold
+  voltage swaps alone in the second, and the whole sign-off run on its
+  result. ``layout.png`` is its GDS.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r14, written by ``make read-path-slack``.
 

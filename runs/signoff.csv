@@ -8,12 +8,12 @@ hameln_rlt,core_area_um2,44116.2
 hameln_rlt,die_area_um2,45271.4
 hameln_rlt,excepted_endpoints,2302
 hameln_rlt,exceptions,13
-hameln_rlt,hold_slack_ns,0.004416
+hameln_rlt,hold_slack_ns,0.005109
 hameln_rlt,iteration_excess_cycles,-3.25
 hameln_rlt,max_delays_ns,1
 hameln_rlt,period_ns,1
-hameln_rlt,power_mw,66.3235
-hameln_rlt,setup_slack_ns,-0.000739
+hameln_rlt,power_mw,66.3234
+hameln_rlt,setup_slack_ns,0.020928
 hameln_rlt,synth_cells,128330
 hameln_rlt,timed_endpoints,54776
-hameln_rlt,wire_length_um,703455
+hameln_rlt,wire_length_um,703833
