@@ -92,8 +92,8 @@ specification, section 6). The abstract obstructs M1 to M7 over the whole
 die and M8 except its straps, which stand in the abstract as obstructions
 of their own.
 
-The static IR drop of r14 is 1.82% (12.8 mV) per rail on the workload's
-power of 66.0 mW, with the straps fed at their top ends. It rests on
+The static IR drop of r17 is 1.82% (12.8 mV) per rail on the workload's
+power of 66.3 mW, with the straps fed at their top ends. It rests on
 1.5 mW counted for each of the eight macros, whose views give no power. A
 drop in the chip top's grid comes on top of it.
 
@@ -127,13 +127,13 @@ it on every layer from M1 to M9. The monitor must bring its own supply
 and wires from above or through the keep-out's edge at the chip top.
 
 The flow holds the 768 histogram count registers (``u_hist.prev_count``)
-beside the keep-out through global placement. In run r16, the first routed
-layout with that placement, the hottest 20 x 20 um window of standard-cell
-power density is x 79.728 to 99.728 um, y 94.080 to 114.080 um, directly
+beside the keep-out through global placement. In runs r16 and r17, the
+routed layouts with that placement, the hottest 20 x 20 um window of
+standard-cell power density is x 79.728 to 99.728 um, y 94.080 to 114.080 um, directly
 on the keep-out's north edge (1.216 mW, 304 W/cm2 on the workload). The
 hottest window with macros lies 126.2 um away on an offset bank. In r14,
-whose figures the rest of these notes give, the standard-cell window lay
-52.0 um north of the keep-out.
+without that placement, the standard-cell window lay 52.0 um north of the
+keep-out.
 
 6 Scan and constraints
 ======================
@@ -169,9 +169,9 @@ estimate, marked as such in each model. No arc of the four models passes
 through a macro, since every macro path starts and ends at registers. The
 fakeram abstracts are the kit's own and not silicon views.
 
-Against flat timing of the block with the same budgets, the models read
-port slacks up to 37 ps better for setup and up to 82 ps better for hold
-at SS (25 ps and 46 ps at FF). The model writer leaves the derates off the
+Against flat timing of the block with the same budgets, the models of r17
+read port slacks up to 32.8 ps better for setup and up to 82.8 ps better
+for hold at SS (21.2 ps and 50.5 ps at FF). The model writer leaves the derates off the
 input arcs and times output hold from the latest clock-to-output arc. A top
 that closes hold on the models must keep that margin at the block's outputs
 or time the block flat. The reset ports are bounded by a maximum delay that
@@ -200,18 +200,18 @@ The fit reads a count in four cycles: the request register drives the
 bank's address, the bank and word select captures the code word, the
 SEC-DED correction fixes a single error and flags a double one, and the
 count is copied for the four lanes. The worst slacks of each stage from
-the sign-off timing of r14 (func, one corner per session) are listed
+the sign-off timing of r17 (func, one corner per session) are listed
 below in ps. The record ``runs/read_path_slack.rst`` gives each path's
 start and end points.
 
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold
 ================================  =========  =======  =========  =======
-Request to macro pins             208.0      56.8     545.5      6.9
-Macro, bank and word select       297.3      77.8     592.8      34.1
-SEC-DED correction                127.8      61.5     526.2      26.8
-Copy for the lanes                620.9      47.1     791.3      17.6
-Lane count register               445.1      55.5     684.6      18.1
+Request to macro pins             215.3      59.5     549.0      5.7
+Macro, bank and word select       294.7      75.0     532.3      33.6
+SEC-DED correction                214.5      64.3     574.4      27.8
+Copy for the lanes                623.1      44.0     765.2      17.4
+Lane count register               556.2      46.0     746.4      11.3
 ================================  =========  =======  =========  =======
 
 The offset table holds 1,024 block groups of 64 bits on four
@@ -222,13 +222,13 @@ stages below.
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold
 ================================  =========  =======  =========  =======
-Request register                  243.3      58.5     346.7      25.0
-Macro read                        619.3      70.2     759.7      11.4
-Bank select and capture           484.7      65.8     619.0      27.6
-Response register and queue       9.9        54.8     163.5      22.6
+Request register                  263.1      47.6     356.0      18.5
+Macro read                        570.8      77.8     739.0      11.4
+Bank select and capture           454.4      57.3     620.5      22.0
+Response register and queue       44.3       44.6     212.2      18.3
 ================================  =========  =======  =========  =======
 
-The response stage holds the block's worst setup path, from the
-``lookup_rsp_ready`` port into the response queue. The hold slack of the
-macro address pins at FF (6.5 to 6.9 ps) is the closest to the block's
-worst hold of 6.2 ps.
+The response stage, fed from the ``lookup_rsp_ready`` port, has the least
+setup slack of the reads. The block's worst setup path lies in the fit
+(+20.9 ps). The hold slack of the histogram macro pins at FF (5.7 ps) is
+the closest to the block's worst hold of 5.1 ps.

@@ -162,6 +162,9 @@ store's four-cycle read (FIT_READ_LATENCY 4) and the reset simulation.
 Not run
 =======
 
-The base flow was not run again from a clean checkout with this commit,
-and ``make handoff`` was not run on r17. The sign-off DRC deck ran on 92
-of the die's 459 windows, as in every run without ``--release``.
+The base flow was not run again from a clean checkout with this commit.
+The sign-off DRC deck ran on 92 of the die's 459 windows, a sample that its
+seed draws. After sign-off, ``make handoff``, ``make handoff-check`` and
+``make handoff-check-bad`` ran on r17 in a checkout of commit 08914b8 and
+passed (14 views, Liberty 742 of 742 and 774 of 774 port checks), and
+``make read-path-slack`` wrote the read-path record from r17.

@@ -49,7 +49,7 @@ come from each run's whole sign-off run, the others name their check.
 | Keep-out contents | nothing on M1 to M7, no grid | none | none | floorplan check |
 | Static IR drop | 2.5% per rail | 1.82% | 1.82% | sign-off ir |
 | Power on the workload | none | 66.3 mW | 66.3 mW | sign-off power |
-| DRC | no error | **29** corner-to-corner markers | none (92 of 459 windows, as every run without `--release`) | sign-off drc |
+| DRC | no error | **29** corner-to-corner markers | none (deck on 92 of 459 windows) | sign-off drc |
 | Routing | no error | **57** corner spacing, 4 spacing, **3 shorts** | none | sign-off routing |
 | LVS | pass | **3 shorts** | pass | sign-off lvs |
 | Equivalence, RTL, gate simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
@@ -129,13 +129,16 @@ Closed:
 - Layout of r17: SIGNOFF PASS, setup +20.9 ps at SS and hold +5.1 ps at FF,
   LVS, routing and DRC clean, IR drop 1.82%, 66.3 mW, and every own target
   check passing (runs/, r17 record). `signoff/pending` is empty.
-- Hand-off scripts: `make handoff` builds every view from the final
-  database and `make handoff-check` checks them (LEF, netlists, GDS against
-  the final DEF and the manifest, Liberty port slacks), each check seen to
-  fail on its bad input. They ran on r14 and r16; the GDS check on r16. The
+- Hand-off: `make handoff` builds every view from the final database and
+  `make handoff-check` checks them (LEF, netlists, GDS against the final
+  DEF and the manifest, Liberty port slacks), each check seen to fail on
+  its bad input (`make handoff-check-bad`). On r17 (checkout of commit
+  08914b8) the 14 views were built in about 17 minutes and every check
+  passed: LEF 411 pins, netlists, GDS (298,640 components), Liberty 742 of
+  742 port checks in func and 774 of 774 in shift at SS and FF. The
   integration notes (doc/integration.rst) give the pins, supply, clocks,
   keep-out, scan, port budgets, models and the bank map with each read
-  stage's slack from r14's sign-off timing.
+  stage's slack at SS and FF from r17's timing (`make read-path-slack`).
 - Hottest window: the histogram count registers are held beside the
   keep-out through global placement, and in r16 and r17 the hottest
   standard-cell window lies directly on the keep-out's north edge (0 um,
@@ -151,13 +154,11 @@ Open:
 - Release 1.0: the release run from a clean checkout of the release
   commit (`make signoff`, `make handoff`, `signoff run --release`) and the
   tag are not done. Sign-off's DRC deck ran on 92 of the die's 459 windows
-  in r17, as in every run without `--release`. The
-  views and the integration notes' read-path slacks are not yet made from
-  r17.
-- The Liberty models are optimistic against flat timing by up to 37 ps for
-  setup and 82 ps for hold at SS (input arcs without the derates, output
-  hold from the latest clock-to-output arc); the check's tolerance allows
-  it. No TT model and no early view per corner are written.
+  in r17, a sample that its seed draws.
+- The Liberty models are optimistic against flat timing by up to 32.8 ps
+  for setup and 82.8 ps for hold at SS in r17 (input arcs without the
+  derates, output hold from the latest clock-to-output arc); the check's
+  tolerance allows it. No TT model and no early view per corner are written.
 - The synthesized design holds 128,338 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
 
