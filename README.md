@@ -77,7 +77,7 @@ sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
 | `make handoff` | After `make signoff`: GDS, LEF abstract, Liberty models (func and shift at SS and FF), netlists for simulation and LVS, SPEF, SDC, scan chain list and a manifest with checksums, in `build/handoff/` |
-| `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, Liberty port slacks against flat timing), and each check on its bad input |
+| `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing), and each check on its bad input |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
 | `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
