@@ -57,24 +57,24 @@ edge from the die origin.
 ==========================  ======  =====  ======  ===================
 Ports                       Edge    Layer  Pins    Position um
 ==========================  ======  =====  ======  ===================
-``s_axis_tdata``            West    M4     256     108.972 to 139.404
-``s_axis_tuser``            West    M4     32      123.948 to 167.340
-``s_axis_tvalid``,          West    M4     3       124.620 to 131.052
+``s_axis_tdata``            West    M4     256     61.644 to 101.676
+``s_axis_tuser``            West    M4     32      82.284 to 167.340
+``s_axis_tvalid``,          West    M4     3       81.996 to 109.452
 ``tlast``, ``tready``
-``lookup_rsp_offsets``      East    M4     64      77.388 to 96.396
-``lookup_req_group``        East    M4     10      95.244 to 97.068
-``lookup_req_*``,           East    M4     4       95.340 to 96.876
+``lookup_rsp_offsets``      East    M4     64      79.020 to 96.492
+``lookup_req_group``        East    M4     10      95.532 to 97.068
+``lookup_req_*``,           East    M4     4       95.628 to 96.684
 ``lookup_rsp_*`` handshake
 ``scan_in``                 South   M5     8       0.780 to 1.452
-``scan_en``                 South   M5     1       2.604
-``scan_out``                South   M5     8       2.796 to 257.484
+``scan_en``                 South   M5     1       2.508
+``scan_out``                South   M5     8       17.484 to 266.604
 ``clk``                     South   M5     1       129.612
 ``rst_n``                   South   M5     1       139.500
 ``ring_clk``                South   M5     1       154.380
-``ring_in_*``               South   M5     9       161.004 to 178.860
-``ring_out_*``              South   M5     9       177.036 to 192.876
-``ring_rst_n``              South   M5     1       187.788
-``irq``                     South   M5     1       175.500
+``ring_in_*``               South   M5     9       157.644 to 179.340
+``ring_out_*``              South   M5     9       157.932 to 182.508
+``ring_rst_n``              South   M5     1       180.108
+``irq``                     South   M5     1       178.092
 ==========================  ======  =====  ======  ===================
 
 The pin placer orders the pins within each region, so the order of a bus
@@ -101,13 +101,13 @@ drop in the chip top's grid comes on top of it.
 ===================
 
 Both clocks enter at the south edge. The insertion delay from each clock
-pin to the mean of its registers is listed below (sign-off, r14).
+pin to the mean of its registers is listed below (sign-off, r17).
 
 ========  ============  ============  ============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-clk       391.2         286.3         227.4
-ring_clk  403.0         296.7         234.1
+clk       370.1         271.1         216.0
+ring_clk  377.7         278.6         220.2
 ========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
