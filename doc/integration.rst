@@ -8,7 +8,8 @@ eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
 ``make handoff`` from the final routed database after ``make signoff`` and
 are listed in ``build/handoff/MANIFEST.json`` with the database, commit and
 run they come from and a checksum each. Figures in these notes come from
-the sign-off run on run r14 unless another run is named.
+the sign-off runs on r17 and on the release run r18, which gave the same
+figures, unless another run is named.
 
 1 Views
 =======
@@ -127,7 +128,7 @@ it on every layer from M1 to M9. The monitor must bring its own supply
 and wires from above or through the keep-out's edge at the chip top.
 
 The flow holds the 768 histogram count registers (``u_hist.prev_count``)
-beside the keep-out through global placement. In runs r16 and r17, the
+beside the keep-out through global placement. In runs r16 to r18, the
 routed layouts with that placement, the hottest 20 x 20 um window of
 standard-cell power density is x 79.728 to 99.728 um, y 94.080 to 114.080 um, directly
 on the keep-out's north edge (1.216 mW, 304 W/cm2 on the workload). The

@@ -33,6 +33,7 @@ r14    ECO stage on r12                    GDS             +26.1       0        
 r15    ECO release rounds on r12           ECO routing     +24.9       0         +6.2      --        27 markers  --
 r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         29 + 65     --
 r17    Two-pass ECO on r16                 GDS             +20.9       0         +5.1      --        0           --
+r18    Release run, clean checkout         GDS             +20.9       0         +5.1      0         0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -74,12 +75,13 @@ changed nets routed again (``r14_eco.rst``). Its figures are those of the
 ECO session on its own extraction, and its DRC column is the ECO router's
 count.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on r14. It
+``signoff.csv`` holds the main figures of the whole sign-off run on r17. It
 is written by ``signoff run signoff/hameln_rlt.toml --record``, and later
-runs are compared with it.
+runs are compared with it (r18 matched all 18 figures).
 
-The routed layout of r14 is shown in ``layout.png`` (M2 to M7 filled, the M8
-and M9 supply mesh as outlines), drawn by ``make flow-layout-picture``.
+The routed layout of r17 is shown in ``layout.png`` (M2 to M7 filled, the M8
+and M9 supply mesh as outlines), drawn by ``make flow-layout-picture``. r18's
+layout is the same, since its final DEF equals r17's.
 
 The synthesis and outline figures of the same runs are listed below.
 
@@ -92,11 +94,11 @@ r03    128,785     23,651      265.7 x 166.1    126,341       8.6%
 r08    128,785     23,651      265.7 x 166.1    127,449       8.5%
 =====  ==========  ==========  ===============  ============  ===========
 
-``power_density.png`` is the power density of r14's workload, written by
+``power_density.png`` is the power density of r18's workload, written by
 ``scripts/power_density.py`` (``make power-density``) from the sign-off
 power report: standard cells in 1 um bins smoothed to the 20 x 20 um
 window, the macros outlined in white, the keep-out in cyan and the hottest
-standard-cell window in red. The scale runs from 0 to 214 W/cm2.
+standard-cell window in red. The scale runs from 0 to 305.8 W/cm2.
 
 The placement of r10 is shown in ``place.png``: cells in grey (LVT) and
 orange (SLVT), macros in blue with their pin edge in red, the keep-out
@@ -135,8 +137,10 @@ Records:
   database, with the block routed again in the first pass and threshold
   voltage swaps alone in the second, and the whole sign-off run on its
   result. ``layout.png`` is its GDS.
+- ``r18_release.rst``: the release run of 1.0, ``make signoff`` and
+  ``make handoff`` from a clean checkout with ``signoff run --release``.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
-  on r14, written by ``make read-path-slack``.
+  on r17, written by ``make read-path-slack``.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

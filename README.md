@@ -11,54 +11,56 @@ as 8-bit read offsets into a table of 1,024 block groups on four 256x64 banks.
 The sequencer reads the table on a valid/ready lookup port. A register ring on
 its own 100 MHz clock configures the engine.
 
-<img src="runs/layout.png" alt="Routed layout of r17" width="450">
+<img src="runs/layout.png" alt="Routed layout of r17 and r18" width="450">
 
-Release: no release yet. The last whole sign-off run, r17 (the ECO stage
-of commit c9612a2 on the routed base database of r16, sign-off at commit
-b7bba71 with an empty `signoff/pending`), ended **SIGNOFF PASS** with 27
-checks passed and every own target check passing. It reused r16's base
-flow and has not yet been repeated by `make signoff` from a clean checkout.
-Release 1.0 waits for that release run, with `make handoff`, from a clean
-checkout of the release commit. The picture shows r17. Open items are
-listed under Status.
+Release: **1.0**, tag `v1.0`. The release run r18 (`make signoff`, `make
+handoff` and `signoff run signoff/hameln_rlt.toml --release`, from a clean
+checkout of commit f5f21ba with an empty build/) ended **SIGNOFF PASS**
+with 29 checks passed, every own target check passing and every view check
+of the hand-off passing. The tagged commit differs from f5f21ba only in
+this README, `doc/` and `runs/`. r18 repeated r17 figure for figure (the
+final DEF byte for byte), so the picture shows both. No target of
+the specification is open; the known weaknesses are listed under Status.
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure in the two latest layouts. r16 is `make signoff` from a clean
-checkout with the flow of commit a96db8c (repair margins, hot register
-region) and the ECO stage of commit 6e7bd7c. r17 is the two-pass ECO stage
-of commit c9612a2 on r16's routed base database, which no later commit
-changes, with the whole sign-off run (`--record`, so `runs/signoff.csv`
-holds its figures) and the project's own target checks. Sign-off figures
-come from each run's whole sign-off run, the others name their check.
+figure in the two latest layouts. r17 is the two-pass ECO stage of commit
+c9612a2 on r16's routed base database, with the whole sign-off run
+(`--record`, so `runs/signoff.csv` holds its figures) and the project's own
+target checks. r18 is the release run: `make signoff` from a clean checkout
+of commit f5f21ba (the flow from synthesis, the ECO stage, `signoff run
+--release` and the own target checks), then `make handoff`. Sign-off
+figures come from each run's whole sign-off run, the others name their
+check.
 
-| Target | Limit | r16 | r17 | Source |
+| Target | Limit | r17 | r18 (release 1.0) | Source |
 |---|---|---|---|---|
 | Stream throughput | 0 stall cycles | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
 | Iteration at four lanes | 176 cycles | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
 | Offset lookup latency | 4 cycles | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
 | Histogram fit read latency | 4 cycles | 4 | 4 | tests/unit/store |
 | Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
-| Macros, none of 2048x39 | at most 8 | 8 | 8 (4 x 256x128, 4 x 256x64) | floorplan check and sign-off macros |
-| Setup at SS, 5% OCV | WNS >= 0 | **-0.7 ps**, 2 endpoints | +20.9 ps | sign-off slack |
-| Hold, every mode and corner | WNS >= 0 | +4.4 ps (FF) | +5.1 ps (FF) | sign-off slack |
-| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.9 ps | 19.9 ps, 32.4 ps | sign-off clocks |
+| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64) | 8 | floorplan check and sign-off macros |
+| Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | sign-off slack |
+| Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | sign-off slack |
+| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | sign-off clocks |
 | Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | sign-off electrical |
-| SLVT share | at most 28% | 6.9% | 7.0% | floorplan check |
+| SLVT share | at most 28% | 7.0% | 7.0% | floorplan check |
 | Keep-out contents | nothing on M1 to M7, no grid | none | none | floorplan check |
 | Static IR drop | 2.5% per rail | 1.82% | 1.82% | sign-off ir |
 | Power on the workload | none | 66.3 mW | 66.3 mW | sign-off power |
-| DRC | no error | **29** corner-to-corner markers | none (deck on 92 of 459 windows) | sign-off drc |
-| Routing | no error | **57** corner spacing, 4 spacing, **3 shorts** | none | sign-off routing |
-| LVS | pass | **3 shorts** | pass | sign-off lvs |
+| DRC | no error | none (deck on 92 of 459 windows) | none (the same 92 windows) | sign-off drc |
+| Routing | no error | none | none | sign-off routing |
+| LVS | pass | pass | pass | sign-off lvs |
 | Equivalence, RTL, gate simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
 | Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
 | Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control | sign-off mutants |
-| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +6.3 ps SS, +3.4 ps FF | ring +7.1 ps SS, +3.8 ps FF | clock report on sign-off's SPEF |
+| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | clock report on sign-off's SPEF |
 | Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | hottest-window check on sign-off's power report |
 | Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | scan shift simulation of the routed netlist |
 | Reset | no control output unknown | pass | pass | four-state reset simulation (RTL) |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | `make handoff`, `make handoff-check` |
 | Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four | | synthesis r13 |
 
 ## Using the repository
@@ -129,34 +131,44 @@ Closed:
 - Layout of r17: SIGNOFF PASS, setup +20.9 ps at SS and hold +5.1 ps at FF,
   LVS, routing and DRC clean, IR drop 1.82%, 66.3 mW, and every own target
   check passing (runs/, r17 record). `signoff/pending` is empty.
+- Closing and release run r18: `make signoff` from a clean checkout of
+  commit f5f21ba with an empty build/ (3 h 25 min for the flow and the ECO
+  stage) gave SIGNOFF PASS under `--release` (29 passed, lock compared,
+  record 20 of 20) and every own target check passing. All 101 figures of
+  its report but one run time equal r17's, and its final DEF equals r17's
+  byte for byte (runs/, r18 record).
 - Hand-off: `make handoff` builds every view from the final database and
   `make handoff-check` checks them (LEF, netlists, GDS against the final
   DEF and the manifest, Liberty port slacks), each check seen to fail on
-  its bad input (`make handoff-check-bad`). On r17 (checkout of commit
-  08914b8) the 14 views were built in about 17 minutes and every check
-  passed: LEF 411 pins, netlists, GDS (298,640 components), Liberty 742 of
-  742 port checks in func and 774 of 774 in shift at SS and FF. The
+  its bad input (`make handoff-check-bad`). In the release run r18 the 14
+  views were built in 10 minutes and every check passed: LEF 411 pins,
+  netlists, GDS (298,640 components), Liberty 742 of 742 port checks in
+  func and 774 of 774 in shift at SS and FF. Their checksums equal r17's
+  apart from the dates in the GDS headers and the SPEF files. The
   integration notes (doc/integration.rst) give the pins, supply, clocks,
   keep-out, scan, port budgets, models and the bank map with each read
   stage's slack at SS and FF from r17's timing (`make read-path-slack`).
 - Hottest window: the histogram count registers are held beside the
-  keep-out through global placement, and in r16 and r17 the hottest
+  keep-out through global placement, and in r16 to r18 the hottest
   standard-cell window lies directly on the keep-out's north edge (0 um,
   1.216 mW).
 - Size at two lanes recorded beside the four-lane design (r13).
 
-Open:
+Open (known weaknesses; no target is open):
 
-- The closing run: `make signoff` from a clean checkout of the current
-  commit with build/ emptied. r17 reused r16's base flow, whose files no
-  later commit changes, so a clean run is expected to repeat it, but that
-  has not been run.
-- Release 1.0: the release run from a clean checkout of the release
-  commit (`make signoff`, `make handoff`, `signoff run --release`) and the
-  tag are not done. Sign-off's DRC deck ran on 92 of the die's 459 windows
-  in r17, a sample that its seed draws.
+- Sign-off's DRC deck ran on 92 of the die's 459 windows in r17 and r18, a
+  sample that its seed draws; the other windows have not been checked.
+- Six mutants of the sign-off draw survive the testbench (the bars are
+  met): inverted bit 6 of a histogram bank address while the store
+  initializes (`rlt_hist_store`, line 194), the lane clock gate's test
+  enable inverted (`rlt_clock_gate`, line 12), bit 4 of `sweeps_after`
+  stuck at 0 in the histogram's due test (`rlt_hist`, line 168),
+  `mirror_req` inverted in the mirror of the configuration
+  (`rlt_core_regs`, line 262), and the ring's `rst_stage1` stuck at 0 in
+  its stage data and patch index (`rlt_ring`, lines 141 and 363). None of
+  them has a better test yet, and none has been shown to be equivalent.
 - The Liberty models are optimistic against flat timing by up to 32.8 ps
-  for setup and 82.8 ps for hold at SS in r17 (input arcs without the
+  for setup and 82.8 ps for hold at SS in r17 and r18 (input arcs without the
   derates, output hold from the latest clock-to-output arc); the check's
   tolerance allows it. No TT model and no early view per corner are written.
 - The synthesized design holds 128,338 cells against the planned 50,000. The
