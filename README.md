@@ -159,14 +159,23 @@ Open (known weaknesses; no target is open):
 - Sign-off's DRC deck ran on 92 of the die's 459 windows in r17 and r18, a
   sample that its seed draws; the other windows have not been checked.
 - Six mutants of the sign-off draw survive the testbench (the bars are
-  met): inverted bit 6 of a histogram bank address while the store
-  initializes (`rlt_hist_store`, line 194), the lane clock gate's test
-  enable inverted (`rlt_clock_gate`, line 12), bit 4 of `sweeps_after`
-  stuck at 0 in the histogram's due test (`rlt_hist`, line 168),
-  `mirror_req` inverted in the mirror of the configuration
-  (`rlt_core_regs`, line 262), and the ring's `rst_stage1` stuck at 0 in
-  its stage data and patch index (`rlt_ring`, lines 141 and 363). None of
-  them has a better test yet, and none has been shown to be equivalent.
+  met), and none has a test that catches it. Each was read against the
+  RTL and the specification, and run as a scratch copy of the RTL through
+  all twelve bench runs with every output port logged each cycle. Four
+  gave the same port traces as the RTL in every run: bit 6 of a bank
+  address inverted during initialization (`rlt_hist_store`, line 194, which
+  only reorders the 256 initial writes), the lane clock gate's test enable
+  inverted (`rlt_clock_gate`, line 12, where every stateful lane register
+  has its own enable), bit 4 of `sweeps_after` stuck at 0 in the due test
+  (`rlt_hist`, line 168, which a filling slot cannot reach) and the ring's
+  `rst_stage1` stuck at 0 for the patch index (`rlt_ring`, line 363, which
+  returns to 0 within the 8-cycle minimum reset). Two change only what the
+  interface specification leaves open: `mirror_req` inverted
+  (`rlt_core_regs`, line 262) samples the configuration later within the
+  16-cycle bound of section 9.1, and `rst_stage1` stuck at 0 in the ring
+  stages (`rlt_ring`, line 141) lets stale bytes reach `ring_out_data` only
+  while `ring_out_valid` is low. These are arguments and simulations, not
+  proofs of equivalence.
 - The Liberty models are optimistic against flat timing by up to 32.8 ps
   for setup and 82.8 ps for hold at SS in r17 and r18 (input arcs without the
   derates, output hold from the latest clock-to-output arc); the check's
