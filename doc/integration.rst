@@ -201,9 +201,9 @@ The fit reads a count in four cycles: the request register drives the
 bank's address, the bank and word select captures the code word, the
 SEC-DED correction fixes a single error and flags a double one, and the
 count is copied for the four lanes. The worst slacks of each stage from
-the sign-off timing of r17 (func, one corner per session) are listed
-below in ps. The record ``runs/read_path_slack.rst`` gives each path's
-start and end points.
+the sign-off timing of r18 (func, one corner per session, the same as
+r17's) are listed below in ps. The record ``runs/read_path_slack.rst``
+gives each path's start and end points.
 
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold

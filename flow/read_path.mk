@@ -12,7 +12,7 @@ READ_PATH_BAD     := $(READ_PATH_ROOT)/tests/cases/read_path_bad
 
 READ_PATH_ODB     ?= $(READ_PATH_ROOT)/build/flow/results/asap7/hameln_rlt/eco/6_final.odb
 READ_PATH_SIGNOFF ?= $(READ_PATH_ROOT)/build/signoff/hameln_rlt
-READ_PATH_RUN     ?= r17
+READ_PATH_RUN     ?= r18
 READ_PATH_THREADS ?= 3
 
 # A session needs about 2.2 GB. The machine is shared with routing runs, so

@@ -140,7 +140,7 @@ Records:
 - ``r18_release.rst``: the release run of 1.0, ``make signoff`` and
   ``make handoff`` from a clean checkout with ``signoff run --release``.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
-  on r17, written by ``make read-path-slack``.
+  on r18 (the same as on r17), written by ``make read-path-slack``.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

@@ -108,6 +108,6 @@ the three SPEF files only in their ``*DATE`` line. The Liberty models read
 the same optimism against flat timing as on r17 (setup up to 32.8 ps, hold
 up to 82.8 ps at SS).
 
-Not run for r18: ``make read-path-slack`` (its record and the integration
-notes keep r17's stage slacks, from the same database) and
-``make flow-layout-picture``.
+``make read-path-slack READ_PATH_RUN=r18``, run on the same checkout after
+the tag, gave every stage slack of r17 again, and ``read_path_slack.rst``
+now names r18. ``make flow-layout-picture`` was not run for r18.

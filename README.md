@@ -147,7 +147,8 @@ Closed:
   apart from the dates in the GDS headers and the SPEF files. The
   integration notes (doc/integration.rst) give the pins, supply, clocks,
   keep-out, scan, port budgets, models and the bank map with each read
-  stage's slack at SS and FF from r17's timing (`make read-path-slack`).
+  stage's slack at SS and FF from r18's timing, the same as r17's
+  (`make read-path-slack`).
 - Hottest window: the histogram count registers are held beside the
   keep-out through global placement, and in r16 to r18 the hottest
   standard-cell window lies directly on the keep-out's north edge (0 um,
