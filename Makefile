@@ -14,6 +14,7 @@ include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
+include flow/picture.mk
 
 .PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
         early floorplan-check signoff model-check

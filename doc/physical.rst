@@ -70,7 +70,9 @@ Target                      Work
 ``flow-eco``                ECO stage on the routed database, as variant eco,
                             to GDS (the database that sign-off reads)
 ``flow-synth-lanes2``       Synthesis alone at ``LANES = 2`` (run r13)
-``flow-layout-picture``     Picture of the final GDS (``runs/layout.png``)
+``flow-layout-picture``     Picture of the final GDS (``runs/layout_r16.png``)
+``layout-pictures``         Placed cells by unit and signal routing of the final
+                            database (``runs/layout.png``, ``runs/layout_routed.png``)
 ``flow-clean-STAGE``        Removes the results of synth, floorplan or place
 ``flow-congestion``         Global route of a copy, track use at the keep-out
 ``flow-picture``            Placement picture

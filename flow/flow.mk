@@ -176,7 +176,7 @@ flow-picture:
 	openroad -python -exit $(FLOW_ROOT)/flow/scripts/picture.py -- \
 	    $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_place.png 800
 
-# runs/layout.png is this picture of the final GDS, copied by hand. The
+# runs/layout_r16.png is this picture of r16's GDS, copied by hand. The
 # Python must have the klayout module.
 PYTHON_EXE ?= python3
 

@@ -79,9 +79,11 @@ count.
 is written by ``signoff run signoff/hameln_rlt.toml --record``, and later
 runs are compared with it (r18 matched all 18 figures).
 
-The routed layout of r17 is shown in ``layout.png`` (M2 to M7 filled, the M8
-and M9 supply mesh as outlines), drawn by ``make flow-layout-picture``. r18's
-layout is the same, since its final DEF equals r17's.
+The final database of r18 is shown in ``layout.png``, with the placed cells
+coloured by unit, the macros and the keep-out, and in ``layout_routed.png``,
+with the signal wiring on M2 to M7. Both are drawn by ``make
+layout-pictures`` from the database. r17's layout is the same, since its
+final DEF equals r18's.
 
 The synthesis and outline figures of the same runs are listed below.
 
@@ -136,7 +138,7 @@ Records:
 - ``r17_two_pass_eco.rst``: the ECO stage in two passes on r16's routed base
   database, with the block routed again in the first pass and threshold
   voltage swaps alone in the second, and the whole sign-off run on its
-  result. ``layout.png`` is its GDS.
+  result.
 - ``r18_release.rst``: the release run of 1.0, ``make signoff`` and
   ``make handoff`` from a clean checkout with ``signoff run --release``.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads

@@ -11,7 +11,7 @@ as 8-bit read offsets into a table of 1,024 block groups on four 256x64 banks.
 The sequencer reads the table on a valid/ready lookup port. A register ring on
 its own 100 MHz clock configures the engine.
 
-<img src="runs/layout.png" alt="Routed layout of r17 and r18" width="450">
+<img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
 Release: **1.0**, tag `v1.0`. The release run r18 (`make signoff`, `make
 handoff` and `signoff run signoff/hameln_rlt.toml --release`, from a clean
