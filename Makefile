@@ -15,6 +15,7 @@ include tests/scan/scan.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 include flow/picture.mk
+include scripts/drc_draws.mk
 
 .PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
         early floorplan-check signoff model-check

@@ -21,7 +21,7 @@ View                         File                            Content
 ===========================  ==============================  =================================================
 Layout                       ``gds/hameln_rlt.gds``          The GDS that sign-off read
 Abstract                     ``lef/hameln_rlt.lef``          Outline, pins, supply pins, obstructions
-Timing models                ``lib/*.lib``                   func and shift at SS and FF (section 7)
+Timing models                ``lib/*.lib``                   Late and early, func and shift at SS and FF (section 7)
 Netlist                      ``verilog/hameln_rlt.v``        For simulation and equivalence, no physical cells
 Netlist for LVS              ``verilog/hameln_rlt.lvs.v``    With fill, tap and decap cells and supply pins
 Parasitics                   ``spef/hameln_rlt.CORNER.spef``  Sign-off's extraction, SS, TT and FF
@@ -162,23 +162,56 @@ clk cycle outside the block in func, the ring ports 4.5 ns of each
 
 The models are written by OpenSTA from the netlist and sign-off's
 extraction, one corner in each session, for func and shift at SS and FF.
-They are valid for the port budgets above and for the derates of the
-constraints. Their SDC leaves out ``set_driving_cell``, because the model
-writer would count the driver into every arc. The SRAM macros have a
-typical view only, so every arc through a macro at SS and FF is an
-estimate, marked as such in each model. No arc of the four models passes
-through a macro, since every macro path starts and ends at registers. The
-fakeram abstracts are the kit's own and not silicon views.
+Each view has two models, listed below, which differ only in their
+clock-to-output delays. A top reads the late model for setup and the early
+model for hold (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
 
-Against flat timing of the block with the same budgets, the models of r17
-read port slacks up to 32.8 ps better for setup and up to 82.8 ps better
-for hold at SS (21.2 ps and 50.5 ps at FF). The model writer leaves the derates off the
-input arcs and times output hold from the latest clock-to-output arc. A top
-that closes hold on the models must keep that margin at the block's outputs
-or time the block flat. The reset ports are bounded by a maximum delay that
-the models cannot hold, so their setup is taken from flat timing.
-``make handoff-check`` fails when a port differs by more than -10 to +45 ps
-for setup or -10 to +90 ps for hold.
+=====================================  =========  =========================================
+File                                   Analysis   Clock-to-output delay of each output
+=====================================  =========  =========================================
+``hameln_rlt_MODE_CORNER_late.lib``    Setup      Latest arrival at the port
+``hameln_rlt_MODE_CORNER_early.lib``   Hold       Earliest arrival at the port
+=====================================  =========  =========================================
+
+Every arc carries the constraints' derates. OpenSTA's model writer leaves
+the derates off the setup and hold constraints of the inputs and writes
+only the latest clock-to-output delay of each output, so each arc is
+measured again on the derated flat block in the same session and replaced
+in the model. An input constraint is the worst over the registers that the
+port reaches, and a clock-to-output table is shifted to read the flat
+arrival at the port's 10 fF load and keeps the writer's slope over load.
+The reset ports are bounded by a maximum delay that ignores clock latency,
+so their setup constraint is written without the capture clock's latency.
+Under that bound it reads the same slack as flat timing, and under a
+clocked budget it reads one that is pessimistic by the clock insertion
+delay.
+
+The models are valid for the port budgets and derates of section 6 and for
+loads near 10 fF. Their SDC leaves out ``set_driving_cell``, because the
+model writer would count the driver into every arc. The SRAM macros have a
+typical view only, so every arc through a macro at SS and FF is an
+estimate, marked as such in each model. No arc passes through a macro,
+since every macro path starts and ends at registers. The fakeram abstracts
+are the kit's own and not silicon views.
+
+``make handoff-check`` reads each late and early pair in a wrapper with
+the flat session's port budgets and compares every port's setup and hold
+slack with flat timing of the block. A model may read a port at most 5 ps
+better, the tables' interpolation, and at most 30 ps worse. The
+differences on r18's database are listed below (model less flat, ps).
+
+=========  ==============  ==============
+View       Setup           Hold
+=========  ==============  ==============
+func SS    -2.6 to 0.0     0.0 to +2.0
+func FF    -1.2 to 0.0     0.0 to +1.1
+shift SS   -2.6 to 0.0     0.0 to +2.0
+shift FF   -1.2 to 0.0     0.0 to +1.1
+=========  ==============  ==============
+
+The models of release 1.0 read up to 32.8 ps better for setup and 82.8 ps
+better for hold at SS (``s_axis_tready``), and ``make handoff-check-bad``
+shows that the check fails on them.
 
 8 Histogram bank map and read path
 ==================================

@@ -187,7 +187,7 @@ define handoff_expect_fail
 endef
 
 .PHONY: handoff-check-bad handoff-bad-lef handoff-bad-netlist handoff-bad-gds
-handoff-check-bad:
+handoff-check-bad: $(if $(filter yes,$(HANDOFF_LIBERTY)),handoff-liberty-check-bad)
 	@$(MAKE) --no-print-directory handoff-bad-lef
 	@$(MAKE) --no-print-directory handoff-bad-netlist
 	@$(MAKE) --no-print-directory handoff-bad-gds

@@ -80,57 +80,100 @@ $(foreach view,$(LIBERTY_VIEWS),$(eval $(call liberty_session,$(view),flat,flat.
 # Models
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff-liberty handoff-liberty-check handoff-liberty-check-bad
-handoff-liberty: $(foreach view,$(LIBERTY_VIEWS),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib)
+# Each view has a late model for setup and an early model for hold, which
+# differ only in their clock-to-output delays.
+LIBERTY_ANALYSES    := late early
+LIBERTY_MODELS      := $(foreach view,$(LIBERTY_VIEWS),$(foreach analysis,$(LIBERTY_ANALYSES), \
+                       $(HANDOFF_DIR)/lib/hameln_rlt_$(view)_$(analysis).lib))
 
-$(HANDOFF_DIR)/lib/hameln_rlt_%.lib: $(LIBERTY_WORK)/%.raw.lib $(LIBERTY_SCRIPTS)/liberty_finish.py
-	@mkdir -p $(@D)
-	python3 $(LIBERTY_SCRIPTS)/liberty_finish.py $< $@ --mode $(call liberty_mode,$*) \
-	    --corner $(call liberty_corner,$*) --sdc $(LIBERTY_WORK)/$(call liberty_mode,$*).sdc \
-	    --spef $(LIBERTY_PARASITICS)/$(call liberty_corner,$*).spef \
-	    --estimated $(LIBERTY_WORK)/$*.estimated.txt --supplies $(LIBERTY_WORK)/$*.supplies.txt
+.PHONY: handoff-liberty handoff-liberty-check handoff-liberty-check-bad
+handoff-liberty: $(LIBERTY_MODELS)
+
+# $(1) view, $(2) output, $(3) arc options
+define liberty_finish
+python3 $(LIBERTY_SCRIPTS)/liberty_finish.py $(LIBERTY_WORK)/$(1).raw.lib $(2) --mode $(call liberty_mode,$(1)) \
+    --corner $(call liberty_corner,$(1)) --sdc $(LIBERTY_WORK)/$(call liberty_mode,$(1)).sdc \
+    --spef $(LIBERTY_PARASITICS)/$(call liberty_corner,$(1)).spef \
+    --estimated $(LIBERTY_WORK)/$(1).estimated.txt --supplies $(LIBERTY_WORK)/$(1).supplies.txt $(3)
+endef
+
+# $(1) view, $(2) analysis
+define liberty_model_rule
+$(HANDOFF_DIR)/lib/hameln_rlt_$(1)_$(2).lib: $(LIBERTY_WORK)/$(1).raw.lib $(LIBERTY_SCRIPTS)/liberty_finish.py
+	@mkdir -p $$(@D)
+	$$(call liberty_finish,$(1),$$@,--arcs $(LIBERTY_WORK)/$(1).arcs.tsv --loads $(LIBERTY_WORK)/$(1).model.sdc \
+	    --analysis $(2))
+endef
+$(foreach view,$(LIBERTY_VIEWS),$(foreach analysis,$(LIBERTY_ANALYSES), \
+    $(eval $(call liberty_model_rule,$(view),$(analysis)))))
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-# $(1) view, $(2) model, $(3) folder: the model alone in a wrapper, with
-# the flat session's port budgets, against the flat port slack
+# $(1) view, $(2) late model, $(3) early model, $(4) folder: the two models
+# alone in a wrapper, with the flat session's port budgets, against the
+# flat port slack
 define liberty_check
-mkdir -p $(3) && \
+mkdir -p $(4) && \
 python3 $(LIBERTY_SCRIPTS)/liberty_wrapper.py --model $(2) --sdc $(LIBERTY_WORK)/$(1).flat.sdc \
-    --references $(LIBERTY_WORK)/$(1).reference.tsv --verilog $(3)/$(1).wrapper.v \
-    --out-sdc $(3)/$(1).wrapper.sdc --unmodelled $(3)/$(1).unmodelled.txt && \
-rm -f $(3)/$(1).model.tsv && \
-LIBERTY_MODEL=$(2) LIBERTY_WRAPPER=$(3)/$(1).wrapper.v LIBERTY_WRAPPER_SDC=$(3)/$(1).wrapper.sdc \
-LIBERTY_SLACK=$(3)/$(1).model.tsv $(LIBERTY_RUN) --usage $(3)/$(1).check.usage -- \
-    $(LIBERTY_STA) $(LIBERTY_SCRIPTS)/liberty_check.tcl > $(3)/$(1).check.log 2>&1 && \
-python3 $(LIBERTY_SCRIPTS)/liberty_compare.py $(LIBERTY_WORK)/$(1).flat.tsv $(3)/$(1).model.tsv \
-    --name $(1) --unmodelled $(3)/$(1).unmodelled.txt
+    --references $(LIBERTY_WORK)/$(1).reference.tsv --verilog $(4)/$(1).wrapper.v \
+    --out-sdc $(4)/$(1).wrapper.sdc && \
+rm -f $(4)/$(1).model.tsv && \
+LIBERTY_MODEL_LATE=$(2) LIBERTY_MODEL_EARLY=$(3) LIBERTY_WRAPPER=$(4)/$(1).wrapper.v \
+LIBERTY_WRAPPER_SDC=$(4)/$(1).wrapper.sdc LIBERTY_SLACK=$(4)/$(1).model.tsv \
+    $(LIBERTY_RUN) --usage $(4)/$(1).check.usage -- \
+    $(LIBERTY_STA) $(LIBERTY_SCRIPTS)/liberty_check.tcl > $(4)/$(1).check.log 2>&1 && \
+python3 $(LIBERTY_SCRIPTS)/liberty_compare.py $(LIBERTY_WORK)/$(1).flat.tsv $(4)/$(1).model.tsv --name $(1)
 endef
 
-handoff-liberty-check: $(foreach view,$(LIBERTY_VIEWS),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib \
-        $(LIBERTY_WORK)/$(view).flat.tsv)
+liberty_model       = $(HANDOFF_DIR)/lib/hameln_rlt_$(1)_$(2).lib
+
+handoff-liberty-check: $(LIBERTY_MODELS) $(foreach view,$(LIBERTY_VIEWS),$(LIBERTY_WORK)/$(view).flat.tsv)
 	@status=0; \
-	$(foreach view,$(LIBERTY_VIEWS),{ $(call liberty_check,$(view),$(HANDOFF_DIR)/lib/hameln_rlt_$(view).lib,$(LIBERTY_WORK)/check); } \
+	$(foreach view,$(LIBERTY_VIEWS),{ $(call liberty_check,$(view),$(call liberty_model,$(view),late),$(call \
+	    liberty_model,$(view),early),$(LIBERTY_WORK)/check); } \
 	    > $(LIBERTY_WORK)/check_$(view).log 2>&1 || status=1; cat $(LIBERTY_WORK)/check_$(view).log;) \
 	exit $$status
 
-# The recipe scales one arc of a copy of a model. The check must fail, and
-# on that arc's port.
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must fail
+# ----------------------------------------------------------------------------
+
+# $(1) case name, $(2) view, $(3) late model, $(4) early model, $(5) port
+# that must fail
+define liberty_expect_fail
+	@if { $(call liberty_check,$(2),$(3),$(4),$(LIBERTY_WORK)/$(1)); } > $(LIBERTY_WORK)/$(1)/check.log 2>&1; then \
+	    cat $(LIBERTY_WORK)/$(1)/check.log; echo "$(1): the check passed a bad model"; exit 1; \
+	fi
+	@cat $(LIBERTY_WORK)/$(1)/check.log
+	@if ! grep -q '^FAIL .* $(5): ' $(LIBERTY_WORK)/$(1)/check.log; then \
+	    echo "$(1): no FAIL line on $(5)"; exit 1; \
+	fi
+	@echo "$(1): the check failed as it must"
+endef
+
+.PHONY: handoff-liberty-bad-arc handoff-liberty-bad-writer
+handoff-liberty-check-bad: handoff-liberty-bad-arc handoff-liberty-bad-writer
+
+# The recipe scales one arc of a copy of a late model.
 LIBERTY_BAD_VIEW    := $(shell awk '$$1 == "view" {print $$2}' $(LIBERTY_CASE)/recipe.txt)
 LIBERTY_BAD_PIN     := $(shell awk '$$1 == "pin" {print $$2}' $(LIBERTY_CASE)/recipe.txt)
 
-handoff-liberty-check-bad: $(HANDOFF_DIR)/lib/hameln_rlt_$(LIBERTY_BAD_VIEW).lib \
+handoff-liberty-bad-arc: $(call liberty_model,$(LIBERTY_BAD_VIEW),late) $(call liberty_model,$(LIBERTY_BAD_VIEW),early) \
         $(LIBERTY_WORK)/$(LIBERTY_BAD_VIEW).flat.tsv
-	@mkdir -p $(LIBERTY_WORK)/bad
-	python3 $(LIBERTY_SCRIPTS)/liberty_bad.py $(LIBERTY_CASE)/recipe.txt $< $(LIBERTY_WORK)/bad/model.lib
-	@if { $(call liberty_check,$(LIBERTY_BAD_VIEW),$(LIBERTY_WORK)/bad/model.lib,$(LIBERTY_WORK)/bad); } \
-	    > $(LIBERTY_WORK)/bad/check.log 2>&1; then \
-	    cat $(LIBERTY_WORK)/bad/check.log; echo "handoff_liberty_bad: the check passed a bad model"; exit 1; \
-	fi
-	@cat $(LIBERTY_WORK)/bad/check.log
-	@if ! grep -q '^FAIL .* $(LIBERTY_BAD_PIN): ' $(LIBERTY_WORK)/bad/check.log; then \
-	    echo "handoff_liberty_bad: no FAIL line on $(LIBERTY_BAD_PIN)"; exit 1; \
-	fi
-	@echo "handoff_liberty_bad: the check failed as it must"
+	@mkdir -p $(LIBERTY_WORK)/handoff_liberty_bad
+	python3 $(LIBERTY_SCRIPTS)/liberty_bad.py $(LIBERTY_CASE)/recipe.txt $< $(LIBERTY_WORK)/handoff_liberty_bad/model.lib
+	$(call liberty_expect_fail,handoff_liberty_bad,$(LIBERTY_BAD_VIEW),$(LIBERTY_WORK)/handoff_liberty_bad/model.lib,$(call \
+	    liberty_model,$(LIBERTY_BAD_VIEW),early),$(LIBERTY_BAD_PIN))
+
+# The model writer's own arcs, as the models of release 1.0 carried them,
+# serve as both models. Their hold at the outputs must fail.
+LIBERTY_WRITER_CASE := $(LIBERTY_ROOT)/tests/cases/handoff_liberty_writer
+LIBERTY_WRITER_VIEW := $(shell awk '$$1 == "view" {print $$2}' $(LIBERTY_WRITER_CASE)/recipe.txt)
+LIBERTY_WRITER_PIN  := $(shell awk '$$1 == "pin" {print $$2}' $(LIBERTY_WRITER_CASE)/recipe.txt)
+
+handoff-liberty-bad-writer: $(LIBERTY_WORK)/$(LIBERTY_WRITER_VIEW).raw.lib $(LIBERTY_WORK)/$(LIBERTY_WRITER_VIEW).flat.tsv
+	@mkdir -p $(LIBERTY_WORK)/handoff_liberty_writer
+	$(call liberty_finish,$(LIBERTY_WRITER_VIEW),$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,--writer-arcs)
+	$(call liberty_expect_fail,handoff_liberty_writer,$(LIBERTY_WRITER_VIEW),$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,$(LIBERTY_WRITER_PIN))

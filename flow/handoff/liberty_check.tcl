@@ -2,7 +2,9 @@
 # liberty_check.tcl : port slack of a timing model alone
 # ============================================================================
 
-read_liberty $::env(LIBERTY_MODEL)
+# The late model serves setup and the early model hold, as at a chip top
+read_liberty -max $::env(LIBERTY_MODEL_LATE)
+read_liberty -min $::env(LIBERTY_MODEL_EARLY)
 read_verilog $::env(LIBERTY_WRAPPER)
 link_design hameln_rlt_wrapper
 source $::env(LIBERTY_WRAPPER_SDC)
@@ -11,7 +13,8 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 set file [open $::env(LIBERTY_SLACK) w]
-puts $file "# Written by liberty_check.tcl: [file tail $::env(LIBERTY_MODEL)] in a wrapper, ps"
+puts $file "# Written by liberty_check.tcl: [file tail $::env(LIBERTY_MODEL_LATE)] and\
+    [file tail $::env(LIBERTY_MODEL_EARLY)] in a wrapper, ps"
 puts $file "port\tdirection\tkind\tsetup\thold"
 set lines {}
 foreach port [get_ports *] {

@@ -7,20 +7,15 @@ import argparse
 import math
 import sys
 
-# Bounds on model minus flat slack, in ps. On r14 every model was at most
-# 3.6 ps more pessimistic than flat timing, so a slower arc fails beyond
-# 10 ps. The model is optimistic by design in two ways. Its setup and hold
-# arcs from inputs are written without the 5% derates (up to 37 ps at SS),
-# and each output has one clock-to-output arc, the latest, which hold timing
-# uses too (up to 82 ps at SS, on scan_out). The upper bounds leave 8 ps over
-# those.
-TOLERANCE_PS = {"setup": (-10.0, 45.0), "hold": (-10.0, 90.0)}
+# Bounds on model minus flat slack, in ps. A model may read a port at most
+# 5 ps better than flat timing, which is what the tables' interpolation can
+# give, and at most 30 ps worse.
+TOLERANCE_PS = {"setup": (-30.0, 5.0), "hold": (-30.0, 5.0)}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("flat")
 parser.add_argument("model")
 parser.add_argument("--name", required=True)
-parser.add_argument("--unmodelled", required=True)
 parser.add_argument("--largest", type=int, default=8)
 args = parser.parse_args()
 
@@ -58,10 +53,8 @@ def read(path, kinds):
 
 flat = read(args.flat, ("data", "clock", "constant", "unconnected"))
 model = read(args.model, ("data", "clock", "constant"))
-unmodelled = set(open(args.unmodelled).read().split())
 failures = []
 rows = []
-skipped = []
 for port in sorted(set(flat) | set(model)):
     if port not in model:
         failures.append(f"{port}: missing in the model")
@@ -89,9 +82,6 @@ for port in sorted(set(flat) | set(model)):
         continue
 
     for check, flat_value, model_value in zip(("setup", "hold"), flat_slack, model_slack):
-        if check == "setup" and port in unmodelled:
-            skipped.append((port, flat_value, model_value))
-            continue
         if math.isinf(flat_value) or math.isinf(model_value):
             if flat_value != model_value:
                 failures.append(f"{port}: {check} timed on one side only ({flat_value} flat, {model_value} model)")
@@ -111,8 +101,6 @@ for check in ("setup", "hold"):
 print(f"{'port':28} {'check':6} {'flat':>9} {'model':>9} {'diff':>7}")
 for difference, port, check, flat_value, model_value in sorted(rows, key=lambda row: -abs(row[0]))[:args.largest]:
     print(f"{port:28} {check:6} {flat_value:9.1f} {model_value:9.1f} {difference:7.1f}")
-for port, flat_value, model_value in skipped:
-    print(f"{port:28} setup  {flat_value:9.1f} {model_value:9.1f}  not judged (bound without clock latency)")
 
 passed = 0
 for difference, port, check, flat_value, model_value in rows:

@@ -13,7 +13,6 @@ parser.add_argument("--sdc", required=True, help="write_sdc of the flat session"
 parser.add_argument("--references", required=True)
 parser.add_argument("--verilog", required=True)
 parser.add_argument("--out-sdc", required=True)
-parser.add_argument("--unmodelled", required=True, help="ports whose setup the model cannot hold")
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -95,7 +94,6 @@ inside = re.compile(r"\[get_(pins|cells|nets|lib_cells|lib_pins)\b")
 reference = re.compile(r"\s-reference_pin \[get_pins \{([^}]+)\}\]")
 kept = []
 dropped = []
-unmodelled = set()
 for command in commands:
     words = command.split()
     if not words or words[0].startswith("#") or words[0] == "current_design":
@@ -103,13 +101,6 @@ for command in commands:
     verb = words[0]
     if verb == "set_driving_cell":
         sys.exit(f"{args.sdc}: set_driving_cell is left in the constraints")
-
-    # The model's setup arcs count from the clock pin of the block, so a
-    # bound that ignores clock latency cannot be held by them. Those ports
-    # are listed and their setup is not compared.
-    if verb == "set_max_delay" and "-ignore_clock_latency" in words:
-        start = command.split(" -to ")[0]
-        unmodelled.update(re.findall(r"\[get_ports \{([^}]+)\}\]", start))
 
     # The model's clock-to-output arcs already carry the late derate, so
     # the wrapper derates nothing.
@@ -141,7 +132,4 @@ with open(args.out_sdc, "w") as file:
     file.write("\n".join(kept) + "\n")
     for command in dropped:
         file.write(f"# left out: {command}\n")
-with open(args.unmodelled, "w") as file:
-    file.write("".join(f"{port}\n" for port in sorted(unmodelled)))
-print(f"{args.out_sdc}: {len(kept)} commands kept, {len(dropped)} derates or commands on inner objects left out, "
-      f"{len(unmodelled)} ports bounded without clock latency")
+print(f"{args.out_sdc}: {len(kept)} commands kept, {len(dropped)} derates or commands on inner objects left out")
