@@ -16,6 +16,8 @@ include scripts/own_checks.mk
 include flow/handoff.mk
 include flow/picture.mk
 include scripts/drc_draws.mk
+include eco/eco.mk
+include eco/eco_flow.mk
 
 .PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
         early floorplan-check signoff model-check

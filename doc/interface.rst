@@ -16,7 +16,9 @@ lookup port. The host configures the engine through a register ring.
 
 Everything that a testbench needs to check the block from its ports is given
 here. The fixed-point arithmetic of the fit is given in the fit
-specification, and the internal structure in the design specification.
+specification, and the internal structure in the design specification. The
+specification covers releases 1.0 and 1.1, which differ only in the
+corrected-error interrupt of section 8.
 
 2 Parameters
 ============
@@ -301,11 +303,12 @@ until the host commits again.
 ===========
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. Bits 0 to 2 are pending while the counter that
-they follow differs from the value that the host last acknowledged by writing
-a 1 to that bit of ``IRQ_ACK``. Bit 3 is set by a refused command and cleared
-by writing a 1 to bit 3 of ``IRQ_ACK``. After either reset the acknowledged
-values are 0, so a non-zero counter shows as pending again.
+``IRQ_ENABLE`` are both set, and in release 1.1 also while bits 0 and 1 of
+``IRQ_CORRECTED`` are both set. Bits 0 to 2 are pending while the counter
+that they follow differs from the value that the host last acknowledged by
+writing a 1 to that bit of ``IRQ_ACK``. Bit 3 is set by a refused command
+and cleared by writing a 1 to bit 3 of ``IRQ_ACK``. After either reset the
+acknowledged values are 0, so a non-zero counter shows as pending again.
 
 =====  ======================  ============================================
 Bit    Name                    Follows
@@ -315,6 +318,31 @@ Bit    Name                    Follows
 2      fit_failed              ``FITS_FAILED``
 3      command_refused         A discard command that was refused
 =====  ======================  ============================================
+
+Release 1.1 adds corrected single errors of the histogram store as a cause,
+so that firmware can schedule the scrubbing of a wearing block. The cause
+has a register of its own, ``IRQ_CORRECTED`` at 0x07, and every register of
+release 1.0 reads as before, ``ID`` and ``IRQ_STATUS`` included. Release
+1.0 answers BAD_ADDRESS at 0x07, which is how software finds the cause. The
+bits of ``IRQ_CORRECTED`` are given below.
+
+=====  ======  =====  ==================================================
+Bit    Access  Reset  Function
+=====  ======  =====  ==================================================
+0      RO      0      Pending: the ring's copy of ``ERR_CORRECTED``
+                      differs from the acknowledged value.
+1      RW      0      Enables bit 0 onto ``irq``.
+2      WO      0      Writing a 1 acknowledges: the acknowledged value
+                      takes the present copy of ``ERR_CORRECTED``.
+                      Reads 0.
+=====  ======  =====  ==================================================
+
+Every write sets bit 1 from the written value, so an acknowledgement that
+keeps the cause enabled writes 0x6. Like the other acknowledged values, that
+of ``IRQ_CORRECTED`` is 0 after
+either reset. ``ERR_CORRECTED`` saturates at 0xFFFF, so once 0xFFFF has been
+acknowledged no further corrected error sets bit 0 until a core reset clears
+the counter.
 
 9 Registers
 ===========
@@ -328,31 +356,33 @@ every 16 ``ring_clk`` cycles, and a read of one while the core is in reset or
 initializing is answered CORE_DOWN. An address that is not listed is
 answered BAD_ADDRESS.
 
-==========  ===================  ======  ==============  ==========================================
-Address     Name                 Access  Reset           Content
-==========  ===================  ======  ==============  ==========================================
-0x00        ID                   RO      0x524C5401      Block identifier
-0x01        CAPABILITY           RO      see 9.4         Sizes of this instance
-0x02        STATUS               RO      see 9.4         Node and core state
-0x03        COMMAND              WO      --              Commit, discard or error injection
-0x04        IRQ_STATUS           RO      0               Pending interrupt causes, bits 3:0
-0x05        IRQ_ENABLE           RW      0               Interrupt enables, bits 3:0
-0x06        IRQ_ACK              WO      --              Acknowledge, write 1 to a bit
-0x10        MIN_SWEEPS           RW      1               Bits 3:0, sweeps before a slot is due
-                                                         (0 acts as 1)
-0x11        MAX_ITER             RW      16              Bits 4:0, iteration limit (0 acts as 1)
-0x12        CONV_THRESHOLD       RW      0x0040          Bits 15:0, mean change in 1/1024 bin;
-                                                         0 runs ``MAX_ITER`` iterations
-0x13        INIT_VARIANCE        RW      0x1000          Bits 21:0, initial variance in
-                                                         1/1024 bin^2
-0x18+k      INIT_MEAN[k]         RW      (4 + 8k) x 1024 Bits 15:0, initial mean of component
-                                                         k in 1/1024 bin, k = 0 to 7
-0x20+k      NOMINAL[k]           RW      (8 + 8k) x 4    Bits 7:0, nominal level of valley k in
-                                                         quarter bins, k = 0 to 6
-0x40+s      SLOT_GROUP[s]        RW      s               Bits 9:0, block group of slot s,
-                                                         s = 0 to 31
-0x80+i      COUNTER[i]           RO      0               Bits 15:0, core counter i (9.3), core
-==========  ===================  ======  ==============  ==========================================
+==========  ===================  ======  ================  ==========================================
+Address     Name                 Access  Reset             Content
+==========  ===================  ======  ================  ==========================================
+0x00        ID                   RO      0x524C5401        Block identifier
+0x01        CAPABILITY           RO      see 9.4           Sizes of this instance
+0x02        STATUS               RO      see 9.4           Node and core state
+0x03        COMMAND              WO      --                Commit, discard or error injection
+0x04        IRQ_STATUS           RO      0                 Pending interrupt causes, bits 3:0
+0x05        IRQ_ENABLE           RW      0                 Interrupt enables, bits 3:0
+0x06        IRQ_ACK              WO      --                Acknowledge, write 1 to a bit
+0x07        IRQ_CORRECTED        RW      0                 Corrected-error interrupt, bits 2:0
+                                                           (release 1.1, section 8)
+0x10        MIN_SWEEPS           RW      1                 Bits 3:0, sweeps before a slot is due
+                                                           (0 acts as 1)
+0x11        MAX_ITER             RW      16                Bits 4:0, iteration limit (0 acts as 1)
+0x12        CONV_THRESHOLD       RW      0x0040            Bits 15:0, mean change in 1/1024 bin;
+                                                           0 runs ``MAX_ITER`` iterations
+0x13        INIT_VARIANCE        RW      0x1000            Bits 21:0, initial variance in
+                                                           1/1024 bin^2
+0x18+k      INIT_MEAN[k]         RW      (4 + 8k) x 1024   Bits 15:0, initial mean of component
+                                                           k in 1/1024 bin, k = 0 to 7
+0x20+k      NOMINAL[k]           RW      (8 + 8k) x 4      Bits 7:0, nominal level of valley k in
+                                                           quarter bins, k = 0 to 6
+0x40+s      SLOT_GROUP[s]        RW      s                 Bits 9:0, block group of slot s,
+                                                           s = 0 to 31
+0x80+i      COUNTER[i]           RO      0                 Bits 15:0, core counter i (9.3), core
+==========  ===================  ======  ================  ==========================================
 
 Addresses 0x10 to 0x5F are the configuration registers of section 7.
 
@@ -460,8 +490,9 @@ one cycle for the request and two for the registers make five cycles, and
 eight leave margin for the asynchronous edge.
 
 A ring reset alone restores the register defaults, clears ``IRQ_ENABLE``,
-the acknowledged counter values and the command state, cancels a pending
-commit or command, and leaves the core and its snapshot as they are.
+the enable bit of ``IRQ_CORRECTED``, the acknowledged counter values and the
+command state, cancels a pending commit or command, and leaves the core and
+its snapshot as they are.
 
 10.3 Both resets
 ----------------

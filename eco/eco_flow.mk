@@ -1,0 +1,129 @@
+# ============================================================================
+# eco_flow.mk : functional ECO of release 1.1 on the 1.0 layout
+# ============================================================================
+
+ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD   := $(ECO_ROOT)/build/eco
+ECO_RTL     := $(ECO_BUILD)/synth_src
+ECO_PATCH   := $(ECO_ROOT)/eco/rtl.patch
+
+# The released 1.0 run, read and never written
+RELEASE_ROOT    ?= /var/cache/hameln_rlt/rel_build
+RELEASE_RESULTS ?= $(RELEASE_ROOT)/flow/results/asap7/hameln_rlt
+RELEASE_ODB     ?= $(RELEASE_RESULTS)/eco/6_final.odb
+RELEASE_NETLIST ?= $(RELEASE_RESULTS)/base/1_2_yosys.v
+
+SYNTH11_NETLIST := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt/synth11/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Synthesis of 1.1
+# ----------------------------------------------------------------------------
+
+# The base settings on a patched copy of rtl/, as variant synth11. Yosys
+# runs on one thread, and NUM_CORES=2 holds the database step after it to
+# two, so the target stays within two threads beside the DRC runs.
+ECO_SYNTH_FILES := $(addprefix $(ECO_RTL)/,$(notdir $(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(ECO_ROOT)/design.json'))['files']))")))
+ECO_SYNTH_MAKE  := $(subst NUM_CORES=6,NUM_CORES=2,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=synth11,$(FLOW_MAKE))) \
+                   VERILOG_FILES='$(ECO_SYNTH_FILES)'
+
+.PHONY: eco-synth
+eco-synth: flow-platform $(ECO_RTL)/patched
+	$(ECO_SYNTH_MAKE) synth
+
+$(SYNTH11_NETLIST): $(ECO_RTL)/patched | $(FLOW_PLATFORM).stamp
+	$(ECO_SYNTH_MAKE) synth
+
+$(ECO_RTL)/patched: $(wildcard $(ECO_ROOT)/rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -p $(ECO_ROOT)/rtl/*.sv $(ECO_RTL)/
+	patch --no-backup-if-mismatch -d $(ECO_RTL) -p2 < $(ECO_PATCH)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Changed registers
+# ----------------------------------------------------------------------------
+
+# Every register's next state in 1.1 against 1.0, with register outputs as
+# free inputs. Differences are the result here, so the target fails only on
+# a run that could not finish, which writes no list.
+ECO_COMPARE := TMPDIR=/tmp python3 $(ECO_ROOT)/eco/compare.py --platform $(FLOW_PLATFORM)
+ECO_TOOLS   := $(ECO_ROOT)/eco/compare.py $(ECO_ROOT)/eco/netlist.py
+
+.PHONY: eco-changed
+eco-changed: $(ECO_BUILD)/changed.txt
+	cat $<
+
+$(ECO_BUILD)/changed.txt: $(RELEASE_NETLIST) $(SYNTH11_NETLIST) $(ECO_TOOLS) | $(FLOW_PLATFORM).stamp
+	mkdir -p $(ECO_BUILD)/changed
+	rm -f $@
+	status=0; $(ECO_COMPARE) --gold $(RELEASE_NETLIST) --gate $(SYNTH11_NETLIST) \
+	    --work $(ECO_BUILD)/changed --report $(ECO_BUILD)/changed/compare.txt --registers $@ \
+	    || status=$$?; \
+	test $$status -le 1 && test -s $@
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+ECO_PATCH_RUN = TMPDIR=/tmp openroad -python -exit $(ECO_ROOT)/eco/patch.py -- \
+                --netlist $(SYNTH11_NETLIST) --changed $(ECO_BUILD)/changed.txt \
+                --platform $(FLOW_PLATFORM) --work $(ECO_BUILD)/patch
+
+.PHONY: eco-patch eco-patch-bad
+eco-patch: $(ECO_BUILD)/patched.odb
+
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/changed.txt $(RELEASE_ODB) $(ECO_ROOT)/eco/patch.py $(ECO_TOOLS)
+	mkdir -p $(ECO_BUILD)/patch
+	cp $(RELEASE_ODB) $(ECO_BUILD)/release.odb
+	rm -f $@
+	$(ECO_PATCH_RUN) --odb $(ECO_BUILD)/release.odb --out $@ --verilog $(ECO_BUILD)/patched.v \
+	    --report $(ECO_BUILD)/patch_report.txt 2>&1 | tee $(ECO_BUILD)/patch.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# A database that lacks a register of the cones must stop the patch.
+ECO_PATCH_BAD := $(ECO_BUILD)/patch_bad
+
+eco-patch-bad: $(ECO_BUILD)/changed.txt
+	mkdir -p $(ECO_PATCH_BAD)
+	openroad -python -exit $(ECO_ROOT)/tests/cases/eco_missing_leaf/make_bad.py -- \
+	    $(RELEASE_ODB) 'u_ring.counter_copy[6][0]' $(ECO_PATCH_BAD)/release.odb
+	status=0; $(ECO_PATCH_RUN) --odb $(ECO_PATCH_BAD)/release.odb --out $(ECO_PATCH_BAD)/patched.odb \
+	    --verilog $(ECO_PATCH_BAD)/patched.v --report $(ECO_PATCH_BAD)/patch_report.txt \
+	    > $(ECO_PATCH_BAD)/patch.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'ERROR: leaf u_ring.counter_copy\[6\]\[0\]' $(ECO_PATCH_BAD)/patch.log; then \
+	    echo "eco-patch-bad: the missing register was not caught (status $$status)"; exit 1; \
+	fi
+	@echo "eco-patch-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the patch
+# ----------------------------------------------------------------------------
+
+# The patched netlist against the 1.1 synthesis in func, with scan_en at 0.
+# Scan pins and the lockup latch exist in the layout alone, and every SE pin
+# must be proved 0 there.
+ECO_CHECK_ARGS := --hold scan_en=0 --extra '/(SE|SI)$$|^scan_lockup' --zero '/SE$$'
+
+.PHONY: eco-check eco-check-bad
+eco-check: $(ECO_BUILD)/patched.odb
+	mkdir -p $(ECO_BUILD)/check
+	$(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(SYNTH11_NETLIST) --gate $(ECO_BUILD)/patched.v \
+	    --work $(ECO_BUILD)/check --report $(ECO_BUILD)/check.txt
+
+# The same check on a patched database whose gate at the D pin of u_ring.irq
+# has another function must find that register's next state changed.
+ECO_CHECK_BAD := $(ECO_BUILD)/check_bad
+
+eco-check-bad: $(ECO_BUILD)/patched.odb
+	mkdir -p $(ECO_CHECK_BAD)
+	rm -f $(ECO_CHECK_BAD)/check.txt
+	openroad -python -exit $(ECO_ROOT)/tests/cases/eco_bad_gate/make_bad.py -- \
+	    $(ECO_BUILD)/patched.odb u_ring.irq $(ECO_CHECK_BAD)/bad.v
+	status=0; $(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(SYNTH11_NETLIST) --gate $(ECO_CHECK_BAD)/bad.v \
+	    --work $(ECO_CHECK_BAD) --report $(ECO_CHECK_BAD)/check.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^differs *u_ring.irq/D$$' $(ECO_CHECK_BAD)/check.txt; then \
+	    echo "eco-check-bad: the changed gate was not caught (status $$status)"; exit 1; \
+	fi
+	@echo "eco-check-bad: failed as it must"
