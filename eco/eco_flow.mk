@@ -7,8 +7,9 @@ ECO_BUILD   := $(ECO_ROOT)/build/eco
 ECO_RTL     := $(ECO_BUILD)/synth_src
 ECO_PATCH   := $(ECO_ROOT)/eco/rtl.patch
 
-# The released 1.0 run, read and never written
-RELEASE_ROOT    ?= /var/cache/hameln_rlt/rel_build
+# The 1.0 database that make signoff builds, read and never written.
+# RELEASE_ROOT may name the build folder of another checkout's release run.
+RELEASE_ROOT    ?= $(ECO_ROOT)/build
 RELEASE_RESULTS ?= $(RELEASE_ROOT)/flow/results/asap7/hameln_rlt
 RELEASE_ODB     ?= $(RELEASE_RESULTS)/eco/6_final.odb
 RELEASE_NETLIST ?= $(RELEASE_RESULTS)/base/1_2_yosys.v
@@ -21,7 +22,7 @@ SYNTH11_NETLIST := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt/synth11/1_2_y
 
 # The base settings on a patched copy of rtl/, as variant synth11. Yosys
 # runs on one thread, and NUM_CORES=2 holds the database step after it to
-# two, so the target stays within two threads beside the DRC runs.
+# two threads, which leaves the netlist as it is.
 ECO_SYNTH_FILES := $(addprefix $(ECO_RTL)/,$(notdir $(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(ECO_ROOT)/design.json'))['files']))")))
 ECO_SYNTH_MAKE  := $(subst NUM_CORES=6,NUM_CORES=2,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=synth11,$(FLOW_MAKE))) \
