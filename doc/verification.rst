@@ -151,7 +151,7 @@ Plusargs                                                                        
 ``+test=workload``                                                              101 us     0.2 s   Workload case with 25% random lookups,
                                                                                                    then the cases iteration_a and
                                                                                                    iteration_b timed
-``+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config``  123 us     0.3 s   The model's other cases, with random
+``+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config``  188 us     0.6 s   The model's other cases, with random
                                                                                                    stream gaps, lookups and response
                                                                                                    backpressure
 ``+test=core_reset +seed=1``, 2 and 3                                           41 us      0.1 s   Core reset alone mid-sweep and
@@ -163,7 +163,7 @@ Plusargs                                                                        
                                                                                                    pending interrupt
 ``+test=reset_sweep +seed=1``                                                   1.4 ms     2.3 s   Each reset against every offset of a
                                                                                                    commit and a discard
-``+test=errors``                                                                132 us     0.3 s   Errors case, directed single and double
+``+test=errors``                                                                138 us     0.4 s   Errors case, directed single and double
                                                                                                    errors on fit and update reads, and a
                                                                                                    single error at every row bit read by
                                                                                                    an update
@@ -365,3 +365,65 @@ a copy follows the core is not checked.
 Capture cycles in scan mode and the order of the flops within a chain are not
 simulated.
 
+7.1 Surviving mutants
+---------------------
+
+Sign-off's mutant check leaves the survivors below, which no test at the
+ports can catch. Six come from the sign-off draw and three from two further
+draws of the check. The other survivors of those draws are caught: bit 6 of
+the constant in ``lo`` and bit 10 of ``mean_high`` in the valley solver by
+the fit of two pairs of close states in the case fail, the divider's
+mantissa bit 1, bit 3 of the M-step product ``p2_hh`` and bit 8 of lane 1's
+responsibility product by the fit of three 256-beat sweeps in the case
+multisweep, and the load enable of the second injection bit by the commit
+between an injection and its row write in ``+test=errors``.
+
+Each survivor was read against the RTL and the specifications, and a
+scratch copy of the RTL with the mutant applied was run through all twelve
+runs. Every output port was recorded in every cycle, and the traces were
+compared run by run with those of the released RTL. The readings are
+arguments backed by these simulations, not proofs of equivalence.
+
+The survivors are listed below with the place of each, its change and its
+reading.
+
+======================  ==================================  ==========================================================
+Place                   Change                              Reading
+======================  ==================================  ==========================================================
+``rlt_hist_store``,     Bit 6 of a bank address inverted    Only reorders the 256 writes of zero. Port traces equal in
+line 194                during the initialization           every run.
+``rlt_clock_gate``,     Test enable of the lane clock       The lane clock runs in every cycle. Every lane register
+line 12                 gate inverted                       that holds state has its own enable. Port traces equal in
+                                                            every run.
+``rlt_hist``, line 168  Bit 4 of ``sweeps_after`` stuck at  A filling slot has completed fewer than ``MIN_SWEEPS``
+                        0 in the due test                   sweeps, at most 14, so the count plus one never sets bit
+                                                            4. Port traces equal in every run.
+``rlt_ring``, line 363  ``rst_stage1`` stuck at 0 for the   The index returns to 0 within the 8-cycle minimum ring
+                        patch index                         reset. Port traces equal in every run.
+``rlt_core_regs``,      ``mirror_req`` inverted             The copies of core state are sampled later, within the
+line 262                                                    refresh bound of 16 ``ring_clk`` cycles (Hameln-RLT
+                                                            Interface Specification, section 9.1), which the
+                                                            specification leaves open.
+``rlt_ring``, line 141  ``rst_stage1`` stuck at 0 in the    Stale bytes reach ``ring_out_data`` only while
+                        ring stages                         ``ring_out_valid`` is low, where the data are left open.
+``rlt_clock_gate``,     Enable of the lane clock gate       As for the test enable above: the lanes also clock while
+line 12                 stuck at 1                          the fit engine is idle, and the pipeline registers between
+                                                            the enabled ones are read only under their valid flags.
+                                                            Port traces equal in every run.
+``rlt_valley``,         Reset value of ``valley_fail`` set  ``valley_fail`` is read only with ``valley_done``, and the
+line 82                 to 1                                ``valley_go`` that starts every search clears it first.
+                                                            Port traces equal in every run.
+``rlt_sched``,          Exit condition of the write state   The scheduler leaves the write state in the cycle after it
+line 163                inverted                            hands the entry over, not once the table has taken it. A
+                                                            fit is then counted in ``FITS_DONE``, a waiting commit is
+                                                            taken and the next due fit starts up to 16 cycles early,
+                                                            while the write still waits for its cycle (section 5.3).
+                                                            The commit thus comes before the table write that section
+                                                            11 puts ahead of it. The specification fixes neither the
+                                                            length of a fit nor the cycle in which the ring's copies
+                                                            follow the core, and gives no latency from a sample's last
+                                                            beat to the rules, which a test would need to place a
+                                                            sample between the two snapshots. Port traces differ in
+                                                            six runs by timing alone, first where fits back to back
+                                                            write their entries earlier, and every check passes.
+======================  ==================================  ==========================================================

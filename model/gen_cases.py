@@ -415,6 +415,15 @@ def multisweep():
     scenario.commit(register_list(min_sweeps=15))
     scenario.play(sweeps(rng, deep_slot, deep_channel, programmed_page(rng, 4, shift=0.7), 15))
     scenario.barrier()
+
+    # Three sweeps of 256-beat reads put more than 2^14 counts into every
+    # component, so the reciprocals and the M-step products work on wide
+    # operands, here over the largest iteration limit.
+    scenario.commit(register_list(min_sweeps=3, max_iter=31, conv_threshold=0))
+    deep = random.Random(12)
+    page = programmed_page(deep, 256, shift=deep.uniform(0, 3), widen=deep.uniform(1.0, 1.3))
+    scenario.play(sweeps(deep, slot, channel, page, 3))
+    scenario.barrier()
     scenario.check_counters()
     return scenario
 
@@ -444,12 +453,24 @@ def fail():
     scenario.commit(register_list(init_variance=0x40000, max_iter=2, conv_threshold=0))
     scenario.play(sweeps(rng, 4, 2, programmed_page(rng, 16, shift=1.0), 1))
     scenario.barrier()
+
+    # States 1 and 2, and states 5 and 6, a fraction of a bin apart. Both
+    # pairs still cross, at the ends of their search ranges: valley 1 at lo
+    # itself and valley 5 less than a bin below hi.
+    scenario.commit(register_list(init_variance=0x1000, max_iter=16, conv_threshold=0x40))
+    means = [4, 17.25, 17.49, 28, 36, 48.59, 48.95, 60]
+    close = programmed_page(random.Random(61), 16, means=means, sigmas=[2.2] + [1.4] * 7)
+    scenario.play(sweep(2, 1, close.counts(random.Random(59)), 16))
+    scenario.barrier()
     scenario.check_counters()
 
     outcomes = [(index, result.failure, result.converged)
                 for index, _, result, _ in scenario.model.fit_log]
     assert outcomes == [(1, "empty", False), (2, "no_crossing", True), (4, "", True),
-                        (4, "no_crossing", False)], outcomes
+                        (4, "no_crossing", False), (2, "", True)], outcomes
+    result = scenario.model.fit_log[-1][2]
+    assert result.valleys[1] == (result.components[1].mean + 255) >> 8
+    assert result.valleys[5] > (result.components[6].mean >> 8) - 4
     return scenario
 
 

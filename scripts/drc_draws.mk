@@ -7,6 +7,9 @@ DRC_RUNS     := build/signoff
 DRC_SEEDS    ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_JOBS     ?= 10
 DRC_TABLE    := $(DRC_RUNS)/drc_windows.tsv
+DRC_DEF      ?= build/flow/results/asap7/hameln_rlt/eco/6_final.def
+DRC_MACROS   := $(foreach name,fakeram_256x128 fakeram_256x64,build/platform/asap7/lef/$(name).lef)
+DRC_COUNT     = $(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_DEF) --lef $(DRC_MACROS) --table $(DRC_TABLE)
 PYTHON_EXE   ?= python3
 
 .PHONY: drc-draws drc-windows drc-windows-bad
@@ -22,15 +25,15 @@ drc-draws:
 	            --out $(DRC_RUNS)/drc_$$seed | tail -n 4 || exit 1; \
 	    fi; \
 	    runs="$$runs $(DRC_RUNS)/drc_$$seed"; \
-	    $(PYTHON_EXE) scripts/drc_windows.py $$runs --table $(DRC_TABLE); status=$$?; \
+	    $(DRC_COUNT) $$runs; status=$$?; \
 	    [ $$status -eq 0 ] && exit 0; \
 	    [ $$status -eq 3 ] || exit 1; \
 	done; \
 	echo "drc-draws: fewer than four fifths of the windows after the last seed"
 
 drc-windows:
-	cd $(DRC_ROOT) && $(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)/hameln_rlt \
-	    $(foreach seed,$(DRC_SEEDS),$(wildcard $(DRC_RUNS)/drc_$(seed))) --table $(DRC_TABLE)
+	cd $(DRC_ROOT) && $(DRC_COUNT) $(DRC_RUNS)/hameln_rlt \
+	    $(foreach seed,$(DRC_SEEDS),$(wildcard $(DRC_RUNS)/drc_$(seed)))
 
 # A window file whose shapes lie evenly on two windows must stop the count.
 drc-windows-bad:

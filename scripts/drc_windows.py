@@ -8,6 +8,7 @@ import glob
 import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -18,6 +19,8 @@ parser.add_argument("--pitch", type=float, default=10.0, help="window pitch, um"
 parser.add_argument("--boundary", default="235/0", help="layer of the die outline")
 parser.add_argument("--share", type=float, default=0.8, help="wanted share of the die's windows")
 parser.add_argument("--table", help="write one line per window and draw")
+parser.add_argument("--def", dest="def_file", help="final DEF, to find the windows under macros and the keep-out")
+parser.add_argument("--lef", nargs="*", default=[], help="LEF of each macro master")
 args = parser.parse_args()
 
 boundary_layer, boundary_type = (int(part) for part in args.boundary.split("/"))
@@ -114,6 +117,72 @@ for run in args.runs:
 
 total = grid[0] * grid[1]
 wanted = math.ceil(args.share * total)
+
+
+# ----------------------------------------------------------------------------
+# Windows under macros and the keep-out
+# ----------------------------------------------------------------------------
+
+# A window wholly under a macro or the placement keep-out holds no cell and
+# little wire, so the draw seldom reaches it.
+def blocked_region(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for match in re.finditer(r"\bMACRO\s+(\S+)(.*?)\bEND\s+\1\b", text, re.S):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        sys.exit(f"no macro SIZE in {' '.join(lef_paths)}")
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    region = db.Region()
+    macros = 0
+    component = re.compile(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    for match in component.finditer(text):
+        master, x, y, orientation = match.groups()
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        region.insert(db.DBox(left, bottom, left + width, bottom + height).to_itype(0.001))
+        macros += 1
+    blockages = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.S | re.M)
+    keepouts = 0
+    if blockages:
+        for match in re.finditer(r"PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 blockages.group(0)):
+            left, bottom, right, top = (int(value) / units for value in match.groups())
+            region.insert(db.DBox(left, bottom, right, top).to_itype(0.001))
+            keepouts += 1
+    region.merge()
+    return region, macros, keepouts, units
+
+
+if args.def_file:
+    region, macros, keepouts, units = blocked_region(args.def_file, args.lef)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                    open(args.def_file).read())
+    left, bottom, right, top = (int(value) / units for value in die.groups())
+    width, height = (right - left) / grid[0], (top - bottom) / grid[1]
+    under = set()
+    for column in range(grid[0]):
+        for row in range(grid[1]):
+            box = db.DBox(left + column * width, bottom + row * height,
+                          left + (column + 1) * width, bottom + (row + 1) * height).to_itype(0.001)
+            if (db.Region(box) - region).is_empty():
+                under.add((column, row))
+    open_windows = {(column, row) for column in range(grid[0]) for row in range(grid[1])} - covered
+    print(f"{len(under)} windows lie wholly under the {macros} macros or the {keepouts} keep-out; "
+          f"{len(under & covered)} of them covered")
+    print(f"{len(open_windows)} windows not covered: {len(open_windows & under)} under a macro or the keep-out, "
+          f"{len(open_windows - under)} elsewhere; {len(covered - under)} of the {total - len(under)} other windows "
+          f"covered ({100.0 * len(covered - under) / (total - len(under)):.1f}%)")
+    print("not covered elsewhere (column, row): "
+          + " ".join(f"{column},{row}" for column, row in sorted(open_windows - under)))
 print(f"die: {grid[0]} x {grid[1]} = {total} windows of {args.pitch:g} um; {len(covered)} covered, "
       f"{wanted} wanted")
 if args.table:

@@ -2404,6 +2404,19 @@ module hameln_rlt_tb;
     check_counters();
     expect_read(REG_IRQ_STATUS, 32'h2);
 
+    // A commit ignores every bit above its code, so one sent between an
+    // injection and its row write must leave the armed bits as they were.
+    note("commit between an injection and its row write");
+    table_change(10, damaged);
+    inject(39 + 2, 39 + 20);
+    command(32'hFFFF_FFF0 | CMD_COMMIT);
+    wait_command_done();
+    sweep(10, 5, SHAPE_A);
+    wait_fits(counter_expect[FITS_DONE] + 1);
+    expect_entry(10, damaged);
+    count(ERR_UNCORRECTABLE);
+    check_counters();
+
     note("single errors at every row bit met by updates");
     expect_write(REG_MIN_SWEEPS, 2);
     commit();
