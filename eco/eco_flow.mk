@@ -128,3 +128,106 @@ eco-check-bad: $(ECO_BUILD)/patched.odb
 	    echo "eco-check-bad: the changed gate was not caught (status $$status)"; exit 1; \
 	fi
 	@echo "eco-check-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Placement, clock and scan of the patch
+# ----------------------------------------------------------------------------
+
+# New cells take free sites by the ring node with every 1.0 cell locked, the
+# new flops join the nearest clock and scan enable leaves, and the chains
+# are balanced again. The lists for the timing estimate go to place/.
+ECO_PLACED := $(ECO_BUILD)/placed.odb
+
+.PHONY: eco-place eco-place-check eco-place-check-bad
+eco-place: $(ECO_PLACED)
+
+$(ECO_PLACED): $(ECO_BUILD)/patched.odb $(ECO_ROOT)/eco/place.py
+	mkdir -p $(ECO_BUILD)/place
+	rm -f $@
+	TMPDIR=/tmp openroad -python -exit -threads 2 $(ECO_ROOT)/eco/place.py -- --odb $< \
+	    --release $(ECO_BUILD)/release.odb --out $@ --report $(ECO_BUILD)/place_report.txt \
+	    --work $(ECO_BUILD)/place 2>&1 | tee $(ECO_BUILD)/place.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Every cell of the patched database in its place and master, the floorplan
+# check on the final database, and the scan shift simulation of its netlist.
+ECO_CHECK_PLACE := openroad -python -exit $(ECO_ROOT)/eco/check_place.py -- --before $(ECO_BUILD)/patched.odb
+ECO_FLOORPLAN   := openroad -python -exit $(ECO_ROOT)/scripts/check_floorplan.py -- \
+                   --results $(dir $(SYNTH11_NETLIST)) --config $(ECO_ROOT)/flow/config.mk \
+                   --platform $(FLOW_PLATFORM) --final
+
+eco-place-check: $(ECO_PLACED)
+	status=0; \
+	$(ECO_CHECK_PLACE) --after $< || status=1; \
+	$(ECO_FLOORPLAN) --odb $< || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$< || status=1; \
+	exit $$status
+
+# A ring flop moved, an inverter resized and a decap removed away from the
+# new cells: each must fail the placement check.
+ECO_PLACE_BAD := $(ECO_BUILD)/place_bad
+
+eco-place-check-bad: $(ECO_PLACED)
+	mkdir -p $(ECO_PLACE_BAD)
+	openroad -python -exit $(ECO_ROOT)/tests/cases/eco_place_bad/make_bad.py -- $< $(ECO_PLACE_BAD)/placed.odb
+	status=0; $(ECO_CHECK_PLACE) --after $(ECO_PLACE_BAD)/placed.odb > $(ECO_PLACE_BAD)/check.log 2>&1 \
+	    || status=$$?; \
+	grep -E '^FAIL|checks failed' $(ECO_PLACE_BAD)/check.log; \
+	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL .*(moved|resized|where no new cell)' $(ECO_PLACE_BAD)/check.log) -ne 3 ]; then \
+	    echo "eco-place-check-bad: the three planted faults were not all caught (status $$status)"; exit 1; \
+	fi
+	@echo "eco-place-check-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Timing estimate of the placed patch
+# ----------------------------------------------------------------------------
+
+# Sign-off's SPEF of 1.0 without the changed nets, which are estimated from
+# placement. One session a corner and mode, two at a time on one thread each.
+ECO_TIMING      := $(ECO_BUILD)/timing
+ECO_SIGNOFF_RC  ?= $(RELEASE_ROOT)/signoff/hameln_rlt/parasitics
+
+$(ECO_TIMING)/%.spef: $(ECO_SIGNOFF_RC)/%.spef $(ECO_PLACED) $(ECO_ROOT)/eco/spef_filter.py
+	mkdir -p $(@D)
+	python3 $(ECO_ROOT)/eco/spef_filter.py --spef $< --nets $(ECO_BUILD)/place/changed_nets.txt \
+	    --out $@ --samples $(ECO_TIMING)/$*_samples.txt
+
+# $(1) corner, $(2) its Liberty list, $(3) mode, $(4) folder of the samples
+# and reports
+eco_timing = ECO_ODB=$(ECO_PLACED) ECO_SPEF=$(ECO_TIMING)/$(1).spef ECO_SAMPLES=$(4)/$(1)_samples.txt \
+    ECO_CORNER=$(1) ECO_MODE=$(3) ECO_NEW_CELLS=$(ECO_BUILD)/place/new_cells.txt \
+    ECO_CHANGED_NETS=$(ECO_BUILD)/place/changed_nets.txt ECO_REPORT=$(4)/$(1)_$(3).txt \
+    LIB_FILES="$(call own_libs,$(2))" PLATFORM_DIR=$(FLOW_PLATFORM) \
+    openroad -exit -no_init -threads 1 $(ECO_ROOT)/eco/timing.tcl > $(4)/$(1)_$(3).log 2>&1
+
+.PHONY: eco-timing eco-timing-bad
+eco-timing: $(ECO_TIMING)/SS.spef $(ECO_TIMING)/FF.spef $(ECO_ROOT)/eco/timing.tcl
+	rm -f $(ECO_TIMING)/*_func.txt $(ECO_TIMING)/*_shift.txt
+	status=0; \
+	for mode in func shift; do \
+	    ($(call eco_timing,SS,SLOW,$$mode,$(ECO_TIMING))) & slow=$$!; \
+	    ($(call eco_timing,FF,FAST,$$mode,$(ECO_TIMING))) & fast=$$!; \
+	    wait $$slow || status=1; \
+	    wait $$fast || status=1; \
+	done; \
+	for run in SS_func SS_shift FF_func FF_shift; do \
+	    tail -n 1 $(ECO_TIMING)/$$run.log; \
+	    sed '/^Startpoint/,$$d' $(ECO_TIMING)/$$run.txt 2> /dev/null || status=1; \
+	done > $(ECO_BUILD)/timing.txt; \
+	cat $(ECO_BUILD)/timing.txt; \
+	exit $$status
+
+# Sample nets that claim another capacitance than the SPEF gives them must
+# stop the estimate, as a SPEF that the estimate overwrote would.
+ECO_TIMING_BAD := $(ECO_BUILD)/timing_bad
+
+eco-timing-bad: $(ECO_TIMING)/SS.spef
+	mkdir -p $(ECO_TIMING_BAD)
+	sed -f $(ECO_ROOT)/tests/cases/eco_timing_bad/samples.sed $(ECO_TIMING)/SS_samples.txt \
+	    > $(ECO_TIMING_BAD)/SS_samples.txt
+	status=0; ($(call eco_timing,SS,SLOW,func,$(ECO_TIMING_BAD))) || status=$$?; \
+	tail -n 1 $(ECO_TIMING_BAD)/SS_func.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^timing.tcl: ERROR: sample nets differ' $(ECO_TIMING_BAD)/SS_func.log; then \
+	    echo "eco-timing-bad: the wrong samples were not caught (status $$status)"; exit 1; \
+	fi
+	@echo "eco-timing-bad: failed as it must"
