@@ -427,3 +427,37 @@ line 163                inverted                            hands the entry over
                                                             six runs by timing alone, first where fits back to back
                                                             write their entries earlier, and every check passes.
 ======================  ==================================  ==========================================================
+
+8 Release 1.1
+=============
+
+Release 1.1 adds ``IRQ_CORRECTED`` (Hameln-RLT Interface Specification,
+section 8). Its RTL, model and testbench changes are patches that
+``make eco-src`` applies to a copy, and ``make eco-bench`` runs the twelve
+runs of section 4 on the copy. The new checks sit in existing runs, as
+listed below, and every check of release 1.0 stays, except that
+``+test=rules`` takes 0x08 as its unlisted address.
+
+====================  ==========================================================
+Run                   New checks
+====================  ==========================================================
+``+test=errors``      Each injected single error raises ``ERR_CORRECTED`` by one
+                      and sets bit 0 within the 16-cycle refresh bound. ``irq``
+                      stays low with bit 1 clear, rises with it set and falls
+                      when it is cleared. Writing bit 2 clears bit 0 until the
+                      next error. 4,096 errors in 64 sweeps are acknowledged
+                      sweep by sweep. A 1.0 driver's interrupt service (all
+                      ones to ``IRQ_ENABLE``, ``IRQ_ACK`` of bits 0 to 3 until
+                      ``IRQ_STATUS`` reads 0) ends, ``irq`` stays low through a
+                      further corrected error and ``ID`` reads 0x524C5401.
+``+test=ring_reset``  After a ring reset alone with the counter non-zero and
+                      acknowledged, bit 1 reads 0 and bit 0 is pending again.
+``+test=core_reset``  A core reset clears the counter and bit 0, and keeps
+                      bit 1.
+``+test=rules``       0x07 reads 0 after reset, bits other than 1 read back 0,
+                      and the register is independent of ``IRQ_ENABLE``.
+====================  ==========================================================
+
+Saturation at 0xFFFF is not reached. 65,535 corrected errors take about
+15.5 ms of simulated time, more than the 40 s that all runs together may
+take, so the errors run stops at 4,096.

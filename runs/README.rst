@@ -34,6 +34,8 @@ r15    ECO release rounds on r12           ECO routing     +24.9       0        
 r16    Clean run, margins, hot region      GDS             -0.7        -0.001    +4.4      0         29 + 65     --
 r17    Two-pass ECO on r16                 GDS             +20.9       0         +5.1      --        0           --
 r18    Release run, clean checkout         GDS             +20.9       0         +5.1      0         0           --
+r19    DRC and mutant draws on r18         Review draws    --          --        --        --        0           --
+r20    Release 1.0.1 on r18's database    Hand-off        +20.9       0         +5.1      --        0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -141,6 +143,12 @@ Records:
   result.
 - ``r18_release.rst``: the release run of 1.0, ``make signoff`` and
   ``make handoff`` from a clean checkout with ``signoff run --release``.
+- ``r19_review_draws.rst``: fourteen further draws of sign-off's DRC on
+  r18's GDS with the windows that they covered, and two further mutant
+  draws with the checks that now catch their survivors.
+- ``r20_release_101.rst``: release 1.0.1, the sign-off run under
+  ``--release``, the own target checks and the hand-off with late and
+  early timing models, on r18's database from a clean checkout.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 

@@ -60,7 +60,7 @@ Mutants
 =======
 
 ``signoff run signoff/hameln_rlt.toml --only mutants --seed N -j 2`` ran
-for seeds 1 and 2 on commit 3c28ed3 (the released RTL and testbench). Both
+for seeds 1 and 2 on commit 4e62c5a (the released RTL and testbench). Both
 passed the bars, and nine mutants survived, listed below.
 
 ====  ====  ========================================================  ==================================
@@ -87,12 +87,12 @@ copy of the RTL with its mutant applied, and every run passes on the
 released RTL. The bench's twelve runs take 6.3 s (6.4 s before), and the
 workload's figures are unchanged.
 
-The draws were run again on commit 48f770a, which holds the new checks.
-The figures before and after are listed below (all mutants caught, and
-control mutants caught).
+The draws were run again in r20 on commit 48f770a, which holds the new
+checks. The figures before and after are listed below (all mutants caught,
+and control mutants caught).
 
 ===================  ====================  ====================
-Draw                 Before (3c28ed3)      After (48f770a)
+Draw                 Before (4e62c5a)      After (48f770a)
 ===================  ====================  ====================
 sign-off draw        27 of 30, 17 of 20    27 of 30, 17 of 20
 seed 1               26 of 30, 18 of 20    30 of 30, 19 of 20

@@ -13,35 +13,54 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.0**, tag `v1.0`. The release run r18 (`make signoff`, `make
-handoff` and `signoff run signoff/hameln_rlt.toml --release`, from a clean
-checkout of commit f5f21ba with an empty build/) ended **SIGNOFF PASS**
-with 29 checks passed, every own target check passing and every view check
-of the hand-off passing. The tagged commit differs from f5f21ba only in
-this README, `doc/` and `runs/`. r18 repeated r17 figure for figure (the
-final DEF byte for byte), so the picture shows both. No target of
-the specification is open; the known weaknesses are listed under Status.
+Release: **1.0.1**, tag `v1.0.1`, on the layout of release 1.0. Run r20, on
+a clean checkout of commit 48f770a with r18's database (release 1.0) in
+build/, ended **SIGNOFF PASS** under `signoff run --release` (29 checks
+passed) with every own target check passing, and `make handoff`, `make
+handoff-check` and `make handoff-check-bad` built and checked 18 views.
+The tagged commit differs from 48f770a only in this README, `doc/`, `runs/`,
+`eco/` (release 1.1 work), the test command's list and CI's package list,
+none of which the flow, sign-off or the views of 1.0.1 read. Changes from
+1.0, none of which moves a shape of the layout:
+
+- Timing models that are never optimistic: a late model (setup) and an
+  early model (hold) for func and shift at SS and FF, with every arc
+  measured on the derated flat block. They read every port within -2.6 to
+  +2.0 ps of flat timing, where 1.0's read up to 32.8 ps (setup) and
+  82.8 ps (hold) optimistic. The view check allows 5 ps optimistic and 30 ps
+  pessimistic and fails on the 1.0 models (doc/integration.rst, section 7).
+- Fourteen further draws of sign-off's DRC on the 1.0 GDS: 340 of the 459
+  windows checked in all, no marker (runs/, r19 record).
+- Two further mutant draws: six of their nine survivors now caught by new
+  checks, and the readings of the nine that no port test catches in the
+  verification plan (section 7.1).
+- Layout pictures by unit (this one) and of the routing, drawn from the
+  database by `make layout-pictures`.
+
+Release 1.0 (tag `v1.0`) stays buildable: `make signoff` rebuilds its
+database byte for byte (r18 repeated r17 exactly). Release 1.1, the
+corrected-error interrupt as a functional ECO, is in progress (Status).
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure in the two latest layouts. r17 is the two-pass ECO stage of commit
-c9612a2 on r16's routed base database, with the whole sign-off run
-(`--record`, so `runs/signoff.csv` holds its figures) and the project's own
-target checks. r18 is the release run: `make signoff` from a clean checkout
-of commit f5f21ba (the flow from synthesis, the ECO stage, `signoff run
---release` and the own target checks), then `make handoff`. Sign-off
-figures come from each run's whole sign-off run, the others name their
-check.
+figure in the release runs. r18 is the release run of 1.0: `make signoff`
+from a clean checkout of commit f5f21ba (the flow from synthesis, the ECO
+stage, `signoff run --release` and the own target checks), then `make
+handoff`. It repeated r17, whose sign-off run wrote `runs/signoff.csv`. r20
+is the release run of 1.0.1 on r18's database: the whole sign-off run under
+`--release` and the own target checks from a clean checkout of commit
+48f770a, then the hand-off. Sign-off figures come from each run's whole
+sign-off run, the others name their check.
 
-| Target | Limit | r17 | r18 (release 1.0) | Source |
+| Target | Limit | r18 (release 1.0) | r20 (release 1.0.1) | Source |
 |---|---|---|---|---|
 | Stream throughput | 0 stall cycles | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
 | Iteration at four lanes | 176 cycles | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
 | Offset lookup latency | 4 cycles | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
 | Histogram fit read latency | 4 cycles | 4 | 4 | tests/unit/store |
 | Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
-| Macros, none of 2048x39 | at most 8 | 8 (4 x 256x128, 4 x 256x64) | 8 | floorplan check and sign-off macros |
+| Macros, none of 2048x39 | at most 8 | 8 | 8 | floorplan check and sign-off macros |
 | Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | sign-off slack |
 | Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | sign-off slack |
 | Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | sign-off clocks |
@@ -50,36 +69,40 @@ check.
 | Keep-out contents | nothing on M1 to M7, no grid | none | none | floorplan check |
 | Static IR drop | 2.5% per rail | 1.82% | 1.82% | sign-off ir |
 | Power on the workload | none | 66.3 mW | 66.3 mW | sign-off power |
-| DRC | no error | none (deck on 92 of 459 windows) | none (the same 92 windows) | sign-off drc |
+| DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | sign-off drc |
 | Routing | no error | none | none | sign-off routing |
 | LVS | pass | pass | pass | sign-off lvs |
 | Equivalence, RTL, gate simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
 | Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
-| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control | sign-off mutants |
+| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | sign-off mutants |
 | Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | clock report on sign-off's SPEF |
 | Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | hottest-window check on sign-off's power report |
 | Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | scan shift simulation of the routed netlist |
 | Reset | no control output unknown | pass | pass | four-state reset simulation (RTL) |
-| Hand-off views and their checks | every view, every check | 14 views, all checks pass | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | `make handoff`, `make handoff-check` |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views (late and early models), all checks pass, models within -2.6 to +2.0 ps of flat timing | `make handoff`, `make handoff-check` |
 | Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four | | synthesis r13 |
 
 ## Using the repository
 
 The project needs the tools of the ASAP7 flow machine: OpenROAD-flow-scripts
 at `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-Python 3, and the sign-off command `signoff`, which is the project's
-sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
+Python 3, KLayout's Python module and ImageMagick (for the pictures), and
+the sign-off command `signoff`, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input) and `signoff run --only lock,design,bench,coverage,mutants`, side by side with the flow through placement, the floorplan check (also on its bad input) and the early sign-off run |
+| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input), `signoff run --only lock,design,bench,coverage,mutants`, and release 1.1's patches, model tests and whole testbench on the patched RTL, side by side with the flow through placement, the floorplan check (also on its bad input) and the early sign-off run |
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
-| `make handoff` | After `make signoff`: GDS, LEF abstract, Liberty models (func and shift at SS and FF), netlists for simulation and LVS, SPEF, SDC, scan chain list and a manifest with checksums, in `build/handoff/` |
+| `make handoff` | After `make signoff`: GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, SPEF, SDC, scan chain list and a manifest with checksums, in `build/handoff/` |
 | `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing), and each check on its bad input |
+| `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
+| `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
+| `make eco-src`, `make eco-model`, `make eco-bench` | Release 1.1: the patches of `eco/` applied to a copy of the RTL, model and testbench, the model's tests and the whole testbench on the copy; `make eco-check-patches` (and `-bad`) holds the patches to the committed files |
+| `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | Release 1.1: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the 1.0 database and its equivalence with the resynthesis (each check has a `-bad` target) |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
 | `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
@@ -154,35 +177,71 @@ Closed:
   standard-cell window lies directly on the keep-out's north edge (0 um,
   1.216 mW).
 - Size at two lanes recorded beside the four-lane design (r13).
+- Release 1.0.1 run r20: sign-off under `--release` on r18's database
+  with the 1.0.1 testbench, own target checks and hand-off from a clean
+  checkout (runs/, r20 record). The 18 views hold a late and an early
+  timing model per mode and corner. Every model reads each port within
+  -2.6 to 0.0 ps of flat timing for setup and 0.0 to +2.0 ps for hold
+  (bounds -30 and +5 ps), and the check fails on 1.0's models.
+- DRC draws r19: fourteen further seeds of sign-off's DRC on the 1.0 GDS,
+  no marker in any draw.
+- Mutant draws under two further seeds: six of nine survivors caught by
+  new checks (cases fail and multisweep, `+test=errors`); seed 1 now 30 of
+  30 and 19 of 20, seed 2 28 of 30 and 20 of 20.
 
-Open (known weaknesses; no target is open):
+Open (known weaknesses; no target of release 1.0.1 is open):
 
-- Sign-off's DRC deck ran on 92 of the die's 459 windows in r17 and r18, a
-  sample that its seed draws; the other windows have not been checked.
-- Six mutants of the sign-off draw survive the testbench (the bars are
-  met), and none has a test that catches it. Each was read against the
-  RTL and the specification, and run as a scratch copy of the RTL through
-  all twelve bench runs with every output port logged each cycle. Four
-  gave the same port traces as the RTL in every run: bit 6 of a bank
-  address inverted during initialization (`rlt_hist_store`, line 194, which
-  only reorders the 256 initial writes), the lane clock gate's test enable
-  inverted (`rlt_clock_gate`, line 12, where every stateful lane register
-  has its own enable), bit 4 of `sweeps_after` stuck at 0 in the due test
-  (`rlt_hist`, line 168, which a filling slot cannot reach) and the ring's
-  `rst_stage1` stuck at 0 for the patch index (`rlt_ring`, line 363, which
-  returns to 0 within the 8-cycle minimum reset). Two change only what the
-  interface specification leaves open: `mirror_req` inverted
-  (`rlt_core_regs`, line 262) samples the configuration later within the
-  16-cycle bound of section 9.1, and `rst_stage1` stuck at 0 in the ring
-  stages (`rlt_ring`, line 141) lets stale bytes reach `ring_out_data` only
-  while `ring_out_valid` is low. These are arguments and simulations, not
-  proofs of equivalence.
-- The Liberty models are optimistic against flat timing by up to 32.8 ps
-  for setup and 82.8 ps for hold at SS in r17 and r18 (input arcs without the
-  derates, output hold from the latest clock-to-output arc); the check's
-  tolerance allows it. No TT model and no early view per corner are written.
+- DRC has been checked on 340 of the die's 459 windows (74.1%) by the
+  sign-off draw and fourteen further draws (r19), short of the four fifths
+  that were wanted. The draws had nearly stopped adding windows. Of the 119
+  windows never drawn, 22 lie wholly under a macro or the keep-out, 78 in
+  the columns that the macros partly cover and most of the rest on the
+  die's north row and west column.
+- Nine mutants survive that no test at the ports catches (six of the
+  sign-off draw, three of the further draws): their readings, backed by
+  simulations with every output port compared in every cycle and not by
+  proofs, are in the verification plan, section 7.1.
+- No TT timing model is written, and the three SPEF files are one
+  extraction under three names. The models hold for loads near the 10 fF
+  of the budgets (each clock-to-output table keeps the writer's slope).
 - The synthesized design holds 128,338 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
+- During a core reset, `irq` can rise for one or two `ring_clk` cycles when
+  an interrupt cause is enabled and its acknowledged value is not zero,
+  because the ring's counter copy falls to 0 a cycle or two before the
+  acknowledged values are cleared (seen in the bench of release 1.1 for
+  the 1.0 causes too). The interface specification neither allows nor
+  forbids it, and no check covers it.
+
+Release 1.1 (the corrected-error interrupt as a functional ECO on the 1.0
+layout) is in progress and not released:
+
+- Done: the register `IRQ_CORRECTED` in the interface specification, the
+  RTL, model and bench-runner patches in `eco/` (`make eco-model`: 27
+  tests pass), the resynthesis with the 1.0 settings (13,347 flops), the
+  changed registers (six changed, seventeen new) and the netlist patch of
+  the 1.0 database (656 cells added, 185 swept), proved equal to the
+  resynthesis with `scan_en` at 0 (`make eco-check`).
+- Done: the bench patch for the new cause (`eco/tb.patch`): counted,
+  masked and enabled, acknowledged, pending again after a ring reset
+  alone, cleared by a core reset, 4,096 corrected errors acknowledged in
+  turn, the register's bits, and a 1.0 driver's interrupt service with
+  corrected errors present. `make eco-bench` passes all twelve runs on the
+  patched RTL, and CI runs it.
+- Done: placement of the new cells beside the ring node with every 1.0
+  cell locked (none moved or resized; 181 decap and 508 filler cells under
+  new cells removed), the new flops on the nearest ring_clk and
+  scan-enable leaves, chain 5 restitched with the new flops ahead of its
+  lockup latch and the chains balanced to three of 1,669 and five of
+  1,668; the floorplan check and the scan shift simulation pass on the
+  placed database (`make eco-place`, `make eco-place-check`).
+- Open: saturation at 0xFFFF is not reached by the bench (65,535
+  corrected errors take longer than the 40 s that all runs may take
+  together; the errors run reaches 4,096). The balancing moves add about
+  2.7 mm of scan wire, with 58 slew or load misses and setup at SS of
+  -0.03 ps on the estimate, to be repaired. Not done yet: repair, the
+  routing trial and its method, the ECO's sign-off configuration and run,
+  the 1.1 views and tag.
 
 Runs and their records are in `runs/`; the figures of the last whole
 sign-off run are recorded in `runs/signoff.csv`.
