@@ -197,10 +197,24 @@ Open (known weaknesses; no target of release 1.0.1 is open):
   windows never drawn, 22 lie wholly under a macro or the keep-out, 78 in
   the columns that the macros partly cover and most of the rest on the
   die's north row and west column.
-- Nine mutants survive that no test at the ports catches (six of the
-  sign-off draw, three of the further draws): their readings, backed by
-  simulations with every output port compared in every cycle and not by
-  proofs, are in the verification plan, section 7.1.
+- Nine mutants survive that no test at the ports catches. Their readings,
+  backed by simulations with every output port compared in every cycle and
+  not by proofs, are in the verification plan, section 7.1:
+  - sign-off draw: bit 6 of a bank address inverted during initialization
+    (`rlt_hist_store`, line 194), the lane clock gate's test enable inverted
+    (`rlt_clock_gate`, line 12), bit 4 of `sweeps_after` stuck at 0
+    (`rlt_hist`, line 168) and `rst_stage1` stuck at 0 for the patch index
+    (`rlt_ring`, line 363), each with the same port traces as the RTL;
+    `mirror_req` inverted (`rlt_core_regs`, line 262) and `rst_stage1`
+    stuck at 0 in the ring stages (`rlt_ring`, line 141), which change only
+    what the interface specification leaves open;
+  - seed 2: the lane clock gate's enable stuck at 1 (`rlt_clock_gate`, line
+    12) and the reset value of `valley_fail` set to 1 (`rlt_valley`, line
+    82), each with the same port traces;
+  - seed 1: the scheduler's write-state exit inverted (`rlt_sched`, line
+    163), which lets a fit count and a commit be taken up to 16 cycles
+    before the table write; its port traces differ in timing alone, and
+    the specification fixes no latency that a test could hold it to.
 - No TT timing model is written, and the three SPEF files are one
   extraction under three names. The models hold for loads near the 10 fF
   of the budgets (each clock-to-output table keeps the writer's slope).
