@@ -13,7 +13,7 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.0.1**, tag `v1.0.1`, on the layout of release 1.0. Run r20, on
+Release: **1.0.1**, tag `v1.0.1` (commit 5804c9f), on the layout of release 1.0 (tag `v1.0`, commit e502093). Run r20, on
 a clean checkout of commit 48f770a with r18's database (release 1.0) in
 build/, ended **SIGNOFF PASS** under `signoff run --release` (29 checks
 passed) with every own target check passing, and `make handoff`, `make
