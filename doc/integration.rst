@@ -7,8 +7,9 @@ eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
 100 MHz) and two modes (func and shift). Its views are built by
 ``make handoff`` from the final routed database after ``make signoff`` and
 are listed in ``build/handoff/MANIFEST.json`` with the database, commit and
-run they come from and a checksum each. Figures in these notes come from
-the sign-off runs on r17 and on the release run r18, which gave the same
+run they come from and a checksum each. The views of release 1.0.1 come
+from run r20 on the database of release 1.0 (run r18). Figures in these
+notes come from the sign-off runs on r17, r18 and r20, which gave the same
 figures, unless another run is named.
 
 1 Views
@@ -198,7 +199,8 @@ are the kit's own and not silicon views.
 the flat session's port budgets and compares every port's setup and hold
 slack with flat timing of the block. A model may read a port at most 5 ps
 better, the tables' interpolation, and at most 30 ps worse. The
-differences on r18's database are listed below (model less flat, ps).
+differences in r20, on r18's database, are listed below (model less flat,
+ps).
 
 =========  ==============  ==============
 View       Setup           Hold
