@@ -231,3 +231,114 @@ eco-timing-bad: $(ECO_TIMING)/SS.spef
 	    echo "eco-timing-bad: the wrong samples were not caught (status $$status)"; exit 1; \
 	fi
 	@echo "eco-timing-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Repair of the placed patch
+# ----------------------------------------------------------------------------
+
+# Buffers on the long scan connections of the balance moves, in filler space
+# beside them, with every other cell locked. The lists for the timing
+# estimate of the repaired database go to repair/.
+ECO_REPAIRED := $(ECO_BUILD)/repaired.odb
+ECO_REPAIR   := $(ECO_BUILD)/repair
+
+.PHONY: eco-repair
+eco-repair: $(ECO_REPAIRED)
+
+$(ECO_REPAIRED): $(ECO_PLACED) $(ECO_ROOT)/eco/repair.tcl
+	mkdir -p $(ECO_REPAIR)
+	rm -f $@
+	ECO_ODB=$< ECO_OUT=$@ ECO_CHANGED_NETS=$(ECO_BUILD)/place/changed_nets.txt \
+	    ECO_NEW_CELLS=$(ECO_BUILD)/place/new_cells.txt ECO_WORK=$(ECO_REPAIR) \
+	    LIB_FILES="$(call own_libs,SLOW)" TMPDIR=/tmp \
+	    openroad -exit -no_init -threads 2 $(ECO_ROOT)/eco/repair.tcl 2>&1 | tee $(ECO_REPAIR)/repair.log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+# The estimate of eco-timing on the repaired database, whose lists of new
+# cells and changed nets include the buffers.
+ECO_REPAIR_TIMING := $(ECO_REPAIR)/timing
+
+$(ECO_REPAIR_TIMING)/%.spef: $(ECO_SIGNOFF_RC)/%.spef $(ECO_REPAIRED) $(ECO_ROOT)/eco/spef_filter.py
+	mkdir -p $(@D)
+	python3 $(ECO_ROOT)/eco/spef_filter.py --spef $< --nets $(ECO_REPAIR)/changed_nets.txt \
+	    --out $@ --samples $(@D)/$*_samples.txt
+
+# $(1) corner, $(2) its Liberty list; the shell's $mode names the mode
+eco_repair_timing = ECO_ODB=$(ECO_REPAIRED) ECO_SPEF=$(ECO_REPAIR_TIMING)/$(1).spef \
+    ECO_SAMPLES=$(ECO_REPAIR_TIMING)/$(1)_samples.txt ECO_CORNER=$(1) ECO_MODE=$$mode \
+    ECO_NEW_CELLS=$(ECO_REPAIR)/new_cells.txt ECO_CHANGED_NETS=$(ECO_REPAIR)/changed_nets.txt \
+    ECO_REPORT=$(ECO_REPAIR_TIMING)/$(1)_$$mode.txt LIB_FILES="$(call own_libs,$(2))" \
+    PLATFORM_DIR=$(FLOW_PLATFORM) openroad -exit -no_init -threads 1 $(ECO_ROOT)/eco/timing.tcl \
+    > $(ECO_REPAIR_TIMING)/$(1)_$$mode.log 2>&1
+
+.PHONY: eco-repair-timing
+eco-repair-timing: $(ECO_REPAIR_TIMING)/SS.spef $(ECO_REPAIR_TIMING)/FF.spef $(ECO_ROOT)/eco/timing.tcl
+	rm -f $(ECO_REPAIR_TIMING)/*_func.txt $(ECO_REPAIR_TIMING)/*_shift.txt
+	status=0; \
+	for mode in func shift; do \
+	    ($(call eco_repair_timing,SS,SLOW)) & slow=$$!; \
+	    ($(call eco_repair_timing,FF,FAST)) & fast=$$!; \
+	    wait $$slow || status=1; \
+	    wait $$fast || status=1; \
+	done; \
+	for report in $(ECO_REPAIR_TIMING)/{SS,FF}_{func,shift}.txt; do \
+	    sed '/^Startpoint/,$$d' $$report || status=1; \
+	done > $(ECO_REPAIR)/timing.txt; \
+	cat $(ECO_REPAIR)/timing.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Routing trial of the repaired patch
+# ----------------------------------------------------------------------------
+
+# The nets whose pins differ from 1.0 are routed in the ECO stage's held
+# session (eco_route.tcl), every other net held as special wiring, and
+# their wiring is read back into the repaired database. ECO_RELEASE may
+# name held nets to route with them, and ECO_ROUTE names the folder of a
+# trial. The session runs in variant eco11 of the flow under a guard of
+# ECO_ROUTE_GB and ECO_ROUTE_MINUTES. It held 22 to 24 GB from the tenth
+# iteration on, at four threads as at eight.
+ECO_ROUTE         ?= $(ECO_BUILD)/route
+ECO_ROUTED        := $(ECO_ROUTE)/routed.odb
+ECO_RELEASE       ?=
+ECO_ROUTE_MINUTES ?= 90
+ECO_ROUTE_ITER    ?= 16
+ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_GB      ?= 30
+ECO11_MAKE        := $(subst NUM_CORES=6,NUM_CORES=$(ECO_ROUTE_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco11,$(FLOW_MAKE)))
+ECO_WATCH         := $(ECO_ROOT)/eco/watch.sh
+
+ECO_ROUTE_PREPARE  = $(ECO_WATCH) 24 12 20 $(ECO_ROUTE)/watch.txt env ECO_ODB=$(ECO_REPAIRED) \
+                     ECO_CHANGED_NETS=$(ECO_REPAIR)/changed_nets.txt ECO_RELEASE=$(ECO_RELEASE) \
+                     ECO_WORK=$(ECO_ROUTE) TMPDIR=/tmp openroad -exit -no_init -threads 2 \
+                     $(ECO_ROOT)/eco/route_prepare.tcl > $(ECO_ROUTE)/prepare.log 2>&1
+ECO_ROUTE_SESSION  = $(ECO_WATCH) $(ECO_ROUTE_GB) $(ECO_ROUTE_GB) $(ECO_ROUTE_MINUTES) $(ECO_ROUTE)/watch.txt env \
+                     ECO_ROUTE_NETS=$(ECO_ROUTE)/route_nets.txt ECO_ROUTE_OUT=$(ECO_ROUTE)/eco_route_out.def \
+                     ECO_ROUTE_DRC=$(ECO_ROUTE)/route_drc.rpt ECO_ROUTE_END_ITER=$(ECO_ROUTE_ITER) TMPDIR=/tmp
+ECO_ROUTE_ASSEMBLE = $(ECO_WATCH) 24 12 30 $(ECO_ROUTE)/watch.txt env ECO_ODB=$(ECO_REPAIRED) \
+                     ECO_OUT=$(ECO_ROUTED) ECO_WORK=$(ECO_ROUTE) FLOW_SCRIPTS=$(ECO_ROOT)/flow/scripts \
+                     TMPDIR=/tmp openroad -exit -no_init -threads 2 $(ECO_ROOT)/eco/route_assemble.tcl \
+                     > $(ECO_ROUTE)/assemble.log 2>&1; \
+                     grep -h 'FLW-09[4-5]\|FLW-0986\|DRT-0199\|^watch' $(ECO_ROUTE)/*.log $(ECO_ROUTE)/watch.txt
+
+.PHONY: eco-route
+eco-route: $(ECO_REPAIRED)
+	mkdir -p $(ECO_ROUTE)
+	rm -f $(ECO_ROUTED) $(ECO_ROUTE)/eco_route_out.def $(ECO_ROUTE)/watch.txt
+	$(ECO_ROUTE_PREPARE)
+	$(ECO_ROUTE_SESSION) ECO_ROUTE_DEF=$(ECO_ROUTE)/eco_route_in.def \
+	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco11_route \
+	    > $(ECO_ROUTE)/route.log 2>&1
+	$(ECO_ROUTE_ASSEMBLE)
+
+# Held nets with M1 or M2 wiring over a new cell, which covers its pins or
+# every access point above them. ECO_RELEASE=$(ECO_RELEASE_OVER) routes them
+# again with the changed nets.
+ECO_RELEASE_OVER := $(ECO_BUILD)/release_over.txt
+
+.PHONY: eco-release-over
+eco-release-over: $(ECO_RELEASE_OVER)
+
+$(ECO_RELEASE_OVER): $(ECO_REPAIRED) $(ECO_ROOT)/eco/release_over.py
+	openroad -python -exit $(ECO_ROOT)/eco/release_over.py -- --odb $(ECO_REPAIRED) \
+	    --new-cells $(ECO_REPAIR)/new_cells.txt --changed $(ECO_REPAIR)/changed_nets.txt --out $@
