@@ -331,6 +331,24 @@ eco-route: $(ECO_REPAIRED)
 	    > $(ECO_ROUTE)/route.log 2>&1
 	$(ECO_ROUTE_ASSEMBLE)
 
+# The same nets routed by the stock router among every other net as regular
+# wiring, which it leaves alone in its first three iterations and checks
+# every rule against. The whole block is loaded, so the session needs about
+# 40 GB and waits for ECO_ROUTE_START_GB to be free.
+ECO_ROUTE_START_GB ?= 40
+
+.PHONY: eco-route-incremental
+eco-route-incremental: $(ECO_REPAIRED)
+	mkdir -p $(ECO_ROUTE)
+	rm -f $(ECO_ROUTED) $(ECO_ROUTE)/watch.txt
+	$(ECO_ROUTE_PREPARE)
+	$(ECO_WATCH) $(ECO_ROUTE_GB) $(ECO_ROUTE_START_GB) $(ECO_ROUTE_MINUTES) $(ECO_ROUTE)/watch.txt env \
+	    ECO_ODB=$(ECO_REPAIRED) ECO_WORK=$(ECO_ROUTE) ECO_ROUTE_ODB=$(ECO_ROUTED) \
+	    ECO_ROUTE_END_ITER=$(ECO_ROUTE_ITER) TMPDIR=/tmp \
+	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/route_incremental.tcl \
+	    RUN_LOG_NAME_STEM=eco11_route_incremental > $(ECO_ROUTE)/route.log 2>&1
+	grep -h 'FLW-096[12]\|FLW-0944\|^watch' $(ECO_ROUTE)/*.log $(ECO_ROUTE)/watch.txt
+
 # Held nets with M1 or M2 wiring over a new cell, which covers its pins or
 # every access point above them. ECO_RELEASE=$(ECO_RELEASE_OVER) routes them
 # again with the changed nets.
@@ -342,3 +360,64 @@ eco-release-over: $(ECO_RELEASE_OVER)
 $(ECO_RELEASE_OVER): $(ECO_REPAIRED) $(ECO_ROOT)/eco/release_over.py
 	openroad -python -exit $(ECO_ROOT)/eco/release_over.py -- --odb $(ECO_REPAIRED) \
 	    --new-cells $(ECO_REPAIR)/new_cells.txt --changed $(ECO_REPAIR)/changed_nets.txt --out $@
+
+# The ECO region with its new cells and the wiring of the nets routed again,
+# from the routed trial. runs/eco_region.png is a copy made after the run.
+.PHONY: eco-picture
+eco-picture:
+	openroad -python -exit $(ECO_ROOT)/eco/region_picture.py -- --odb $(ECO_ROUTED) \
+	    --new-cells $(ECO_REPAIR)/new_cells.txt --nets $(ECO_ROUTE)/route_nets.txt --out $(ECO_ROUTE)/region.png
+
+# ----------------------------------------------------------------------------
+# Final database of release 1.1
+# ----------------------------------------------------------------------------
+
+# The routed patch goes through the flow's finish and GDS merge as variant
+# eco11, with the constraints of 1.0's final database.
+ECO11_RESULTS := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt/eco11
+
+.PHONY: eco-final
+eco-final:
+	test -s $(ECO_ROUTED)
+	mkdir -p $(ECO11_RESULTS)
+	rm -f $(ECO11_RESULTS)/6_*
+	cp $(ECO_ROUTED) $(ECO11_RESULTS)/5_route.odb
+	cp $(RELEASE_RESULTS)/eco/6_final.sdc $(ECO11_RESULTS)/5_route.sdc
+	$(ECO11_MAKE) do-finish
+	$(ECO11_MAKE) do-gds
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+# The 1.0 database is built first when absent. The routing step is the held
+# routing with the nets over new cells released, the method under trial.
+ECO_SIGNOFF := build/signoff/hameln_rlt_eco
+
+.PHONY: signoff-eco eco-build eco-own-targets
+eco-build:
+	test -s $(RELEASE_ODB) || $(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory eco-src eco-synth
+	$(MAKE) --no-print-directory eco-patch eco-check eco-place eco-repair eco-release-over
+	$(MAKE) --no-print-directory eco-route ECO_RELEASE=$(ECO_RELEASE_OVER)
+	$(MAKE) --no-print-directory eco-final
+
+signoff-eco: eco-build
+	cd $(ECO_ROOT) && status=0; \
+	signoff run signoff/hameln_rlt_eco.toml -j 8 --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-targets || status=1; \
+	exit $$status
+
+# The own target checks of make signoff on the 1.1 database, with the reset
+# simulation on the patched RTL.
+eco-own-targets: eco-src
+	cd $(ECO_ROOT) && status=0; \
+	bash tests/unit/store/run.sh || status=1; \
+	replace=$$(for file in $(ECO_SRC)/rtl/*.sv; do \
+	    cmp -s $$file rtl/$${file##*/} || echo "--replace rtl/$${file##*/}=$$file"; done); \
+	bash tests/reset/run.sh --out build/eco/reset_sim $$replace || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO11_RESULTS)/6_final.v \
+	    SCAN_BUILD=$(ECO_BUILD)/scan_sim || status=1; \
+	$(MAKE) --no-print-directory own-checks ODB=$(ECO11_RESULTS)/6_final.odb \
+	    SIGNOFF_OUT=$(ECO_ROOT)/$(ECO_SIGNOFF) || status=1; \
+	exit $$status

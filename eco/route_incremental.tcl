@@ -1,0 +1,76 @@
+# ============================================================================
+# route_incremental.tcl : changed nets routed among the regular 1.0 wiring
+# ============================================================================
+
+# Run as, through the flow's run target for its layers:
+#   ECO_ODB=repaired.odb ECO_WORK=DIR ECO_ROUTE_ODB=out.odb ECO_ROUTE_END_ITER=64
+# DIR holds route_nets.txt from route_prepare.tcl.
+
+set eco_root [file normalize [file join [file dirname [info script]] ..]]
+source $eco_root/eco/lists.tcl
+set work $::env(ECO_WORK)
+
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set route_nets [read_list $work/route_nets.txt]
+set listed [dict create]
+foreach name $route_nets {
+    dict set listed $name 1
+}
+
+# ----------------------------------------------------------------------------
+# Guides of the listed nets
+# ----------------------------------------------------------------------------
+
+# Every other net stays a regular net with its 1.0 wiring, against which the
+# router checks every rule. It is flagged special while the global router
+# runs, so that the listed nets alone are planned.
+set held {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $listed $name]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    } elseif {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net setSpecial
+        lappend held $net
+    }
+}
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose
+foreach net $held {
+    $net clearSpecial
+}
+
+set guided 0
+foreach name $route_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        stop "listed net $name is missing or still has wiring"
+    }
+    if {[llength [$net getGuides]]} {
+        incr guided
+    }
+}
+utl::info FLW 961 "route_incremental: [llength $held] nets keep their wiring,\
+    $guided of [llength $route_nets] listed nets have guides"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router leaves every net that has wiring alone in its first three
+# iterations and routes the listed nets among them. Later iterations rip up
+# only the nets at a remaining marker, old ones included.
+detailed_route -output_drc $work/route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
+
+set unrouted 0
+foreach name $route_nets {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+utl::info FLW 962 "route_incremental: $unrouted of [llength $route_nets] listed nets unrouted,\
+    [drt::detailed_route_num_drvs] router violations"
+write_db $::env(ECO_ROUTE_ODB)
