@@ -84,10 +84,11 @@ COLOURS = {
 }
 
 # ----------------------------------------------------------------------------
-# Cells, then the wiring of the nets routed again
+# Cells, the wiring of the nets routed again, then the new cells
 # ----------------------------------------------------------------------------
 
 counts = {"new cell": 0, "scan buffer": 0}
+new_rects = []
 for inst in block.getInsts():
     box = inst.getBBox()
     rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
@@ -99,7 +100,7 @@ for inst in block.getInsts():
     elif inst.getName() in new_names:
         kind = "scan buffer" if inst.getName().startswith("eco11_scan") else "new cell"
         counts[kind] += 1
-        fill(rect, COLOURS[kind], (80, 0, 0))
+        new_rects.append((rect, kind))
     elif master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
         fill(rect, COLOURS["fill"])
     else:
@@ -120,6 +121,10 @@ for name in net_names:
             fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), COLOURS["routed again"])
             routed_shapes += 1
 
+# New cells last, over the wiring
+for rect, kind in new_rects:
+    fill(rect, COLOURS[kind], (80, 0, 0))
+
 # ----------------------------------------------------------------------------
 # Output with legend
 # ----------------------------------------------------------------------------
@@ -132,9 +137,9 @@ legend = []
 for index, (label, colour) in enumerate(COLOURS.items()):
     y = 60 + 26 * index
     legend += ["-fill", "rgb(%d,%d,%d)" % colour, "-draw", f"rectangle {width + 20},{y} {width + 40},{y + 16}",
-               "-fill", "black", "-annotate", f"+{width + 50}+{y + 14}", label]
+               "-fill", "black", "-annotate", f"+{width + 50}+{y - 2}", label]
 span = f"x {x_min / dbu:.1f} to {x_max / dbu:.1f} um, y {y_min / dbu:.1f} to {y_max / dbu:.1f} um"
-subprocess.run([magick, raw, "-background", "white", "-gravity", "northwest", "-extent", f"{width + 230}x{height + 40}",
+subprocess.run([magick, raw, "-font", "DejaVu-Sans", "-background", "white", "-gravity", "northwest", "-extent", f"{width + 230}x{height + 40}",
                 "-pointsize", "16", "-fill", "black", "-annotate", f"+20+{height + 12}",
                 f"{arguments.title}: {span}", *legend, arguments.out], check=True)
 print(f"region_picture.py: {counts['new cell']} new cells and {counts['scan buffer']} scan buffers in the region, "

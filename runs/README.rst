@@ -36,6 +36,8 @@ r17    Two-pass ECO on r16                 GDS             +20.9       0        
 r18    Release run, clean checkout         GDS             +20.9       0         +5.1      0         0           --
 r19    DRC and mutant draws on r18         Review draws    --          --        --        --        0           --
 r20    Release 1.0.1 on r18's database    Hand-off        +20.9       0         +5.1      --        0           --
+r21    Rebuild of 1.0 on a new host       GDS             +20.9       0         +5.1      0         0           --
+r22    Release 1.1 routing trials on r21  ECO routing     --          --        --        --        10 markers  --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4

@@ -38,7 +38,8 @@ none of which the flow, sign-off or the views of 1.0.1 read. Changes from
   database by `make layout-pictures`.
 
 Release 1.0 (tag `v1.0`) stays buildable: `make signoff` rebuilds its
-database byte for byte (r18 repeated r17 exactly). Release 1.1, the
+database byte for byte (r18 repeated r17 exactly, and r21 repeated r18
+on a new host). Release 1.1, the
 corrected-error interrupt as a functional ECO, is in progress (Status).
 
 ## Targets
@@ -177,6 +178,11 @@ Closed:
   standard-cell window lies directly on the keep-out's north edge (0 um,
   1.216 mW).
 - Size at two lanes recorded beside the four-lane design (r13).
+- Rebuild r21: `make signoff` from a clean clone of commit d7cf842 on a
+  new host rebuilt 1.0's final database byte for byte (sha256 equal to
+  r18's) in 3 h 21 min, and sign-off version 1.6d gave SIGNOFF PASS under
+  `--release` (29 passed, record 20 of 20) with every own target check
+  passing (runs/, r21 record).
 - Release 1.0.1 run r20: sign-off under `--release` on r18's database
   with the 1.0.1 testbench, own target checks and hand-off from a clean
   checkout (runs/, r20 record). The 18 views hold a late and an early
@@ -228,34 +234,65 @@ Open (known weaknesses; no target of release 1.0.1 is open):
   forbids it, and no check covers it.
 
 Release 1.1 (the corrected-error interrupt as a functional ECO on the 1.0
-layout) is in progress and not released:
+layout) is in progress and not released. Its steps are make targets in
+`eco/`, run on the 1.0 database of this checkout's build/ (or of another
+checkout's, named by `RELEASE_ROOT`). The figures of the patch,
+placement, repair and routing below are from r22 on r21's database, with
+the scripts of commit b40ca08:
 
 - Done: the register `IRQ_CORRECTED` in the interface specification, the
   RTL, model and bench-runner patches in `eco/` (`make eco-model`: 27
   tests pass), the resynthesis with the 1.0 settings (13,347 flops), the
   changed registers (six changed, seventeen new) and the netlist patch of
   the 1.0 database (656 cells added, 185 swept), proved equal to the
-  resynthesis with `scan_en` at 0 (`make eco-check`).
+  resynthesis with `scan_en` at 0 (`make eco-check`, 40,988 points).
 - Done: the bench patch for the new cause (`eco/tb.patch`): counted,
   masked and enabled, acknowledged, pending again after a ring reset
   alone, cleared by a core reset, 4,096 corrected errors acknowledged in
   turn, the register's bits, and a 1.0 driver's interrupt service with
   corrected errors present. `make eco-bench` passes all twelve runs on the
-  patched RTL, and CI runs it.
+  patched RTL, and CI runs it. The four-state reset simulation passes on
+  the patched RTL.
 - Done: placement of the new cells beside the ring node with every 1.0
   cell locked (none moved or resized; 181 decap and 508 filler cells under
   new cells removed), the new flops on the nearest ring_clk and
   scan-enable leaves, chain 5 restitched with the new flops ahead of its
   lockup latch and the chains balanced to three of 1,669 and five of
   1,668; the floorplan check and the scan shift simulation pass on the
-  placed database (`make eco-place`, `make eco-place-check`).
+  placed database (`make eco-place`, `make eco-place-check`). Chain 2 now
+  inverts (chains 0 to 2 invert, 3 to 7 do not).
+- Done: repair of the long scan connections that the balancing left
+  (`make eco-repair`: 35 buffers on 15 connections, 35 decaps and 9
+  fillers under them removed). On sign-off's extraction of 1.0 with the
+  changed nets estimated from placement (`make eco-repair-timing`), setup at
+  SS is +20.9 ps for the whole block (+535.7 ps through new cells), hold at
+  FF +5.1 ps in func and +2.1 ps in shift, with no slew, load or fanout
+  miss. ring_clk's register mean stays +7.1 ps (SS) and +3.8 ps (FF) from
+  clk's, with the new flops at 397.7 and 230.9 ps.
+- Done: the ECO's sign-off configuration `signoff/hameln_rlt_eco.toml`
+  (same locked limits, a `[frozen]` table against 1.0 with the 17 new flops
+  and the 185 swept gates excepted, bounds on cells added, removed and
+  moved) and `make signoff-eco`, which builds the ECO from the 1.0 database
+  and runs its sign-off and own target checks. The frozen check passes on
+  the repaired database (691 cells added, 185 removed, 0 moved); the whole
+  configuration has not run yet, since no routed ECO database has been
+  finished.
+- Open: routing. Three attempts at routing the changed nets alone have not
+  reached zero markers (runs/, r22 record): held special wiring (60
+  markers after ten iterations), the stock router among the regular 1.0
+  wiring (stops with DRT-1231 on a 1.0 pin without access point in its
+  third iteration, 524 markers before), and held wiring with the 1,123
+  nets over new cells released (10 router markers after 16 iterations,
+  all on M2 between a routed and a held net, 0 held nets changed). Next
+  is one more round of that method with each marker's held net released,
+  the ECO's finish and sign-off run on it, and, if it does not reach zero
+  markers there, the two-pass whole-block route of the 1.0 ECO stage with
+  `nets_rerouted` recorded without a bound; then the 1.1 views, the
+  integration notes for 1.1 and the tag v1.1. `runs/eco_region.png` shows
+  the ECO region of attempt 3.
 - Open: saturation at 0xFFFF is not reached by the bench (65,535
   corrected errors take longer than the 40 s that all runs may take
-  together; the errors run reaches 4,096). The balancing moves add about
-  2.7 mm of scan wire, with 58 slew or load misses and setup at SS of
-  -0.03 ps on the estimate, to be repaired. Not done yet: repair, the
-  routing trial and its method, the ECO's sign-off configuration and run,
-  the 1.1 views and tag.
+  together; the errors run reaches 4,096).
 
 Runs and their records are in `runs/`; the figures of the last whole
 sign-off run are recorded in `runs/signoff.csv`.
