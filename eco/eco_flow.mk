@@ -361,6 +361,66 @@ $(ECO_RELEASE_OVER): $(ECO_REPAIRED) $(ECO_ROOT)/eco/release_over.py
 	openroad -python -exit $(ECO_ROOT)/eco/release_over.py -- --odb $(ECO_REPAIRED) \
 	    --new-cells $(ECO_REPAIR)/new_cells.txt --changed $(ECO_REPAIR)/changed_nets.txt --out $@
 
+# Held nets that the router's markers of a session name beside a routed net,
+# added to that session's release list for a session of its own from the
+# repaired database (ECO_ROUTE_NEXT). The count of markers in the log and in
+# the report must agree.
+ECO_MARKERS_FROM ?= $(ECO_BUILD)/route_release
+ECO_RELEASE_MARKERS := $(ECO_BUILD)/release_markers.txt
+ECO_ROUTE_NEXT ?= $(ECO_BUILD)/route_markers
+
+.PHONY: eco-release-markers eco-route-markers
+eco-release-markers: $(ECO_RELEASE_MARKERS)
+
+$(ECO_RELEASE_MARKERS): $(ECO_MARKERS_FROM)/routed.odb $(ECO_RELEASE_OVER) $(ECO_ROOT)/eco/release_markers.py
+	count=$$(sed -n 's/.*FLW-0986.* \([0-9]*\) router violations.*/\1/p' $(ECO_MARKERS_FROM)/route.log); \
+	test -n "$$count"; \
+	python3 $(ECO_ROOT)/eco/release_markers.py --drc $(ECO_MARKERS_FROM)/route_drc.rpt \
+	    --routed $(ECO_MARKERS_FROM)/route_nets.txt --release $(ECO_RELEASE_OVER) \
+	    --expect $$count --out $@
+
+# A report whose second marker has a misspelt box line must stop the step.
+ECO_MARKERS_BAD := $(ECO_ROOT)/tests/cases/eco_markers_bad
+
+.PHONY: eco-release-markers-bad
+eco-release-markers-bad:
+	mkdir -p $(ECO_BUILD)
+	@if python3 $(ECO_ROOT)/eco/release_markers.py --drc $(ECO_MARKERS_BAD)/route_drc.rpt \
+	    --routed $(ECO_MARKERS_BAD)/route_nets.txt --release $(ECO_MARKERS_BAD)/release.txt \
+	    --expect 2 --out $(ECO_BUILD)/release_markers_bad.txt; then \
+	    echo "eco-release-markers-bad: the unread line was not caught"; exit 1; \
+	fi
+	@echo "eco-release-markers-bad: failed as it must"
+
+eco-route-markers: $(ECO_RELEASE_MARKERS)
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE=$(ECO_ROUTE_NEXT) ECO_RELEASE=$(ECO_RELEASE_MARKERS)
+
+# The whole-block route of 1.0's ECO stage, for when the changed nets cannot
+# be routed alone. The block is routed globally with the base flow's
+# settings (eco/reroute_prepare.tcl), and flow/scripts/eco_reroute.tcl
+# clears every signal wire and routes the whole block on twelve threads, as
+# in 1.0. That took 40.7 GB at its peak in r21.
+ECO_REROUTE         := $(ECO_BUILD)/reroute
+ECO_REROUTE_THREADS ?= 12
+ECO_REROUTE_GB      ?= 45
+ECO_REROUTE_MINUTES ?= 120
+ECO11_REROUTE_MAKE  := $(subst NUM_CORES=$(ECO_ROUTE_THREADS),NUM_CORES=$(ECO_REROUTE_THREADS),$(ECO11_MAKE))
+
+.PHONY: eco-reroute
+eco-reroute: $(ECO_REPAIRED)
+	mkdir -p $(ECO_REROUTE) $(ECO11_RESULTS)
+	rm -f $(ECO_REROUTE)/routed.odb $(ECO_REROUTE)/watch.txt $(ECO11_RESULTS)/5_4_eco_repaired.odb $(ECO11_RESULTS)/5_route.odb
+	cp $(ECO_REPAIRED) $(ECO11_RESULTS)/5_4_eco11_in.odb
+	cp $(RELEASE_RESULTS)/eco/6_final.sdc $(ECO11_RESULTS)/5_route_in.sdc
+	$(ECO_WATCH) 24 12 30 $(ECO_REROUTE)/watch.txt env ECO_CHANGED_NETS=$(ECO_REPAIR)/changed_nets.txt \
+	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/reroute_prepare.tcl RUN_LOG_NAME_STEM=eco11_reroute_prepare \
+	    > $(ECO_REROUTE)/prepare.log 2>&1
+	$(ECO_WATCH) $(ECO_REROUTE_GB) 40 $(ECO_REROUTE_MINUTES) $(ECO_REROUTE)/watch.txt \
+	    $(ECO11_REROUTE_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=eco11_reroute \
+	    > $(ECO_REROUTE)/route.log 2>&1
+	cp $(ECO11_RESULTS)/5_route.odb $(ECO_REROUTE)/routed.odb
+	grep -h 'FLW-093[3-5]\|GRT-0014\|FLW-0969\|FLW-0986\|FLW-0967\|^watch' $(ECO_REROUTE)/*.log $(ECO_REROUTE)/watch.txt
+
 # The ECO region with its new cells and the wiring of the nets routed again,
 # from the routed trial. runs/eco_region.png is a copy made after the run.
 .PHONY: eco-picture
@@ -390,17 +450,18 @@ eco-final:
 # Sign-off of release 1.1
 # ----------------------------------------------------------------------------
 
-# The 1.0 database is built first when absent. The routing step is the held
-# routing with the nets over new cells released, the method under trial.
+# The 1.0 database is built first when absent. Routing is the whole-block
+# route of 1.0's ECO stage, because no attempt at routing the changed nets
+# alone among held wiring came out clean at sign-off.
 ECO_SIGNOFF := build/signoff/hameln_rlt_eco
 
 .PHONY: signoff-eco eco-build eco-own-targets
 eco-build:
 	test -s $(RELEASE_ODB) || $(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory eco-src eco-synth
-	$(MAKE) --no-print-directory eco-patch eco-check eco-place eco-repair eco-release-over
-	$(MAKE) --no-print-directory eco-route ECO_RELEASE=$(ECO_RELEASE_OVER)
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-patch eco-check eco-place eco-repair
+	$(MAKE) --no-print-directory eco-reroute
+	$(MAKE) --no-print-directory eco-final ECO_ROUTE=$(ECO_REROUTE)
 
 signoff-eco: eco-build
 	cd $(ECO_ROOT) && status=0; \

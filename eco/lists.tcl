@@ -18,3 +18,20 @@ proc read_list {path} {
     close $file
     return $names
 }
+
+# Names of the nets of kind "changed" in a net list of the patch, each
+# found in the block
+proc changed_nets {block path} {
+    set names {}
+    foreach line [read_list $path] {
+        lassign [regexp -all -inline {\S+} $line] kind name
+        if {$kind ne "changed"} {
+            continue
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            stop "changed net $name is not in the database"
+        }
+        lappend names $name
+    }
+    return $names
+}

@@ -46,15 +46,8 @@ proc scan_load {iterm} {
 }
 
 set connections {}
-foreach line [read_list $::env(ECO_CHANGED_NETS)] {
-    lassign [regexp -all -inline {\S+} $line] kind name
-    if {$kind ne "changed"} {
-        continue
-    }
+foreach name [changed_nets $block $::env(ECO_CHANGED_NETS)] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        stop "changed net $name is not in $::env(ECO_ODB)"
-    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         continue

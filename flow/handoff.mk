@@ -11,8 +11,22 @@ HANDOFF_CASES   := $(HANDOFF_ROOT)/tests/cases
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/handoff
 
 # Inputs are named relative to the repository, as the manifest gives them.
+# HANDOFF_RELEASE picks the database: 1.1 is the ECO of make signoff-eco,
+# 1.0 the database of make signoff.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco11
+HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco
+HANDOFF_DESIGN  := build/eco/src/design.json
+HANDOFF_MAKE    := make signoff-eco
+else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco
 HANDOFF_SIGNOFF := build/signoff/hameln_rlt
+HANDOFF_DESIGN  := design.json
+HANDOFF_MAKE    := make signoff
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+endif
 HANDOFF_ODB     := $(HANDOFF_ECO)/6_final.odb
 HANDOFF_GDS     := $(HANDOFF_ECO)/6_final.gds
 HANDOFF_CORNERS := SS TT FF
@@ -22,9 +36,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
 # The run that made the database, for the manifest. By default it is the
-# make signoff of the checked-out commit. HANDOFF_LIBERTY=no leaves the
+# sign-off run of the checked-out commit. HANDOFF_LIBERTY=no leaves the
 # Liberty views out, and the manifest says so.
-HANDOFF_RUN     ?= make signoff at $(shell git -C $(HANDOFF_ROOT) rev-parse --short HEAD)
+HANDOFF_RUN     ?= $(HANDOFF_MAKE) at $(shell git -C $(HANDOFF_ROOT) rev-parse --short HEAD)
 HANDOFF_LIBERTY ?= yes
 
 # Three threads; HANDOFF_CPUS pins them to a CPU list (taskset syntax).
@@ -34,6 +48,8 @@ HANDOFF_TCL     := $(HANDOFF_PIN) openroad -no_init -threads 3 -exit
 HANDOFF_PYTHON  := $(HANDOFF_PIN) openroad -python -exit
 
 # The Liberty views are written by their own makefile.
+LIBERTY_ODB        ?= $(HANDOFF_ROOT)/$(HANDOFF_ODB)
+LIBERTY_PARASITICS ?= $(HANDOFF_ROOT)/$(HANDOFF_SIGNOFF)/parasitics
 include $(HANDOFF_ROOT)/flow/liberty.mk
 
 # ----------------------------------------------------------------------------
@@ -128,7 +144,7 @@ handoff-manifest:
 
 HANDOFF_CHECK_LEF     = cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_lef.py -- \
                         --odb $(HANDOFF_ODB) --lef $(1)/lef/hameln_rlt.lef
-HANDOFF_CHECK_NETLIST = cd $(HANDOFF_ROOT) && python3 $(HANDOFF_SCRIPTS)/check_netlist.py --design design.json \
+HANDOFF_CHECK_NETLIST = cd $(HANDOFF_ROOT) && python3 $(HANDOFF_SCRIPTS)/check_netlist.py --design $(HANDOFF_DESIGN) \
                         --netlist $(1)/verilog/hameln_rlt.v --lvs-netlist $(1)/verilog/hameln_rlt.lvs.v \
                         --models $(HANDOFF_MODELS)
 

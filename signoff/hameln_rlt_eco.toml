@@ -295,9 +295,9 @@ reason = "the corrected-error interrupt adds scan flops on ring_clk leaves and r
 
 # Counts of the frozen check on the repaired trial database: 656 cells of the
 # patch and 35 scan buffers added, the 185 swept gates removed and no 1.0
-# cell moved. Fill and decap cells are not counted. The nets routed again
-# depend on the routing method, which is not settled, so that figure is only
-# recorded.
+# cell moved. Fill and decap cells are not counted. The block is routed
+# again as a whole, because the changed nets could not be routed alone to a
+# clean layout, so the nets routed again are recorded without a bound.
 [[goal]]
 figure = "cells_added"
 max = 691
