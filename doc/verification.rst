@@ -350,9 +350,12 @@ timing checks.
 7 Not covered
 =============
 
-The testbench does not reach the saturation of the 16-bit counters, of a
+The twelve runs do not reach the saturation of the 16-bit counters, of a
 32-bit bin or of a 24-bit sample count, which would take tens of thousands
-of samples or a sample of 65,536 beats. It runs at the default parameters
+of samples or a sample of 65,536 beats. The saturation run of release 1.1
+(section 8.1) brings ``ERR_CORRECTED`` and ``SAMPLES_ACCEPTED`` to 0xFFFF.
+The other counters, a bin and a sample count are never driven to their
+limits. The testbench runs at the default parameters
 only, so LANES of 2 and 8 are not simulated. An error injected into the
 write of a clear, a read of a write-only register, interrupt bit 3 across a
 reset and scan shift are not tested by the testbench (section 6).
@@ -435,8 +438,11 @@ Release 1.1 adds ``IRQ_CORRECTED`` (Hameln-RLT Interface Specification,
 section 8). Its RTL, model and testbench changes are patches that
 ``make eco-src`` applies to a copy, and ``make eco-bench`` runs the twelve
 runs of section 4 on the copy. The new checks sit in existing runs, as
-listed below, and every check of release 1.0 stays, except that
-``+test=rules`` takes 0x08 as its unlisted address.
+listed below, and in the saturation run of section 8.1. Every check of
+release 1.0 stays, except that ``+test=rules`` takes 0x08 as its unlisted
+address. In every run the expected value of a counter saturates at 0xFFFF,
+and a counter check compares all 32 bits of the register, so a counter that
+wraps cannot pass on its low bits.
 
 ====================  ==========================================================
 Run                   New checks
@@ -458,6 +464,56 @@ Run                   New checks
                       and the register is independent of ``IRQ_ENABLE``.
 ====================  ==========================================================
 
-Saturation at 0xFFFF is not reached. 65,535 corrected errors take about
-15.5 ms of simulated time, more than the 40 s that all runs together may
-take, so the errors run stops at 4,096.
+8.1 Saturation run
+------------------
+
+65,535 corrected errors take about 15.5 ms of simulated time, more than the
+40 s that the runs of ``design.json`` may take together, so the errors run
+stops at 4,096. Saturation has a run of its own, ``+test=saturation``,
+which is not in that list. ``make eco-bench-saturation`` runs it on the
+build of ``make eco-bench`` and passes only on the line BENCH PASS. The run
+is stopped after 900 s, and a time-out fails it.
+
+The errors are injected as in the deep count of the errors run, 64 single
+errors in each sweep, all read by the fit. Every sweep is checked as there,
+on the entry of its fit, on ``ERR_CORRECTED`` and, where the errors are not
+yet acknowledged, on ``irq``. The steps and their checks are listed below.
+
+=====  ======================================  ====================================================
+Step   Stimulus                                Checks
+=====  ======================================  ====================================================
+1      1,023 sweeps, each acknowledged         Counter after every sweep, ``irq`` high before each
+                                               acknowledgement and low after it, 0xFFC0 at the end
+2      One error read by an update, then       Bit 0 set within the refresh bound, ``irq`` rising
+       acknowledged at 0xFFC1                  within its bound
+3      One sweep, 65,537 errors in all         Counter exactly 0xFFFF, bit 0 set, ``irq`` high
+4      One more sweep                          Counter still 0xFFFF, bit 0 set, ``irq`` high
+5      Acknowledgement at 0xFFFF, then a       Bit 0 clear and ``irq`` low in every ring cycle,
+       sweep and an error read by an update    ``IRQ_STATUS`` and ``IRQ_ENABLE`` 0
+6      Ring reset alone                        Bit 0 set again with bit 1 clear, ``irq`` high once
+                                               bit 1 is set. After a new acknowledgement a further
+                                               error leaves bit 0 clear and ``irq`` low
+7      Core reset                              Every counter 0, with ``SAMPLES_ACCEPTED`` at
+                                               0xFFFF before it, bit 0 clear and bit 1 kept. The
+                                               first error sets bit 0 and raises ``irq``
+=====  ======================================  ====================================================
+
+The figures below were measured in this run with Verilator 5.046, on a
+machine shared with other work. The run takes one core. The build, with two
+compiler jobs, is the one of ``make eco-bench``, so it is paid once for both
+targets.
+
+==================================  ==============
+Figure                              Measured
+==================================  ==============
+Simulated time                      15.51 ms
+Wall time of the run                52.4 s
+Simulation speed                    296 us/s
+Build of the bench, once            706 s
+==================================  ==============
+
+``make eco-bench-saturation-bad`` applies
+``tests/cases/eco_saturation_bad/counter_wrap.patch`` to a copy of its own,
+in which every core counter wraps from 0xFFFF to 0, builds it and runs the
+saturation run. It passes only when the run fails, and its first failure is
+``counter 6 is 1 (status 0), expected 65535`` at step 3.

@@ -26,6 +26,12 @@ eco_apply = for file in $(2); do \
     echo "eco: $${file\#\#*/} applied"; \
 done
 
+# $(1) folder under the root, $(2) patch files. The 1.0 sources are copied,
+# patched, and the copy's design file is pointed at the copy.
+eco_copy = cd $(ECO_ROOT) && rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_COPY) $(1)/ \
+    && ($(call eco_apply,$(ECO_ROOT)/$(1),$(2))) \
+    && $(PYTHON) -c "$$ECO_DESIGN_PY" $(1)/design.json $(1)
+
 eco_require = for name in $(ECO_REQUIRED); do \
     test -f $(ECO_ROOT)/eco/$$name.patch || { echo "eco: eco/$$name.patch missing"; exit 1; }; \
 done
@@ -53,7 +59,8 @@ with open(path, "w") as handle:
     handle.write("\n")
 endef
 
-.PHONY: eco-src eco-model eco-bench eco-check-patches eco-check-patches-bad
+.PHONY: eco-src eco-model eco-bench eco-check-patches eco-check-patches-bad \
+        eco-bench-saturation eco-bench-saturation-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -62,9 +69,7 @@ endef
 eco-src: export ECO_DESIGN_PY := $(eco_design_py)
 eco-src:
 	@$(eco_require)
-	cd $(ECO_ROOT) && rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPY) $(ECO_SRC)/
-	@$(call eco_apply,$(ECO_ROOT)/$(ECO_SRC),$(ECO_PATCHES))
-	cd $(ECO_ROOT) && $(PYTHON) -c "$$ECO_DESIGN_PY" $(ECO_SRC)/design.json $(ECO_SRC)
+	@$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-model: eco-src
 	cd $(ECO_ROOT) && RLT_CASES=tests/cases $(PYTHON) -m unittest $(ECO_SRC)/model/test_model.py
@@ -72,6 +77,42 @@ eco-model: eco-src
 eco-bench: eco-src
 	cd $(ECO_ROOT) && BENCH_ROOT=$(ECO_ROOT) BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_BENCH) \
 	    bash $(ECO_SRC)/tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Saturation run
+# ----------------------------------------------------------------------------
+
+# The run takes about a minute, so it stays out of the list in design.json.
+# It takes the build of eco-bench, which Verilator leaves in place while the
+# sources are unchanged. The two targets must not run at the same time.
+ECO_SATURATION     := build/eco/saturation
+ECO_SATURATION_RUN := BENCH_ROOT=$(ECO_ROOT) BENCH_RUNS=+test=saturation BENCH_TIMEOUT=900
+
+eco-bench-saturation: eco-src
+	cd $(ECO_ROOT) && $(ECO_SATURATION_RUN) BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OBJ=$(ECO_BENCH)/obj \
+	    BENCH_OUT=$(ECO_SATURATION) bash $(ECO_SRC)/tb/run.sh
+
+# The case lets every core counter wrap. The run must then fail first on
+# ERR_CORRECTED, which reads 1 where it must hold 0xFFFF. The copy needs a
+# build of its own.
+ECO_SATURATION_BAD  := build/eco/saturation_bad
+ECO_SATURATION_CASE := tests/cases/eco_saturation_bad/counter_wrap.patch
+ECO_SATURATION_FAIL := saturation: counter 6 is 1 (status 0), expected 65535
+
+eco-bench-saturation-bad: export ECO_DESIGN_PY := $(eco_design_py)
+eco-bench-saturation-bad:
+	@$(eco_require)
+	@$(call eco_copy,$(ECO_SATURATION_BAD)/src,$(ECO_PATCHES) $(ECO_ROOT)/$(ECO_SATURATION_CASE))
+	@cd $(ECO_ROOT) && if $(ECO_SATURATION_RUN) BENCH_DESIGN=$(ECO_SATURATION_BAD)/src/design.json \
+	    BENCH_OUT=$(ECO_SATURATION_BAD) bash $(ECO_SATURATION_BAD)/src/tb/run.sh > $(ECO_SATURATION_BAD)/bench.log 2>&1; then \
+	    cat $(ECO_SATURATION_BAD)/bench.log; \
+	    echo "eco-bench-saturation-bad: the saturation run passed with wrapping counters"; exit 1; \
+	fi
+	@cat $(ECO_ROOT)/$(ECO_SATURATION_BAD)/bench.log
+	@grep -m 1 'BENCH FAIL' $(ECO_ROOT)/$(ECO_SATURATION_BAD)/run.test=saturation.log \
+	    | grep -q '$(ECO_SATURATION_FAIL)$$' \
+	    || { echo "eco-bench-saturation-bad: failed for another reason"; exit 1; }
+	@echo "eco-bench-saturation-bad: the saturation run failed on wrapping counters as it must"
 
 # ----------------------------------------------------------------------------
 # Patches against the committed files

@@ -103,6 +103,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
 | `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
 | `make eco-src`, `make eco-model`, `make eco-bench` | Release 1.1: the patches of `eco/` applied to a copy of the RTL, model and testbench, the model's tests and the whole testbench on the copy; `make eco-check-patches` (and `-bad`) holds the patches to the committed files |
+| `make eco-bench-saturation`, `make eco-bench-saturation-bad` | Release 1.1: the run `+test=saturation`, which takes `ERR_CORRECTED` to 0xFFFF and is not in the sign-off's list of runs, on the build of `make eco-bench`; the `-bad` target must fail it on a copy whose counters wrap |
 | `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | Release 1.1: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the 1.0 database and its equivalence with the resynthesis (each check has a `-bad` target) |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
@@ -290,9 +291,15 @@ the scripts of commit b40ca08:
   `nets_rerouted` recorded without a bound; then the 1.1 views, the
   integration notes for 1.1 and the tag v1.1. `runs/eco_region.png` shows
   the ECO region of attempt 3.
-- Open: saturation at 0xFFFF is not reached by the bench (65,535
-  corrected errors take longer than the 40 s that all runs may take
-  together; the errors run reaches 4,096).
+- Done: saturation at 0xFFFF in a run of its own, `+test=saturation`
+  (`make eco-bench-saturation`), kept out of the sign-off's list because
+  it takes about a minute (52.4 s of wall time for 15.51 ms simulated,
+  measured in this run). It checks the counter at exactly 0xFFFF under
+  further errors, the pending bit and `irq` when the errors reaching
+  0xFFFF follow an acknowledgement below it, no pending bit and no `irq`
+  once 0xFFFF is acknowledged, a ring reset and a core reset at
+  saturation. `make eco-bench-saturation-bad` fails the run on counters
+  that wrap, as it must. Neither target is part of `make test`.
 
 Runs and their records are in `runs/`; the figures of the last whole
 sign-off run are recorded in `runs/signoff.csv`.
