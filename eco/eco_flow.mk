@@ -419,14 +419,19 @@ eco-reroute: $(ECO_REPAIRED)
 	    $(ECO11_REROUTE_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=eco11_reroute \
 	    > $(ECO_REROUTE)/route.log 2>&1
 	cp $(ECO11_RESULTS)/5_route.odb $(ECO_REROUTE)/routed.odb
+	{ echo "# Changed nets of the patch, routed again globally"; \
+	  sed -n 's/^changed //p' $(ECO_REPAIR)/changed_nets.txt; } > $(ECO_REROUTE)/route_nets.txt
 	grep -h 'FLW-093[3-5]\|GRT-0014\|FLW-0969\|FLW-0986\|FLW-0967\|^watch' $(ECO_REROUTE)/*.log $(ECO_REROUTE)/watch.txt
 
-# The ECO region with its new cells and the wiring of the nets routed again,
+# The ECO region with its new cells and the wiring of the nets in the routing
+# folder's route_nets.txt (ECO_PICTURE_LABEL names them in the legend),
 # from the routed trial. runs/eco_region.png is a copy made after the run.
 .PHONY: eco-picture
+ECO_PICTURE_LABEL ?= routed again
 eco-picture:
 	openroad -python -exit $(ECO_ROOT)/eco/region_picture.py -- --odb $(ECO_ROUTED) \
-	    --new-cells $(ECO_REPAIR)/new_cells.txt --nets $(ECO_ROUTE)/route_nets.txt --out $(ECO_ROUTE)/region.png
+	    --new-cells $(ECO_REPAIR)/new_cells.txt --nets $(ECO_ROUTE)/route_nets.txt --out $(ECO_ROUTE)/region.png \
+	    --nets-label "$(ECO_PICTURE_LABEL)"
 
 # ----------------------------------------------------------------------------
 # Final database of release 1.1

@@ -19,6 +19,7 @@ for option in ("odb", "new-cells", "nets", "out"):
 parser.add_argument("--margin", type=float, default=12.0, help="um around the new logic cells")
 parser.add_argument("--scale", type=float, default=8.0, help="pixels per um")
 parser.add_argument("--title", default="Release 1.1 ECO region")
+parser.add_argument("--nets-label", default="routed again")
 arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
 magick = shutil.which("magick") or shutil.which("convert")
@@ -80,7 +81,7 @@ COLOURS = {
     "macro": (31, 59, 115),
     "new cell": (214, 39, 40),
     "scan buffer": (255, 127, 14),
-    "routed again": (31, 119, 180),
+    arguments.nets_label: (31, 119, 180),
 }
 
 # ----------------------------------------------------------------------------
@@ -118,7 +119,7 @@ for name in net_names:
     while paths.getNextPath(path):
         while paths.getNextShape(path_shape):
             shape = path_shape.shape
-            fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), COLOURS["routed again"])
+            fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), COLOURS[arguments.nets_label])
             routed_shapes += 1
 
 # New cells last, over the wiring
@@ -143,4 +144,4 @@ subprocess.run([magick, raw, "-font", "DejaVu-Sans", "-background", "white", "-g
                 "-pointsize", "16", "-fill", "black", "-annotate", f"+20+{height + 12}",
                 f"{arguments.title}: {span}", *legend, arguments.out], check=True)
 print(f"region_picture.py: {counts['new cell']} new cells and {counts['scan buffer']} scan buffers in the region, "
-      f"{routed_shapes} shapes of {len(net_names)} nets routed again, {arguments.out}")
+      f"{routed_shapes} shapes of {len(net_names)} nets ({arguments.nets_label}), {arguments.out}")

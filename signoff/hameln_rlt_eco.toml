@@ -297,7 +297,10 @@ reason = "the corrected-error interrupt adds scan flops on ring_clk leaves and r
 # patch and 35 scan buffers added, the 185 swept gates removed and no 1.0
 # cell moved. Fill and decap cells are not counted. The block is routed
 # again as a whole, because the changed nets could not be routed alone to a
-# clean layout, so the nets routed again are recorded without a bound.
+# clean layout, so nets_rerouted has no bound. The frozen check reports it
+# in every run. A goal that only computes it would add a recorded figure,
+# which the record of 1.0 in runs/signoff.csv does not hold, and recording
+# it there would fail the record check of make signoff for 1.0.
 [[goal]]
 figure = "cells_added"
 max = 691
@@ -309,7 +312,3 @@ max = 185
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
