@@ -95,17 +95,17 @@ P1     With the new cause as bit 4 of IRQ_STATUS, which the  medium    The cause
        forever. All ones written to IRQ_ENABLE give an
        interrupt that it never acknowledges, and a new ID
        breaks a driver that matches it.
-P2     ERR_CORRECTED saturates, so once 0xFFFF has been      medium    The interface specification states the limit (section 8)            A case at saturation in the bench
-       acknowledged the cause never becomes pending again                                                                                  of release 1.1
+P2     ERR_CORRECTED saturates, so once 0xFFFF has been      medium    The interface specification states the limit (section 8)            The run +test=saturation
+       acknowledged the cause never becomes pending again                                                                                  (make eco-bench-saturation)
        until a core reset.
 P3     Seventeen ring flops added to chain 5 ahead of the    high      clk flops move from chain 5's tail to the other chains' tails,      Floorplan check and scan shift
-       lockup latch make it 1,683 against 1,666, and the               three chains of 1,669 and five of 1,668                             simulation on the ECO netlist
-       floorplan check wants a spread of one.
-P4     Copying the changed cones in and sweeping the old     high      Removed and moved cells are listed under except with a reason,      The ECO's sign-off run
-       ones removes 1.0 cells, which frozen placement                  with goals on cells_removed and cells_moved from measured
+       lockup latch make it 1,683 against 1,666, and the               three chains of 1,669 and five of 1,668                             simulation on the ECO netlist,
+       floorplan check wants a spread of one.                                                                                              r23 and r24
+P4     Copying the changed cones in and sweeping the old     high      Removed and moved cells are listed under except with a reason,      The ECO's sign-off runs r23 and
+       ones removes 1.0 cells, which frozen placement                  with goals on cells_removed and cells_moved from measured           r24 (frozen, goals)
        fails, and the cones are a few hundred cells.                   counts
-P5     Routing only the changed nets has not come out        high      A trial of the patch on the 1.0 database decides the method,        The trial's record and the ECO's
-       clean: held routing left corner-spacing markers                 with bounds set from it. After three well-founded attempts the      sign-off run
+P5     Routing only the changed nets has not come out        high      A trial of the patch on the 1.0 database decides the method,        Trial records r22 and r23, the
+       clean: held routing left corner-spacing markers                 with bounds set from it. After three well-founded attempts the      ECO's sign-off run r24
        against held wires in r14 to r16, and the router                two-pass whole-block route is used, nets_rerouted is recorded
        ripped up every net on the routed block in the r17              but not bounded, and the miss is listed
        trial.

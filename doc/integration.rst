@@ -4,32 +4,35 @@ Hameln-RLT Integration Notes
 
 ``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
 eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz) and two modes (func and shift). Its views are built by
-``make handoff`` from the final routed database after ``make signoff`` and
-are listed in ``build/handoff/MANIFEST.json`` with the database, commit and
-run they come from and a checksum each. The views of release 1.0.1 come
-from run r20 on the database of release 1.0 (run r18). Figures in these
-notes come from the sign-off runs on r17, r18 and r20, which gave the same
-figures, unless another run is named.
+100 MHz) and two modes (func and shift). The views of release 1.1 are
+built by ``make handoff`` from the ECO's routed database after
+``make signoff-eco``, and those of releases 1.0 and 1.0.1 by
+``make handoff HANDOFF_RELEASE=1.0`` after ``make signoff``. Each set is
+listed in ``build/handoff/MANIFEST.json`` with the database, commit and run
+it comes from and a checksum each. The views of release 1.0.1 come from run
+r20 on the database of release 1.0 (run r18), and those of release 1.1
+from run r24. Figures in these notes come from the sign-off runs of 1.0
+(r17, r18 and r20, which gave the same figures) unless another run is
+named. Section 9 lists what release 1.1 changes.
 
 1 Views
 =======
 
 The views are listed below.
 
-===========================  ==============================  =================================================
-View                         File                            Content
-===========================  ==============================  =================================================
-Layout                       ``gds/hameln_rlt.gds``          The GDS that sign-off read
-Abstract                     ``lef/hameln_rlt.lef``          Outline, pins, supply pins, obstructions
-Timing models                ``lib/*.lib``                   Late and early, func and shift at SS and FF (section 7)
-Netlist                      ``verilog/hameln_rlt.v``        For simulation and equivalence, no physical cells
-Netlist for LVS              ``verilog/hameln_rlt.lvs.v``    With fill, tap and decap cells and supply pins
-Parasitics                   ``spef/hameln_rlt.CORNER.spef``  Sign-off's extraction, SS, TT and FF
-Constraints                  ``sdc/func.sdc``,               As signed off (section 6)
+===========================  ==================================  =================================================
+View                         File                                Content
+===========================  ==================================  =================================================
+Layout                       ``gds/hameln_rlt.gds``              The GDS that sign-off read
+Abstract                     ``lef/hameln_rlt.lef``              Outline, pins, supply pins, obstructions
+Timing models                ``lib/*.lib``                       Late and early, func and shift at SS and FF (section 7)
+Netlist                      ``verilog/hameln_rlt.v``            For simulation and equivalence, no physical cells
+Netlist for LVS              ``verilog/hameln_rlt.lvs.v``        With fill, tap and decap cells and supply pins
+Parasitics                   ``spef/hameln_rlt.CORNER.spef``     Sign-off's extraction, SS, TT and FF
+Constraints                  ``sdc/func.sdc``,                   As signed off (section 6)
                              ``sdc/shift.sdc``
-Scan chains                  ``scan/hameln_rlt.scan.json``   Ports, length, order and lockup latch of each chain
-===========================  ==============================  =================================================
+Scan chains                  ``scan/hameln_rlt.scan.json``       Ports, length, order and lockup latch of each chain
+===========================  ==================================  =================================================
 
 ``make handoff-check`` compares the abstract with the routed database, the
 netlists' ports with the RTL's, and each timing model's port slacks with
@@ -103,14 +106,17 @@ drop in the chip top's grid comes on top of it.
 ===================
 
 Both clocks enter at the south edge. The insertion delay from each clock
-pin to the mean of its registers is listed below (sign-off, r17).
+pin to the mean of its registers is listed below (sign-off, r17 for 1.0
+and r23 for 1.1).
 
-========  ============  ============  ============
-Clock     SS (ps)       TT (ps)       FF (ps)
-========  ============  ============  ============
-clk       370.1         271.1         216.0
-ring_clk  377.7         278.6         220.2
-========  ============  ============  ============
+========  =========  ============  ============  ============
+Clock     Release    SS (ps)       TT (ps)       FF (ps)
+========  =========  ============  ============  ============
+clk       1.0        370.1         271.1         216.0
+clk       1.1        369.9         271.0         215.9
+ring_clk  1.0        377.7         278.6         220.2
+ring_clk  1.1        378.3         279.0         220.5
+========  =========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
 in phase at the pins, because shift paths and the lockup latch cross
@@ -141,12 +147,14 @@ keep-out.
 ======================
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz in
-shift mode, with ``scan_en`` high. Chains 0 and 1 hold 1,667 flops and the
-others 1,666. The 990 ring_clk flops stand at the head of chain 5 and pass
-to its clk flops through the lockup latch ``scan_lockup_5`` (``DLLx1``),
-clocked by ring_clk. ``scan/hameln_rlt.scan.json`` gives the order of
-every chain. ASAP7's scan flops have only an inverted output, so chains 0
-and 1 invert the pattern and the others do not.
+shift mode, with ``scan_en`` high. In release 1.1 chains 0 to 2 hold 1,669
+flops and the others 1,668 (1.0: chains 0 and 1 hold 1,667 and the others
+1,666). The ring_clk flops (1,007 in 1.1, 990 in 1.0) stand at the head of
+chain 5 and pass to its clk flops through the lockup latch
+``scan_lockup_5`` (``DLLx1``), clocked by ring_clk.
+``scan/hameln_rlt.scan.json`` gives the order of every chain. ASAP7's scan
+flops have only an inverted output, so chains 0 to 2 invert the pattern in
+1.1 and the others do not (1.0: chains 0 and 1).
 
 In func ``scan_en`` must be held low. ``scan_in`` is then not read, and
 each ``scan_out`` is gated to 0 by ``scan_en``.
@@ -268,3 +276,35 @@ The response stage, fed from the ``lookup_rsp_ready`` port, has the least
 setup slack of the reads. The block's worst setup path lies in the fit
 (+20.9 ps). The hold slack of the histogram macro pins at FF (5.7 ps) is
 the closest to the block's worst hold of 5.1 ps.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the corrected-error interrupt, a cause of ``irq`` that is
+pending while the ring's copy of ``ERR_CORRECTED`` differs from the value
+last acknowledged. It has its own register, ``IRQ_CORRECTED`` at 0x07,
+which 1.0 answers BAD_ADDRESS (interface specification, sections 8 and 9).
+No 1.0 register changes, so a 1.0 driver sees the same block, and a driver
+finds the cause by reading 0x07.
+
+The change was made as an ECO on the database of release 1.0. Ports, pins,
+pin order, outline, supply grid and the placement and master of every 1.0
+cell are those of 1.0, as sign-off's frozen check shows against the 1.0
+database. The patch adds 691 cells (656 of the new logic and 17 scan flops
+among them, and 35 buffers on long scan connections) in free sites near
+the ring node on the south edge, and removes 185 gates of the old logic.
+The block was routed again as a whole, so the wiring of 69,344 nets
+differs from 1.0, and the parasitics and timing models of 1.0 do not
+apply to 1.1. The differences a top level sees are listed below (r23).
+
+=============================  =============  =============
+Figure                         1.0            1.1
+=============================  =============  =============
+Setup slack, SS func           +20.9 ps       +9.7 ps
+Hold slack, FF                 +5.1 ps        +5.8 ps
+Power on the workload          66.3 mW        66.3 mW
+Static IR drop                 1.82%          1.82%
+Scan flops                     13,330         13,347
+Chains that invert             0 and 1        0 to 2
+=============================  =============  =============
+

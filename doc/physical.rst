@@ -677,6 +677,42 @@ On r17 the final timing read +20.9 ps setup at SS and +5.1 ps hold at FF
 in func, and sign-off read the same. TT is not timed there, because no
 repair aims at it.
 
+15.2 Functional ECO of release 1.1
+----------------------------------
+
+Release 1.1 is built from the final database of 1.0 by the make targets of
+``eco/``, in the order below. Every 1.0 cell keeps its place and master.
+
+==========================  ========================================================
+Target                      Work
+==========================  ========================================================
+``eco-synth``               The patched RTL synthesized with the 1.0 settings
+``eco-patch``               Fan-in cones of the changed registers copied into the
+                            1.0 database, dead gates swept (656 added, 185 removed)
+``eco-check``               Patched netlist proved equal to the resynthesis
+``eco-place``               New cells in free sites by the ring node, chains
+                            balanced again, new flops on the nearest ring_clk leaves
+``eco-repair``              Buffers on the long scan connections of the balance
+``eco-reroute``             Changed nets routed globally, the whole block routed
+                            again by ``eco_reroute.tcl``
+``eco-final``               Fill, final report and GDS as variant eco11
+==========================  ========================================================
+
+The changed nets alone could not be routed to a clean layout. Among held
+special wiring the router does not see corner spacing against held wires,
+and its checker does not either (section 15), so a session that ended with
+zero router markers left 458 corner-spacing markers at sign-off (r23,
+attempt 3). The stock router among the regular 1.0 wiring stops once it
+rips up a 1.0 net whose pins it has no access points for (DRT-1231, r22).
+The ECO is therefore routed as 1.0's ECO stage routes its first pass. The
+global router routes only nets without wiring, so the wiring and guides
+of the 1,204 changed nets are dropped before it runs, and every other net
+keeps its 1.0 guides. The detailed router then clears every signal wire
+and routes the block on twelve threads. In r23 it reached zero violations
+after six iterations (54 minutes, 42.0 GB), and sign-off read +9.7 ps
+setup at SS and +5.8 ps hold at FF against +20.9 and +5.1 ps for 1.0.
+No repair follows the route, since a repair would change 1.0 cells.
+
 16 Hottest logic
 ================
 

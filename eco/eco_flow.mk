@@ -485,5 +485,5 @@ eco-own-targets: eco-src
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO11_RESULTS)/6_final.v \
 	    SCAN_BUILD=$(ECO_BUILD)/scan_sim || status=1; \
 	$(MAKE) --no-print-directory own-checks ODB=$(ECO11_RESULTS)/6_final.odb \
-	    SIGNOFF_OUT=$(ECO_ROOT)/$(ECO_SIGNOFF) || status=1; \
+	    OWN_RESULTS=$(RELEASE_RESULTS)/base SIGNOFF_OUT=$(ECO_ROOT)/$(ECO_SIGNOFF) || status=1; \
 	exit $$status

@@ -35,9 +35,10 @@ r16    Clean run, margins, hot region      GDS             -0.7        -0.001   
 r17    Two-pass ECO on r16                 GDS             +20.9       0         +5.1      --        0           --
 r18    Release run, clean checkout         GDS             +20.9       0         +5.1      0         0           --
 r19    DRC and mutant draws on r18         Review draws    --          --        --        --        0           --
-r20    Release 1.0.1 on r18's database    Hand-off        +20.9       0         +5.1      --        0           --
-r21    Rebuild of 1.0 on a new host       GDS             +20.9       0         +5.1      0         0           --
-r22    Release 1.1 routing trials on r21  ECO routing     --          --        --        --        10 markers  --
+r20    Release 1.0.1 on r18's database     Hand-off        +20.9       0         +5.1      --        0           --
+r21    Rebuild of 1.0 on a new host        GDS             +20.9       0         +5.1      0         0           --
+r22    Release 1.1 routing trials on r21   ECO routing     --          --        --        --        10 markers  --
+r23    Release 1.1 whole-block route       GDS             +9.7        0         +5.8      0         0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -151,6 +152,13 @@ Records:
 - ``r20_release_101.rst``: release 1.0.1, the sign-off run under
   ``--release``, the own target checks and the hand-off with late and
   early timing models, on r18's database from a clean checkout.
+- ``r21_rebuild.rst``: ``make signoff`` from a clean clone on a new host,
+  which rebuilt the final database of 1.0 byte for byte.
+- ``r22_eco_routing.rst``: release 1.1 up to routing on r21's database, and
+  three attempts at routing the changed nets alone.
+- ``r23_eco_reroute.rst``: sign-off of the held attempt, a fourth held
+  attempt, the whole-block route of the ECO and the whole sign-off run on
+  it. ``eco_region.png`` is its ECO region.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 

@@ -94,9 +94,10 @@ spacings and one short, at four places: (67.4, 35.2), (189.4, 67.9),
 (193.2, 70.9) and (194.8, 69.2) um. Each names a pair of nets, one
 routed again and one held. The routed wiring was read back into the
 repaired database (``build/eco/route_release/routed.odb``) with every
-held net's wiring as its input. ``runs/eco_region.png`` shows the region
-by the ring node with the new cells and the wiring of the nets routed
-again, drawn by ``make eco-picture`` from this database.
+held net's wiring as its input. A picture of the region by the ring node
+with the new cells and the wiring of the nets routed again was drawn by
+``make eco-picture`` from this database. ``runs/eco_region.png`` now holds
+r23's picture of the whole-block route.
 
 Neither the corner spacing against held wiring, which the router does not
 check, nor the rest of sign-off has been run on this database, since the
