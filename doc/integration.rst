@@ -246,7 +246,10 @@ SEC-DED correction fixes a single error and flags a double one, and the
 count is copied for the four lanes. The worst slacks of each stage from
 the sign-off timing of r18 (func, one corner per session, the same as
 r17's) are listed below in ps. The record ``runs/read_path_slack.rst``
-gives each path's start and end points.
+gives each path's start and end points. On release 1.1 (r23,
+``runs/read_path_slack_11.rst``) every stage reads within 8.0 ps of
+these figures, the largest change being the offset banks' pins at SS
+(302.8 ps setup).
 
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold

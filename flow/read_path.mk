@@ -24,14 +24,16 @@ read_path_libs = $(wildcard $(READ_PATH_NLDM)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib
                             $(READ_PATH_NLDM)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*) \
                  $(READ_PATH_NLDM)/fakeram_256x128.lib $(READ_PATH_NLDM)/fakeram_256x64.lib
 
-# $(1) corner, $(2) report, $(3) stage file that amends the script's own
+# $(1) corner, $(2) report, $(3) stage file that amends the script's own.
+# READ_PATH_RECORD selects the script's record mode, so a session runs
+# without it even where make exports it from the command line.
 read_path_session = \
     waited=0; \
     while [ $$(awk '/^MemAvailable/ {print int($$2 / 1024)}' /proc/meminfo) -lt $(READ_PATH_FREE_MB) ]; do \
         [ $$waited -lt 60 ] || { echo "read-path-slack: under $(READ_PATH_FREE_MB) MB free for an hour"; exit 1; }; \
         sleep 60; waited=$$((waited + 1)); \
     done; \
-    READ_PATH_CORNER=$(1) READ_PATH_ODB=$(READ_PATH_ODB) READ_PATH_SPEF=$(READ_PATH_SIGNOFF)/parasitics/$(1).spef \
+    env -u READ_PATH_RECORD READ_PATH_CORNER=$(1) READ_PATH_ODB=$(READ_PATH_ODB) READ_PATH_SPEF=$(READ_PATH_SIGNOFF)/parasitics/$(1).spef \
     READ_PATH_LIBS="$(call read_path_libs,$(1))" READ_PATH_SDC=$(READ_PATH_SDC) READ_PATH_REPORT=$(2) \
     READ_PATH_STAGES=$(3) openroad -no_init -no_splash -threads $(READ_PATH_THREADS) -exit $(READ_PATH_SCRIPT) \
     > $(basename $(2)).log 2>&1

@@ -161,6 +161,10 @@ Records:
   it. ``eco_region.png`` is its ECO region.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
+- ``read_path_slack_11.rst``: the same stage slacks on r23 (release 1.1),
+  written by ``make read-path-slack`` with ``READ_PATH_ODB``,
+  ``READ_PATH_SIGNOFF``, ``READ_PATH_RUN`` and ``READ_PATH_RECORD`` naming
+  the ECO's database, sign-off folder, run and record.
 
 A clean clone of commit 404c7bb ran the whole CI command in 22 minutes and
 repeated r03 exactly (placed WNS +22.8 ps, TNS 0, 23,651 um2 synthesized).

@@ -35,21 +35,29 @@ markers::
     [INFO FLW-0986] eco: 0 of 2331 nets unrouted, 0 router violations
     [INFO FLW-0952] route_assemble: 2331 nets routed again, 131146 held nets as input, 0 held nets differ
 
-It was not finished or signed off, because its nets meet held wiring as
-in attempt 3, where the router's count of zero near every marker came with
-hundreds of corner-spacing markers at sign-off.
+``make eco-release-markers-bad`` shows the marker reader stopping on a
+report line it cannot read. The session was not finished or signed off,
+because its nets meet held wiring as in attempt 3, whose 10 router
+markers came with 458 corner-spacing markers at sign-off.
 
 Whole-block route
 =================
 
 ``make eco-reroute`` drops the wiring and global routes of the 1,204
 changed nets of the repaired database and routes them globally with every
-other 1.0 guide kept (``eco/reroute_prepare.tcl``). The global router
-routes only nets without wiring, so an incremental route of the patch, as
-in 1.0's ECO stage, gave guides to the 691 new nets and none to the 513
-changed nets that kept their 1.0 wiring, and the script now fails on any
-net without a global route. ``flow/scripts/eco_reroute.tcl`` of 1.0 then
-clears every signal wire and routes the block on twelve threads::
+other 1.0 guide kept (``eco/reroute_prepare.tcl``). Two earlier versions
+of the script did not give every changed net a new guide. An incremental
+route, as in 1.0's ECO stage, left the 691 new nets without guides,
+because the patch is in the database before the router starts. A global
+route of the block routes only nets without wiring, so it routed the new
+nets and kept the old guides of the 513 changed nets that still had their
+1.0 wiring. The script fails on any net without a global route, and it
+stopped the second version::
+
+    [ERROR FLW-0933] reroute_prepare: 513 nets have no global route
+
+``flow/scripts/eco_reroute.tcl`` of 1.0 then clears every signal wire and
+routes the block on twelve threads::
 
     [INFO GRT-0014] Routed nets: 1204
     [INFO FLW-0969] eco: wiring of 132056 nets cleared
@@ -59,8 +67,8 @@ clears every signal wire and routes the block on twelve threads::
 
 The global router counts only the demand of the nets it routes, 0.65% of
 the resources with no overflow, so the new guides do not see the 1.0
-wiring's congestion. The detailed router needed six iterations, as in
-r17 and r21.
+wiring's congestion. The detailed router still reached zero violations
+after six iterations.
 
 Sign-off
 ========
