@@ -107,15 +107,15 @@ drop in the chip top's grid comes on top of it.
 
 Both clocks enter at the south edge. The insertion delay from each clock
 pin to the mean of its registers is listed below (sign-off, r17 for 1.0
-and r23 for 1.1).
+and r24 for 1.1).
 
 ========  =========  ============  ============  ============
 Clock     Release    SS (ps)       TT (ps)       FF (ps)
 ========  =========  ============  ============  ============
 clk       1.0        370.1         271.1         216.0
-clk       1.1        369.9         271.0         215.9
+clk       1.1        369.8         270.9         215.7
 ring_clk  1.0        377.7         278.6         220.2
-ring_clk  1.1        378.3         279.0         220.5
+ring_clk  1.1        378.5         279.2         220.6
 ========  =========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
@@ -291,20 +291,21 @@ No 1.0 register changes, so a 1.0 driver sees the same block, and a driver
 finds the cause by reading 0x07.
 
 The change was made as an ECO on the database of release 1.0. Ports, pins,
-pin order, outline, supply grid and the placement and master of every 1.0
-cell are those of 1.0, as sign-off's frozen check shows against the 1.0
+pin order, outline and the placement and master of every 1.0 cell are
+those of 1.0, and the clock tree differs only by the 17 new flops on
+ring_clk leaves, as sign-off's frozen check shows against the 1.0
 database. The patch adds 691 cells (656 of the new logic and 17 scan flops
 among them, and 35 buffers on long scan connections) in free sites near
 the ring node on the south edge, and removes 185 gates of the old logic.
-The block was routed again as a whole, so the wiring of 69,344 nets
+The block was routed again as a whole, so the wiring of 70,044 nets
 differs from 1.0, and the parasitics and timing models of 1.0 do not
-apply to 1.1. The differences a top level sees are listed below (r23).
+apply to 1.1. The differences a top level sees are listed below (r24).
 
 =============================  =============  =============
 Figure                         1.0            1.1
 =============================  =============  =============
-Setup slack, SS func           +20.9 ps       +9.7 ps
-Hold slack, FF                 +5.1 ps        +5.8 ps
+Setup slack, SS func           +20.9 ps       +20.5 ps
+Hold slack, FF                 +5.1 ps        +5.5 ps
 Power on the workload          66.3 mW        66.3 mW
 Static IR drop                 1.82%          1.82%
 Scan flops                     13,330         13,347

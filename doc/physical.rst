@@ -710,7 +710,10 @@ of the 1,204 changed nets are dropped before it runs, and every other net
 keeps its 1.0 guides. The detailed router then clears every signal wire
 and routes the block on twelve threads. In r23 it reached zero violations
 after six iterations (54 minutes, 42.0 GB), and sign-off read +9.7 ps
-setup at SS and +5.8 ps hold at FF against +20.9 and +5.1 ps for 1.0.
+setup at SS and +5.8 ps hold at FF against +20.9 and +5.1 ps for 1.0. In
+the release run r24, from a clean checkout, it took nine iterations, and
+sign-off read +20.5 ps and +5.5 ps. The two builds differ because the
+sweep of the patch does not remove gates in a fixed order (README).
 No repair follows the route, since a repair would change 1.0 cells.
 
 16 Hottest logic

@@ -39,6 +39,7 @@ r20    Release 1.0.1 on r18's database     Hand-off        +20.9       0        
 r21    Rebuild of 1.0 on a new host        GDS             +20.9       0         +5.1      0         0           --
 r22    Release 1.1 routing trials on r21   ECO routing     --          --        --        --        10 markers  --
 r23    Release 1.1 whole-block route       GDS             +9.7        0         +5.8      0         0           --
+r24    Release 1.1, clean checkout         Hand-off        +20.5       0         +5.5      0         0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -159,6 +160,9 @@ Records:
 - ``r23_eco_reroute.rst``: sign-off of the held attempt, a fourth held
   attempt, the whole-block route of the ECO and the whole sign-off run on
   it. ``eco_region.png`` is its ECO region.
+- ``r24_release_11.rst``: the release run of 1.1, ``make eco-build`` from a
+  clean checkout on r21's database, the sign-off run under ``--release``,
+  the own target checks and the hand-off.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 - ``read_path_slack_11.rst``: the same stage slacks on r23 (release 1.1),
