@@ -13,7 +13,7 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.1**, tag `v1.1`, the corrected-error interrupt as a
+Release: **1.1**, tag `v1.1` (commit 956497d), the corrected-error interrupt as a
 functional ECO on the layout of release 1.0. Run r24, on a clean checkout
 with r21's database of release 1.0 named by `RELEASE_ROOT`, built the ECO
 with `make eco-build` at commit aa16dbf and ran the ECO's whole sign-off
