@@ -90,7 +90,8 @@ own-targets:
 # The function checks and the flow run side by side, each in order. Their
 # build folders are disjoint.
 TEST_FUNCTION := model cases-check lint unit reset-sim reset-sim-bad signoff-function \
-                 eco-check-patches eco-check-patches-bad eco-model eco-bench eco-bench-saturation
+                 eco-check-patches eco-check-patches-bad eco-base-bad eco-repeat-bad eco-model eco-bench \
+                 eco-bench-saturation
 TEST_FLOW     := flow-place check-floorplan check-floorplan-bad signoff-early
 
 .PHONY: test-function test-flow

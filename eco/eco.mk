@@ -1,15 +1,24 @@
 # ============================================================================
-# eco.mk : release 1.1 sources patched onto a copy of 1.0
+# eco.mk : release sources patched onto a copy of 1.0
 # ============================================================================
 
 ECO_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ECO_SRC      := build/eco/src
-ECO_BENCH    := build/eco/bench
-ECO_CHECK    := build/eco/check
-ECO_BAD      := build/eco/check_bad
+
+# Each ECO release has a folder in eco/ with its patches and settings, and
+# applies the patch lists of the releases below it first. ECO_REL picks it.
+ECO_REL      ?= 1.1
+ifeq ($(wildcard $(ECO_ROOT)/eco/$(ECO_REL)/release.mk),)
+$(error ECO_REL=$(ECO_REL) has no eco/$(ECO_REL)/release.mk)
+endif
+include $(ECO_ROOT)/eco/$(ECO_REL)/release.mk
+
+ECO_DIR      := build/eco/$(ECO_REL)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_BENCH    := $(ECO_DIR)/bench
+ECO_CHECK    := $(ECO_DIR)/check
+ECO_BAD      := $(ECO_DIR)/check_bad
 ECO_COPY     := rtl model tb design.json
-ECO_PATCHES   = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
-ECO_REQUIRED := rtl model run
+ECO_PATCHES   = $(foreach list,$(REL_PATCH_LISTS),$(sort $(wildcard $(ECO_ROOT)/eco/$(list)/*.patch)))
 PYTHON       ?= python3
 
 # $(1) folder, $(2) patch files. Each patch is first tried with --dry-run and
@@ -32,7 +41,7 @@ eco_copy = cd $(ECO_ROOT) && rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_COPY) $
     && ($(call eco_apply,$(ECO_ROOT)/$(1),$(2))) \
     && $(PYTHON) -c "$$ECO_DESIGN_PY" $(1)/design.json $(1)
 
-eco_require = for name in $(ECO_REQUIRED); do \
+eco_require = for name in $(REL_REQUIRED); do \
     test -f $(ECO_ROOT)/eco/$$name.patch || { echo "eco: eco/$$name.patch missing"; exit 1; }; \
 done
 
@@ -72,7 +81,7 @@ eco-src:
 	@$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-model: eco-src
-	cd $(ECO_ROOT) && RLT_CASES=tests/cases $(PYTHON) -m unittest $(ECO_SRC)/model/test_model.py
+	cd $(ECO_ROOT) && RLT_CASES=tests/cases $(PYTHON) -m unittest discover -s $(ECO_SRC)/model -p test_model.py
 
 eco-bench: eco-src
 	cd $(ECO_ROOT) && BENCH_ROOT=$(ECO_ROOT) BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_BENCH) \
@@ -85,7 +94,7 @@ eco-bench: eco-src
 # The run takes about a minute, so it stays out of the list in design.json.
 # It takes the build of eco-bench, which Verilator leaves in place while the
 # sources are unchanged. The two targets must not run at the same time.
-ECO_SATURATION     := build/eco/saturation
+ECO_SATURATION     := $(ECO_DIR)/saturation
 ECO_SATURATION_RUN := BENCH_ROOT=$(ECO_ROOT) BENCH_RUNS=+test=saturation BENCH_TIMEOUT=900
 
 eco-bench-saturation: eco-src
@@ -95,7 +104,7 @@ eco-bench-saturation: eco-src
 # The case lets every core counter wrap. The run must then fail first on
 # ERR_CORRECTED, which reads 1 where it must hold 0xFFFF. The copy needs a
 # build of its own.
-ECO_SATURATION_BAD  := build/eco/saturation_bad
+ECO_SATURATION_BAD  := $(ECO_DIR)/saturation_bad
 ECO_SATURATION_CASE := tests/cases/eco_saturation_bad/counter_wrap.patch
 ECO_SATURATION_FAIL := saturation: counter 6 is 1 (status 0), expected 65535
 
@@ -130,8 +139,8 @@ eco-check-patches:
 eco-check-patches-bad:
 	rm -rf $(ECO_ROOT)/$(ECO_BAD) && mkdir -p $(ECO_ROOT)/$(ECO_BAD)/src
 	set -o pipefail; git -C $(ECO_ROOT) archive HEAD $(ECO_COPY) | tar -x -C $(ECO_ROOT)/$(ECO_BAD)/src
-	sed -f $(ECO_ROOT)/tests/cases/eco_patch_bad/bad.sed $(ECO_ROOT)/eco/rtl.patch > $(ECO_ROOT)/$(ECO_BAD)/rtl.patch
-	@if cmp -s $(ECO_ROOT)/eco/rtl.patch $(ECO_ROOT)/$(ECO_BAD)/rtl.patch; then \
+	sed -f $(ECO_ROOT)/tests/cases/eco_patch_bad/bad.sed $(ECO_ROOT)/eco/1.1/rtl.patch > $(ECO_ROOT)/$(ECO_BAD)/rtl.patch
+	@if cmp -s $(ECO_ROOT)/eco/1.1/rtl.patch $(ECO_ROOT)/$(ECO_BAD)/rtl.patch; then \
 	    echo "eco-check-patches-bad: bad.sed left rtl.patch unchanged"; exit 1; \
 	fi
 	@if ($(call eco_apply,$(ECO_ROOT)/$(ECO_BAD)/src,$(ECO_ROOT)/$(ECO_BAD)/rtl.patch)) \

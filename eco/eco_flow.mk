@@ -1,31 +1,70 @@
 # ============================================================================
-# eco_flow.mk : functional ECO of release 1.1 on the 1.0 layout
+# eco_flow.mk : functional ECO of a release on the layout below it
 # ============================================================================
 
 ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ECO_BUILD   := $(ECO_ROOT)/build/eco
+ECO_BUILD   := $(ECO_ROOT)/$(ECO_DIR)
 ECO_RTL     := $(ECO_BUILD)/synth_src
-ECO_PATCH   := $(ECO_ROOT)/eco/rtl.patch
+ECO_PATCH   := $(addprefix $(ECO_ROOT)/eco/,$(REL_RTL_PATCHES))
+ECO_RESULTS_ROOT := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt
 
-# The 1.0 database that make signoff builds, read and never written.
-# RELEASE_ROOT may name the build folder of another checkout's release run.
+# The base database that the release's settings name, read and never
+# written. RELEASE_ROOT may name the build folder of another checkout.
 RELEASE_ROOT    ?= $(ECO_ROOT)/build
 RELEASE_RESULTS ?= $(RELEASE_ROOT)/flow/results/asap7/hameln_rlt
-RELEASE_ODB     ?= $(RELEASE_RESULTS)/eco/6_final.odb
-RELEASE_NETLIST ?= $(RELEASE_RESULTS)/base/1_2_yosys.v
+RELEASE_ODB     ?= $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.odb
+RELEASE_NETLIST ?= $(RELEASE_RESULTS)/$(REL_BASE_NETLIST)
 
-SYNTH11_NETLIST := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt/synth11/1_2_yosys.v
+SYNTH11_NETLIST := $(ECO_RESULTS_ROOT)/$(REL_SYNTH_VARIANT)/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
-# Synthesis of 1.1
+# Base database
 # ----------------------------------------------------------------------------
 
-# The base settings on a patched copy of rtl/, as variant synth11. Yosys
+# The base is built when absent and must have the checksum of its release
+# run. A base from another checkout is linked into build/, where the frozen
+# check of the sign-off configuration reads it.
+ECO_BASE_LINK := $(ECO_RESULTS_ROOT)/$(REL_BASE_VARIANT)
+
+.PHONY: eco-base
+eco-base:
+	test -s $(RELEASE_ODB) || $(MAKE) --no-print-directory $(REL_BASE_MAKE)
+	@sum=$$(sha256sum < $(RELEASE_ODB) | cut -d ' ' -f 1); \
+	if [ "$$sum" != "$(REL_BASE_SHA256)" ]; then \
+	    echo "eco-base: $(RELEASE_ODB) has sha256 $$sum, release $(REL_NAME) needs $(REL_BASE_SHA256)"; exit 1; \
+	fi
+	@if [ "$(abspath $(RELEASE_RESULTS))" != "$(ECO_RESULTS_ROOT)" ]; then \
+	    mkdir -p $(ECO_RESULTS_ROOT); \
+	    if [ ! -e $(ECO_BASE_LINK) ]; then ln -s $(abspath $(RELEASE_RESULTS))/$(REL_BASE_VARIANT) $(ECO_BASE_LINK); fi; \
+	    cmp -s $(RELEASE_ODB) $(ECO_BASE_LINK)/6_final.odb \
+	        || { echo "eco-base: $(ECO_BASE_LINK) holds another database than $(RELEASE_ODB)"; exit 1; }; \
+	fi
+	@echo "eco-base: $(RELEASE_ODB) has the sha256 of release $(REL_NAME)'s base"
+
+# A base with another checksum must stop the build before anything is linked.
+ECO_BASE_BAD := $(ECO_ROOT)/tests/cases/eco_base_bad/6_final.odb.txt
+
+.PHONY: eco-base-bad
+eco-base-bad:
+	@mkdir -p $(ECO_BUILD)
+	@if $(MAKE) --no-print-directory eco-base RELEASE_ODB=$(ECO_BASE_BAD) > $(ECO_BUILD)/base_bad.log 2>&1; then \
+	    cat $(ECO_BUILD)/base_bad.log; echo "eco-base-bad: a base with another checksum was taken"; exit 1; \
+	fi
+	@cat $(ECO_BUILD)/base_bad.log
+	@grep -q '^eco-base: .* has sha256 [0-9a-f]*, release $(REL_NAME) needs $(REL_BASE_SHA256)$$' $(ECO_BUILD)/base_bad.log \
+	    || { echo "eco-base-bad: failed for another reason"; exit 1; }
+	@echo "eco-base-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Synthesis of the release
+# ----------------------------------------------------------------------------
+
+# The base settings on a patched copy of rtl/, as the release's variant. Yosys
 # runs on one thread, and NUM_CORES=2 holds the database step after it to
 # two threads, which leaves the netlist as it is.
 ECO_SYNTH_FILES := $(addprefix $(ECO_RTL)/,$(notdir $(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(ECO_ROOT)/design.json'))['files']))")))
-ECO_SYNTH_MAKE  := $(subst NUM_CORES=6,NUM_CORES=2,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=synth11,$(FLOW_MAKE))) \
+ECO_SYNTH_MAKE  := $(subst NUM_CORES=6,NUM_CORES=2,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REL_SYNTH_VARIANT),$(FLOW_MAKE))) \
                    VERILOG_FILES='$(ECO_SYNTH_FILES)'
 
 .PHONY: eco-synth
@@ -39,7 +78,7 @@ $(ECO_RTL)/patched: $(wildcard $(ECO_ROOT)/rtl/*.sv) $(ECO_PATCH)
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
 	cp -p $(ECO_ROOT)/rtl/*.sv $(ECO_RTL)/
-	patch --no-backup-if-mismatch -d $(ECO_RTL) -p2 < $(ECO_PATCH)
+	for file in $(ECO_PATCH); do patch --no-backup-if-mismatch -d $(ECO_RTL) -p2 < $$file || exit 1; done
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -305,7 +344,7 @@ ECO_ROUTE_MINUTES ?= 90
 ECO_ROUTE_ITER    ?= 16
 ECO_ROUTE_THREADS ?= 4
 ECO_ROUTE_GB      ?= 30
-ECO11_MAKE        := $(subst NUM_CORES=6,NUM_CORES=$(ECO_ROUTE_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco11,$(FLOW_MAKE)))
+ECO11_MAKE        := $(subst NUM_CORES=6,NUM_CORES=$(ECO_ROUTE_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REL_VARIANT),$(FLOW_MAKE)))
 ECO_WATCH         := $(ECO_ROOT)/eco/watch.sh
 
 ECO_ROUTE_PREPARE  = $(ECO_WATCH) 24 12 20 $(ECO_ROUTE)/watch.txt env ECO_ODB=$(ECO_REPAIRED) \
@@ -411,7 +450,7 @@ eco-reroute: $(ECO_REPAIRED)
 	mkdir -p $(ECO_REROUTE) $(ECO11_RESULTS)
 	rm -f $(ECO_REROUTE)/routed.odb $(ECO_REROUTE)/watch.txt $(ECO11_RESULTS)/5_4_eco_repaired.odb $(ECO11_RESULTS)/5_route.odb
 	cp $(ECO_REPAIRED) $(ECO11_RESULTS)/5_4_eco11_in.odb
-	cp $(RELEASE_RESULTS)/eco/6_final.sdc $(ECO11_RESULTS)/5_route_in.sdc
+	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO11_RESULTS)/5_route_in.sdc
 	$(ECO_WATCH) 24 12 30 $(ECO_REROUTE)/watch.txt env ECO_CHANGED_NETS=$(ECO_REPAIR)/changed_nets.txt \
 	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/reroute_prepare.tcl RUN_LOG_NAME_STEM=eco11_reroute_prepare \
 	    > $(ECO_REROUTE)/prepare.log 2>&1
@@ -434,12 +473,12 @@ eco-picture:
 	    --nets-label "$(ECO_PICTURE_LABEL)"
 
 # ----------------------------------------------------------------------------
-# Final database of release 1.1
+# Final database of the release
 # ----------------------------------------------------------------------------
 
-# The routed patch goes through the flow's finish and GDS merge as variant
-# eco11, with the constraints of 1.0's final database.
-ECO11_RESULTS := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt/eco11
+# The routed patch goes through the flow's finish and GDS merge as the
+# release's variant, with the constraints of the base's final database.
+ECO11_RESULTS := $(ECO_RESULTS_ROOT)/$(REL_VARIANT)
 
 .PHONY: eco-final
 eco-final:
@@ -447,22 +486,22 @@ eco-final:
 	mkdir -p $(ECO11_RESULTS)
 	rm -f $(ECO11_RESULTS)/6_*
 	cp $(ECO_ROUTED) $(ECO11_RESULTS)/5_route.odb
-	cp $(RELEASE_RESULTS)/eco/6_final.sdc $(ECO11_RESULTS)/5_route.sdc
+	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO11_RESULTS)/5_route.sdc
 	$(ECO11_MAKE) do-finish
 	$(ECO11_MAKE) do-gds
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 1.1
+# Sign-off of the release
 # ----------------------------------------------------------------------------
 
-# The 1.0 database is built first when absent. Routing is the whole-block
-# route of 1.0's ECO stage, because no attempt at routing the changed nets
+# The base database is built first when absent. Routing is the whole-block
+# route of 1.0's ECO stage, because no attempt at routing 1.1's changed nets
 # alone among held wiring came out clean at sign-off.
-ECO_SIGNOFF := build/signoff/hameln_rlt_eco
+ECO_SIGNOFF := $(REL_SIGNOFF)
 
 .PHONY: signoff-eco eco-build eco-own-targets
 eco-build:
-	test -s $(RELEASE_ODB) || $(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory eco-base
 	$(MAKE) --no-print-directory eco-src eco-synth
 	$(MAKE) --no-print-directory eco-patch eco-check eco-place eco-repair
 	$(MAKE) --no-print-directory eco-reroute
@@ -470,20 +509,62 @@ eco-build:
 
 signoff-eco: eco-build
 	cd $(ECO_ROOT) && status=0; \
-	signoff run signoff/hameln_rlt_eco.toml -j 8 --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(REL_TOML) -j 8 --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-targets || status=1; \
 	exit $$status
 
-# The own target checks of make signoff on the 1.1 database, with the reset
+# The own target checks of make signoff on the release's database, with the reset
 # simulation on the patched RTL.
 eco-own-targets: eco-src
 	cd $(ECO_ROOT) && status=0; \
 	bash tests/unit/store/run.sh || status=1; \
 	replace=$$(for file in $(ECO_SRC)/rtl/*.sv; do \
 	    cmp -s $$file rtl/$${file##*/} || echo "--replace rtl/$${file##*/}=$$file"; done); \
-	bash tests/reset/run.sh --out build/eco/reset_sim $$replace || status=1; \
+	bash tests/reset/run.sh --out $(ECO_DIR)/reset_sim $$replace || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO11_RESULTS)/6_final.v \
 	    SCAN_BUILD=$(ECO_BUILD)/scan_sim || status=1; \
 	$(MAKE) --no-print-directory own-checks ODB=$(ECO11_RESULTS)/6_final.odb \
 	    OWN_RESULTS=$(RELEASE_RESULTS)/base SIGNOFF_OUT=$(ECO_ROOT)/$(ECO_SIGNOFF) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Two builds compared
+# ----------------------------------------------------------------------------
+
+# Every step's database, the final DEF and the GDS with its header dates
+# masked, of this checkout against the one that REPEAT_OTHER names. The
+# table goes to the release's build folder for the run record.
+REPEAT_OTHER    ?=
+REPEAT_VARIANT  := build/flow/results/asap7/hameln_rlt/$(REL_VARIANT)
+REPEAT_FILES    := synthesis=build/flow/results/asap7/hameln_rlt/$(REL_SYNTH_VARIANT)/1_2_yosys.v \
+                   changed=$(ECO_DIR)/changed.txt patched=$(ECO_DIR)/patched.odb \
+                   placed=$(ECO_DIR)/placed.odb repaired=$(ECO_DIR)/repaired.odb \
+                   routed=$(ECO_DIR)/reroute/routed.odb final=$(REPEAT_VARIANT)/6_final.odb \
+                   final_def=$(REPEAT_VARIANT)/6_final.def
+REPEAT_GDS      := gds=$(REPEAT_VARIANT)/6_final.gds
+REPEAT_COMPARE   = python3 $(ECO_ROOT)/eco/repeat_compare.py --left $(1) --right $(2) \
+                   $(addprefix --file ,$(3)) $(addprefix --gds ,$(4)) --out $(5)
+
+.PHONY: eco-repeat eco-repeat-bad
+eco-repeat:
+	@test -n "$(REPEAT_OTHER)" || { echo "eco-repeat: REPEAT_OTHER must name the other checkout"; exit 1; }
+	$(call REPEAT_COMPARE,$(ECO_ROOT),$(REPEAT_OTHER),$(REPEAT_FILES),$(REPEAT_GDS),$(ECO_BUILD)/repeat.rst)
+
+# The case's date.gds pair differs in its header dates alone and must be
+# equal. shape.gds differs in one coordinate and gone.odb is missing on the
+# right, so the comparison must end with status 2 and those two results.
+ECO_REPEAT_BAD := $(ECO_BUILD)/repeat_bad
+
+eco-repeat-bad:
+	rm -rf $(ECO_REPEAT_BAD)
+	python3 $(ECO_ROOT)/tests/cases/eco_repeat_bad/make_case.py $(ECO_REPEAT_BAD)
+	status=0; $(call REPEAT_COMPARE,$(ECO_REPEAT_BAD)/left,$(ECO_REPEAT_BAD)/right,same=same.odb gone=gone.odb,date=date.gds shape=shape.gds,$(ECO_REPEAT_BAD)/repeat.rst) \
+	    > $(ECO_REPEAT_BAD)/compare.log 2>&1 || status=$$?; \
+	cat $(ECO_REPEAT_BAD)/compare.log; \
+	if [ $$status -ne 2 ] || ! grep -q '^equal  *date ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^differs  *shape ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^unread  *gone ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^equal  *same ' $(ECO_REPEAT_BAD)/compare.log; then \
+	    echo "eco-repeat-bad: the comparison did not give the case's results (status $$status)"; exit 1; \
+	fi
+	@echo "eco-repeat-bad: failed as it must"

@@ -11,25 +11,29 @@ HANDOFF_CASES   := $(HANDOFF_ROOT)/tests/cases
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/handoff
 
 # Inputs are named relative to the repository, as the manifest gives them.
-# HANDOFF_RELEASE picks the database: 1.1 is the ECO of make signoff-eco,
-# 1.0 the database of make signoff.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
+# HANDOFF_RELEASE picks the database: 1.1.1 is the ECO of make signoff-eco,
+# 1.0 the database of make signoff. The kit has one set of RC values, so
+# sign-off's three corner files hold one extraction. 1.1.1 delivers it as
+# one file, and 1.0.1's views keep the three files as released.
+HANDOFF_RELEASE ?= 1.1.1
+HANDOFF_CORNERS := SS TT FF
+ifeq ($(HANDOFF_RELEASE),1.1.1)
 HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco11
 HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco
-HANDOFF_DESIGN  := build/eco/src/design.json
+HANDOFF_DESIGN  := build/eco/1.1/src/design.json
 HANDOFF_MAKE    := make signoff-eco
+HANDOFF_SPEF_VIEWS := hameln_rlt.spef=SS
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco
 HANDOFF_SIGNOFF := build/signoff/hameln_rlt
 HANDOFF_DESIGN  := design.json
 HANDOFF_MAKE    := make signoff
+HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),hameln_rlt.$(corner).spef=$(corner))
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+$(error HANDOFF_RELEASE must be 1.0 or 1.1.1)
 endif
 HANDOFF_ODB     := $(HANDOFF_ECO)/6_final.odb
 HANDOFF_GDS     := $(HANDOFF_ECO)/6_final.gds
-HANDOFF_CORNERS := SS TT FF
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef)
 HANDOFF_INPUTS  := $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_ECO)/6_final.v $(HANDOFF_SPEF)
 HANDOFF_MODES   := func shift
@@ -94,11 +98,19 @@ handoff-spef: handoff-inputs
 	@cd $(HANDOFF_ROOT) && for spef in $(HANDOFF_SPEF); do \
 	    [ ! $$spef -ot $(HANDOFF_ODB) ] || { echo "handoff: $$spef is older than $(HANDOFF_ODB), run make signoff"; exit 1; }; \
 	done
+	@cd $(HANDOFF_ROOT) && $(call HANDOFF_SPEF_SAME,$(HANDOFF_SIGNOFF)/parasitics)
 	rm -rf $(HANDOFF_OUT)/spef
 	mkdir -p $(HANDOFF_OUT)/spef
-	cd $(HANDOFF_ROOT) && for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/spef/hameln_rlt.$$corner.spef || exit 1; \
+	cd $(HANDOFF_ROOT) && for view in $(HANDOFF_SPEF_VIEWS); do \
+	    cp $(HANDOFF_SIGNOFF)/parasitics/$${view#*=}.spef $(HANDOFF_OUT)/spef/$${view%=*} || exit 1; \
 	done
+
+# One SPEF view stands for every corner only while sign-off's corner files
+# are equal byte for byte. $(1) folder of the corner files
+HANDOFF_SPEF_SAME = for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
+    cmp -s $(1)/SS.spef $(1)/$$corner.spef \
+        || { echo "FAIL spef: $(1)/$$corner.spef differs from SS.spef, one extraction cannot stand for every corner"; exit 1; }; \
+done; echo "spef: $(1) holds one extraction for $(HANDOFF_CORNERS)"
 
 # $(1) log and summary name, $(2) command, run from the repository
 define handoff_session
@@ -133,8 +145,8 @@ handoff-manifest:
 	    --view lef/hameln_rlt.lef $(HANDOFF_ODB) \
 	    --view verilog/hameln_rlt.v $(HANDOFF_ODB) \
 	    --view verilog/hameln_rlt.lvs.v $(HANDOFF_ODB) \
-	    $(foreach corner,$(HANDOFF_CORNERS),--view spef/hameln_rlt.$(corner).spef \
-	        $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
+	    $(foreach view,$(HANDOFF_SPEF_VIEWS),--view spef/$(firstword $(subst =, ,$(view))) \
+	        $(HANDOFF_SIGNOFF)/parasitics/$(lastword $(subst =, ,$(view))).spef) \
 	    $(foreach mode,$(HANDOFF_MODES),--view sdc/$(mode).sdc constraints/$(mode).sdc) \
 	    --view scan/hameln_rlt.scan.json $(HANDOFF_ODB)
 
@@ -202,11 +214,23 @@ define handoff_expect_fail
 	@echo "$(1): the check failed as it must"
 endef
 
-.PHONY: handoff-check-bad handoff-bad-lef handoff-bad-netlist handoff-bad-gds
+.PHONY: handoff-check-bad handoff-bad-lef handoff-bad-netlist handoff-bad-gds handoff-bad-spef
 handoff-check-bad: $(if $(filter yes,$(HANDOFF_LIBERTY)),handoff-liberty-check-bad)
 	@$(MAKE) --no-print-directory handoff-bad-lef
 	@$(MAKE) --no-print-directory handoff-bad-netlist
 	@$(MAKE) --no-print-directory handoff-bad-gds
+	@$(MAKE) --no-print-directory handoff-bad-spef
+
+# The case's FF file differs from SS in one capacitance.
+handoff-bad-spef:
+	@mkdir -p $(HANDOFF_BAD)
+	@if ($(call HANDOFF_SPEF_SAME,$(HANDOFF_CASES)/handoff_spef_bad)) > $(HANDOFF_BAD)/spef.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/spef.log; echo "handoff_spef_bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q '^FAIL spef: .*/FF.spef differs' $(HANDOFF_BAD)/spef.log \
+	    || { cat $(HANDOFF_BAD)/spef.log; echo "handoff_spef_bad: failed for another reason"; exit 1; }
+	@cat $(HANDOFF_BAD)/spef.log
+	@echo "handoff_spef_bad: the check failed as it must"
 
 handoff-bad-lef:
 	$(call handoff_expect_fail,handoff_lef_bad,lef/hameln_rlt.lef,$(call HANDOFF_CHECK_LEF,$(HANDOFF_BAD)/handoff_lef_bad))

@@ -1,10 +1,10 @@
 # ============================================================================
-# hameln_rlt_eco.toml : sign-off configuration of release 1.1
+# hameln_rlt_eco.toml : sign-off configuration of release 1.1.1
 # ============================================================================
 
 include = "signoff/hameln_rlt.limits.toml"
 name    = "hameln_rlt"
-design  = "build/eco/src/design.json"
+design  = "build/eco/1.1/src/design.json"
 patience = 4
 
 [files]
@@ -22,11 +22,11 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/eco/src/tb/models/fakeram_256x128.v"]
+model = ["build/eco/1.1/src/tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.v"]
+model = ["build/eco/1.1/src/tb/models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

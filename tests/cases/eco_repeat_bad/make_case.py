@@ -1,0 +1,48 @@
+# ============================================================================
+# make_case.py : two small builds for the repeat comparison
+# ============================================================================
+
+# Run as: make_case.py FOLDER
+# left/ and right/ hold date.gds (only the header dates differ), shape.gds
+# (one coordinate differs), same.odb (equal) and, in left/ alone, gone.odb.
+
+import os
+import struct
+import sys
+
+
+def record(kind, data_type, payload=b""):
+    return struct.pack(">HBB", 4 + len(payload), kind, data_type) + payload
+
+
+def gds(year, x):
+    dates = struct.pack(">12h", year, 12, 26, 10, 0, 0, year, 12, 26, 10, 0, 0)
+    body = [
+        record(0x00, 0x02, struct.pack(">h", 600)),
+        record(0x01, 0x02, dates),
+        record(0x02, 0x06, b"CASE"),
+        record(0x03, 0x05, bytes.fromhex("3e4189374bc6a7ef3944b82fa09b5a54")),
+        record(0x05, 0x02, dates),
+        record(0x06, 0x06, b"TOP\0"),
+        record(0x08, 0x00),
+        record(0x0D, 0x02, struct.pack(">h", 1)),
+        record(0x0E, 0x02, struct.pack(">h", 0)),
+        record(0x10, 0x03, struct.pack(">10i", 0, 0, x, 0, x, 100, 0, 100, 0, 0)),
+        record(0x11, 0x00),
+        record(0x07, 0x00),
+        record(0x04, 0x00),
+    ]
+    return b"".join(body)
+
+
+root = sys.argv[1]
+for side, year, x in (("left", 2026, 100), ("right", 2027, 100)):
+    os.makedirs(os.path.join(root, side), exist_ok=True)
+    with open(os.path.join(root, side, "date.gds"), "wb") as handle:
+        handle.write(gds(year, x))
+    with open(os.path.join(root, side, "shape.gds"), "wb") as handle:
+        handle.write(gds(2026, x if side == "left" else 101))
+    with open(os.path.join(root, side, "same.odb"), "wb") as handle:
+        handle.write(b"database\n")
+with open(os.path.join(root, "left", "gone.odb"), "wb") as handle:
+    handle.write(b"database\n")

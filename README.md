@@ -114,16 +114,18 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
-| `make signoff-eco` | Release 1.1: the ECO built from 1.0's database (`make eco-build`, which runs the flow first when that database is absent), the ECO's whole sign-off run (`signoff/hameln_rlt_eco.toml`) and the own target checks on it |
-| `make handoff` | After `make signoff-eco`: the views of 1.1, namely GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, SPEF, SDC, scan chain list and a manifest with checksums, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds those of 1.0.1 after `make signoff` |
-| `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing), and each check on its bad input |
+| `make signoff-eco` | Release 1.1.1: the ECO built from 1.0's database (`make eco-build`, which runs the flow first when that database is absent and stops when its sha256 is not 1.0's), the ECO's whole sign-off run (`signoff/hameln_rlt_eco.toml`) and the own target checks on it |
+| `make handoff` | After `make signoff-eco`: the views of 1.1.1, namely GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, one SPEF file for every corner, SDC, scan chain list and a manifest with checksums, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds those of 1.0.1 after `make signoff` |
+| `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing, sign-off's corner SPEF files equal where one file is delivered), and each check on its bad input |
 | `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
 | `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
-| `make eco-src`, `make eco-model`, `make eco-bench` | Release 1.1: the patches of `eco/` applied to a copy of the RTL, model and testbench, the model's tests and the whole testbench on the copy; `make eco-check-patches` (and `-bad`) holds the patches to the committed files |
+| `make eco-src`, `make eco-model`, `make eco-bench` | An ECO release (`ECO_REL`, default 1.1 for release 1.1.1): the patch lists that `eco/<release>/release.mk` names applied in order to a copy of the RTL, model and testbench in `build/eco/<release>/src`, the model's tests and the whole testbench on the copy; `make eco-check-patches` (and `-bad`) holds the patches to the committed files |
 | `make eco-bench-saturation`, `make eco-bench-saturation-bad` | Release 1.1: the run `+test=saturation`, which takes `ERR_CORRECTED` to 0xFFFF and is not in the sign-off's list of runs, on the build of `make eco-bench`; the `-bad` target must fail it on a copy whose counters wrap |
-| `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | Release 1.1: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the 1.0 database and its equivalence with the resynthesis (each check has a `-bad` target) |
-| `make eco-place`, `make eco-repair`, `make eco-reroute`, `make eco-final` | Release 1.1: placement of the new cells and the chain balance, buffers on long scan connections, the whole-block route of 1.0's ECO stage, and fill, final report and GDS as variant eco11 |
+| `make eco-base` | The base database of the ECO release, built when absent, its sha256 held to the release's settings and, when `RELEASE_ROOT` names another checkout's build folder, linked into build/; `make eco-base-bad` must fail |
+| `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | Release 1.1.1: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the 1.0 database and its equivalence with the resynthesis (each check has a `-bad` target) |
+| `make eco-place`, `make eco-repair`, `make eco-reroute`, `make eco-final` | Release 1.1.1: placement of the new cells and the chain balance, buffers on long scan connections, the whole-block route of 1.0's ECO stage, and fill, final report and GDS as variant eco11 |
 | `make eco-route`, `make eco-route-incremental`, `make eco-route-markers` | Release 1.1 routing trials that route the changed nets alone (runs/, r22 and r23 records), kept for the record |
+| `make eco-repeat REPEAT_OTHER=<checkout>` | The synthesis, changed-register list, every ECO step's database, the final DEF and the GDS (header dates masked) of this checkout's build against another's, as a table in `build/eco/<release>/repeat.rst`; `make eco-repeat-bad` must fail |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
 | `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
