@@ -310,17 +310,20 @@ def sweepable(inst):
     return True
 
 
+# Nets and gates are taken by name. Set order follows the string hash of
+# the process, and with it the destroy order and the reuse of freed ids.
 removed_nets = []
 candidates = set(touched)
 while candidates:
     drivers = {}
-    for name in candidates:
+    for name in sorted(candidates):
         net = block.findNet(name)
         if net is not None:
             drivers.update((iterm.getInst().getName(), iterm.getInst())
                            for iterm in net.getITerms() if iterm.isOutputSignal())
     candidates = set()
-    for inst in drivers.values():
+    for name in sorted(drivers):
+        inst = drivers[name]
         if not sweepable(inst):
             continue
         nets = [iterm.getNet() for iterm in inst.getITerms()
@@ -338,7 +341,7 @@ while candidates:
 # Checks
 # ----------------------------------------------------------------------------
 
-for name in touched:
+for name in sorted(touched):
     net = block.findNet(name)
     if net is None:
         continue
@@ -357,14 +360,14 @@ design.evalTclString("global_connect")
 
 # Fill and decap cells are removed before an ECO placement, so their sites
 # count as free. Distances run from the ring node's centre to each site's.
-anchors = set()
-for net_name in touched:
+anchors = {}
+for net_name in sorted(touched):
     net = block.findNet(net_name)
     for iterm in net.getITerms() if net is not None else []:
         if iterm.getInst().getName() not in new_names:
-            anchors.add(iterm.getInst())
-anchor_x = sum(centre(inst)[0] for inst in anchors) / len(anchors)
-anchor_y = sum(centre(inst)[1] for inst in anchors) / len(anchors)
+            anchors[iterm.getInst().getName()] = iterm.getInst()
+anchor_x = sum(centre(anchors[name])[0] for name in sorted(anchors)) / len(anchors)
+anchor_y = sum(centre(anchors[name])[1] for name in sorted(anchors)) / len(anchors)
 
 reach = max(SITE_RADII) * dbu
 rows = [row for row in block.getRows() if abs(centre(row)[1] - ring_y) <= reach]

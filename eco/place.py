@@ -228,7 +228,7 @@ def best_in_hole(hole, width, ideal, site_width):
     for first, last, _ in decaps:
         candidates.update((last, first - width))
     best = None
-    for site in candidates:
+    for site in sorted(candidates):
         if site < start or site + width > end:
             continue
         covered = [item for item in decaps if item[0] < site + width and item[1] > site]
