@@ -438,9 +438,11 @@ eco-route-markers: $(ECO_RELEASE_MARKERS)
 # be routed alone. The block is routed globally with the base flow's
 # settings (eco/reroute_prepare.tcl), and flow/scripts/eco_reroute.tcl
 # clears every signal wire and routes the whole block on twelve threads, as
-# in 1.0. That took 40.7 GB at its peak in r21.
+# in 1.0. That took 40.7 GB at its peak in r21. The route repeats only at
+# one thread count, so the count is fixed here and not read from the
+# environment.
 ECO_REROUTE         := $(ECO_BUILD)/reroute
-ECO_REROUTE_THREADS ?= 12
+ECO_REROUTE_THREADS := 12
 ECO_REROUTE_GB      ?= 45
 ECO_REROUTE_MINUTES ?= 120
 ECO11_REROUTE_MAKE  := $(subst NUM_CORES=$(ECO_ROUTE_THREADS),NUM_CORES=$(ECO_REROUTE_THREADS),$(ECO11_MAKE))
@@ -537,34 +539,38 @@ eco-own-targets: eco-src
 REPEAT_OTHER    ?=
 REPEAT_VARIANT  := build/flow/results/asap7/hameln_rlt/$(REL_VARIANT)
 REPEAT_FILES    := synthesis=build/flow/results/asap7/hameln_rlt/$(REL_SYNTH_VARIANT)/1_2_yosys.v \
-                   changed=$(ECO_DIR)/changed.txt patched=$(ECO_DIR)/patched.odb \
+                   patched=$(ECO_DIR)/patched.odb \
                    placed=$(ECO_DIR)/placed.odb repaired=$(ECO_DIR)/repaired.odb \
                    routed=$(ECO_DIR)/reroute/routed.odb final=$(REPEAT_VARIANT)/6_final.odb \
                    final_def=$(REPEAT_VARIANT)/6_final.def
+REPEAT_LISTS    := changed=$(ECO_DIR)/changed.txt
 REPEAT_GDS      := gds=$(REPEAT_VARIANT)/6_final.gds
 REPEAT_COMPARE   = python3 $(ECO_ROOT)/eco/repeat_compare.py --left $(1) --right $(2) \
-                   $(addprefix --file ,$(3)) $(addprefix --gds ,$(4)) --out $(5)
+                   $(addprefix --file ,$(3)) $(addprefix --list ,$(4)) $(addprefix --gds ,$(5)) --out $(6)
 
 .PHONY: eco-repeat eco-repeat-bad
 eco-repeat:
 	@test -n "$(REPEAT_OTHER)" || { echo "eco-repeat: REPEAT_OTHER must name the other checkout"; exit 1; }
-	$(call REPEAT_COMPARE,$(ECO_ROOT),$(REPEAT_OTHER),$(REPEAT_FILES),$(REPEAT_GDS),$(ECO_BUILD)/repeat.rst)
+	$(call REPEAT_COMPARE,$(ECO_ROOT),$(REPEAT_OTHER),$(REPEAT_FILES),$(REPEAT_LISTS),$(REPEAT_GDS),$(ECO_BUILD)/repeat.rst)
 
-# The case's date.gds pair differs in its header dates alone and must be
-# equal. shape.gds differs in one coordinate and gone.odb is missing on the
-# right, so the comparison must end with status 2 and those two results.
+# The case's date.gds pair differs in its header dates alone and header.txt
+# in its comment lines alone, and both must be equal. shape.gds differs in
+# one coordinate, register.txt in one register and gone.odb is missing on
+# the right, so the comparison must end with status 2 and those results.
 ECO_REPEAT_BAD := $(ECO_BUILD)/repeat_bad
 
 eco-repeat-bad:
 	rm -rf $(ECO_REPEAT_BAD)
 	python3 $(ECO_ROOT)/tests/cases/eco_repeat_bad/make_case.py $(ECO_REPEAT_BAD)
-	status=0; $(call REPEAT_COMPARE,$(ECO_REPEAT_BAD)/left,$(ECO_REPEAT_BAD)/right,same=same.odb gone=gone.odb,date=date.gds shape=shape.gds,$(ECO_REPEAT_BAD)/repeat.rst) \
+	status=0; $(call REPEAT_COMPARE,$(ECO_REPEAT_BAD)/left,$(ECO_REPEAT_BAD)/right,same=same.odb gone=gone.odb,header=header.txt register=register.txt,date=date.gds shape=shape.gds,$(ECO_REPEAT_BAD)/repeat.rst) \
 	    > $(ECO_REPEAT_BAD)/compare.log 2>&1 || status=$$?; \
 	cat $(ECO_REPEAT_BAD)/compare.log; \
 	if [ $$status -ne 2 ] || ! grep -q '^equal  *date ' $(ECO_REPEAT_BAD)/compare.log \
 	    || ! grep -q '^differs  *shape ' $(ECO_REPEAT_BAD)/compare.log \
 	    || ! grep -q '^unread  *gone ' $(ECO_REPEAT_BAD)/compare.log \
-	    || ! grep -q '^equal  *same ' $(ECO_REPEAT_BAD)/compare.log; then \
+	    || ! grep -q '^equal  *same ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^equal  *header ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^differs  *register ' $(ECO_REPEAT_BAD)/compare.log; then \
 	    echo "eco-repeat-bad: the comparison did not give the case's results (status $$status)"; exit 1; \
 	fi
 	@echo "eco-repeat-bad: failed as it must"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as: repeat_compare.py --left ROOT --right ROOT --file LABEL=PATH ...
-#         --gds LABEL=PATH ... --out table.rst
+#         --list LABEL=PATH ... --gds LABEL=PATH ... --out table.rst
 # Exit status: 0 all equal, 1 a file differs, 2 a file is missing or unread.
 
 import argparse
@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--left", required=True)
 parser.add_argument("--right", required=True)
 parser.add_argument("--file", action="append", default=[])
+parser.add_argument("--list", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -30,6 +31,17 @@ def plain_sum(path):
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+# The changed-register list opens with comment lines that name the netlists
+# by absolute path and the run time, so only its other lines are hashed.
+def list_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"#"):
+                digest.update(line)
     return digest.hexdigest()
 
 
@@ -72,7 +84,7 @@ def label_path(text):
 
 rows = []
 status = 0
-for kind, items in (("file", args.file), ("gds", args.gds)):
+for kind, items in (("file", args.file), ("list", args.list), ("gds", args.gds)):
     for text in items:
         label, path = label_path(text)
         sums = []
@@ -82,6 +94,8 @@ for kind, items in (("file", args.file), ("gds", args.gds)):
                 if kind == "gds":
                     value, masked = gds_sum(full)
                     sums.append(f"{value[:16]} ({masked} dates masked)")
+                elif kind == "list":
+                    sums.append(f"{list_sum(full)[:16]} (comments skipped)")
                 else:
                     sums.append(plain_sum(full)[:16])
             except (OSError, ValueError) as error:

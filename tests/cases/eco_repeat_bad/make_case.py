@@ -4,7 +4,8 @@
 
 # Run as: make_case.py FOLDER
 # left/ and right/ hold date.gds (only the header dates differ), shape.gds
-# (one coordinate differs), same.odb (equal) and, in left/ alone, gone.odb.
+# (one coordinate differs), same.odb (equal), header.txt (only comment lines
+# differ), register.txt (one register differs) and, in left/ alone, gone.odb.
 
 import os
 import struct
@@ -44,5 +45,9 @@ for side, year, x in (("left", 2026, 100), ("right", 2027, 100)):
         handle.write(gds(2026, x if side == "left" else 101))
     with open(os.path.join(root, side, "same.odb"), "wb") as handle:
         handle.write(b"database\n")
+    with open(os.path.join(root, side, "header.txt"), "w") as handle:
+        handle.write(f"# gate /{side}/synth/1_2_yosys.v\nchanged    u_ring/irq_enable\n")
+    with open(os.path.join(root, side, "register.txt"), "w") as handle:
+        handle.write(f"# gate /{side}/synth/1_2_yosys.v\nchanged    u_ring/irq_{side}\n")
 with open(os.path.join(root, "left", "gone.odb"), "wb") as handle:
     handle.write(b"database\n")
