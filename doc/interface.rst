@@ -17,8 +17,11 @@ lookup port. The host configures the engine through a register ring.
 Everything that a testbench needs to check the block from its ports is given
 here. The fixed-point arithmetic of the fit is given in the fit
 specification, and the internal structure in the design specification. The
-specification covers releases 1.0 and 1.1, which differ only in the
-corrected-error interrupt of section 8.
+specification covers releases 1.0, 1.1 and 1.2. Release 1.1 adds the
+corrected-error interrupt of section 8. Release 1.2 changes no port and no
+register, so a driver of 1.0 or 1.1 sees the same block. It fixes what
+``irq``, the copies of core state and ``STATUS`` show across a core reset
+(sections 8, 9.1 and 10.4).
 
 2 Parameters
 ============
@@ -344,6 +347,14 @@ either reset. ``ERR_CORRECTED`` saturates at 0xFFFF, so once 0xFFFF has been
 acknowledged no further corrected error sets bit 0 until a core reset clears
 the counter.
 
+Changed in release 1.2: ``irq`` rises only for a cause that this section
+names, that is a counter that differs from its acknowledged value, a refused
+command, or a corrected error. A core reset alone never makes it rise, in
+whatever phase of a status mirror transfer it begins. It can make ``irq``
+fall, because the counters and the acknowledged values both return to 0
+(section 10.4). In releases 1.0 and 1.1 a core reset could raise ``irq`` for
+one or two ``ring_clk`` cycles with no cause.
+
 9 Registers
 ===========
 
@@ -355,6 +366,11 @@ Registers marked core are copies of core state. They are refreshed at least
 every 16 ``ring_clk`` cycles, and a read of one while the core is in reset or
 initializing is answered CORE_DOWN. An address that is not listed is
 answered BAD_ADDRESS.
+
+Changed in release 1.2: every copy holds values that the core's counters
+and snapshot held together at one time, and no copy is older than the one
+before it. A copy taken after the ring has seen a core reset holds values
+from after that reset.
 
 ==========  ===================  ======  ================  ==========================================
 Address     Name                 Access  Reset             Content
@@ -473,8 +489,8 @@ lookup. The ring keeps its registers. After the reset the core writes zero
 to every row of both stores, all banks in parallel, in 256 cycles. Until
 that ends, ``s_axis_tready`` and ``lookup_req_ready`` stay low and the ring
 answers accesses to core state and commands with CORE_DOWN. A command that
-was pending when the core reset began is executed once the initialization
-ends.
+was pending when the core reset began, and that the core had not finished,
+is executed once the initialization ends (section 10.4).
 
 10.2 Ring reset
 ---------------
@@ -501,6 +517,51 @@ The two resets are independent, and may overlap in any way. Each crossing
 between the domains is a four-phase handshake whose two sides return to
 their idle level in their own resets, so either side can be reset in any
 phase of a transfer and the next transfer completes normally.
+
+10.4 Ring view of a core reset
+------------------------------
+
+Changed in release 1.2. The ring sees a core reset through ``core_ready``,
+which falls at most four ``clk`` cycles after ``rst_n`` falls and reaches
+the ring through its own two-stage synchronizer, within three ``ring_clk``
+cycles. Until then the ring keeps its copies and may take one more, which
+holds values from before the reset, and it may report the result of a
+command that the core finished before the reset. From then until the
+initialization has ended, the core is down for the ring: the copies read 0
+and the acknowledged values of section 8 are 0. The first copy after the
+initialization holds counts from after the reset and ``config_valid`` 0.
+The table below gives what the ring shows while the core is down and after
+the initialization. It holds in every phase of a status mirror transfer, and
+with a ring reset overlapping the core reset, apart from the fields that the
+ring reset itself restores (section 10.2).
+
+======================  ==============================  ==============================
+Field                   Core down                       After the initialization
+======================  ==============================  ==============================
+STATUS.core_ready       0                               1
+STATUS.config_valid     0                               0 until a commit is taken
+STATUS.commit_pending,  As before the reset             Cleared when the command's
+command_pending                                         result is reported
+STATUS.last_result      Held                            Result of the pending command,
+                                                        once reported
+COUNTER[i]              Answered CORE_DOWN              Counted from 0
+IRQ_STATUS bits 0 - 2,  0                               Pending when a counter differs
+IRQ_CORRECTED bit 0                                     from its acknowledged value, 0
+IRQ_STATUS bit 3        Held                            Set by a refused discard
+``irq``                 Can fall, never rises           Rises only for a cause of
+                                                        section 8
+======================  ==============================  ==============================
+
+A command whose result has not been reported when a core reset begins is
+reported with the result of its own execution, never with that of an
+earlier command. When the core had finished it before the reset, that result
+is reported, and a discard refused then reads refused and sets
+``IRQ_STATUS`` bit 3. Otherwise the core executes it once the initialization
+ends, on the cleared core, where a discard finds its slot IDLE and is done.
+The ports do not show which of the two applies. A commit taken before the
+reset is reported done although the reset has cleared its snapshot, so after
+a core reset the host must read ``STATUS.config_valid`` and commit again
+when it reads 0.
 
 11 Requests that meet on one resource
 =====================================

@@ -167,33 +167,33 @@ fit_rd_double               out    The word had a double error, stored bits retu
 7 Fit engine, valley solver and scheduler
 =========================================
 
-==========================  ===========  ==========================================
-Signal                      From, to     Meaning
-==========================  ===========  ==========================================
-fit_go                      sched, fit   Pulse, start a fit of fit_slot
-init_mean[8*16-1:0]         regs, fit    Snapshot, component k in bits 16k+15:16k
-init_variance[21:0]         regs, fit    Snapshot
-max_iter[4:0]               regs, fit    Snapshot
-conv_threshold[15:0]        regs, fit    Snapshot
-fit_done                    fit, sched   Pulse, the fit has stopped
-fit_failed                  fit, sched   With fit_done, a component was empty
-fit_converged               fit, sched   With fit_done
-fit_iterations[4:0]         fit, sched   With fit_done
-fit_damaged                 fit, sched   With fit_done, a fit read met a double error
-par_mean[8*16-1:0]          fit, valley  Held from fit_done to the next fit_go
-par_a[8*34-1:0]             fit, valley  Held likewise, signed
-par_b[8*34-1:0]             fit, valley  Held likewise, signed
-par_q[8*18-1:0]             fit, valley  Held likewise
-valley_go                   sched        Pulse, start the solver
-nominal[7*8-1:0]            regs, valley Snapshot
-valley_done                 valley       Pulse
-valley_fail                 valley       With valley_done, a pair had no crossing
-valley_offsets[55:0]        valley       With valley_done, held to the next valley_go
-cnt_err_corrected_fit       fit          Pulse, first iteration only
-cnt_err_uncorrectable_fit   fit          Pulse, first iteration only
-cnt_fit_done                sched        Pulse, entry handed to the table
-cnt_fit_failed              sched        Pulse, that entry has valid clear
-==========================  ===========  ==========================================
+==========================  =============  ==========================================
+Signal                      From, to       Meaning
+==========================  =============  ==========================================
+fit_go                      sched, fit     Pulse, start a fit of fit_slot
+init_mean[8*16-1:0]         regs, fit      Snapshot, component k in bits 16k+15:16k
+init_variance[21:0]         regs, fit      Snapshot
+max_iter[4:0]               regs, fit      Snapshot
+conv_threshold[15:0]        regs, fit      Snapshot
+fit_done                    fit, sched     Pulse, the fit has stopped
+fit_failed                  fit, sched     With fit_done, a component was empty
+fit_converged               fit, sched     With fit_done
+fit_iterations[4:0]         fit, sched     With fit_done
+fit_damaged                 fit, sched     With fit_done, a fit read met a double error
+par_mean[8*16-1:0]          fit, valley    Held from fit_done to the next fit_go
+par_a[8*34-1:0]             fit, valley    Held likewise, signed
+par_b[8*34-1:0]             fit, valley    Held likewise, signed
+par_q[8*18-1:0]             fit, valley    Held likewise
+valley_go                   sched          Pulse, start the solver
+nominal[7*8-1:0]            regs, valley   Snapshot
+valley_done                 valley         Pulse
+valley_fail                 valley         With valley_done, a pair had no crossing
+valley_offsets[55:0]        valley         With valley_done, held to the next valley_go
+cnt_err_corrected_fit       fit            Pulse, first iteration only
+cnt_err_uncorrectable_fit   fit            Pulse, first iteration only
+cnt_fit_done                sched          Pulse, entry handed to the table
+cnt_fit_failed              sched          Pulse, that entry has valid clear
+==========================  =============  ==========================================
 
 The lanes of the fit engine run on a gated clock whose enable is the fit
 engine's busy flag or ``rst``.
@@ -227,14 +227,121 @@ bits set (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on, 32 of the 35). Check bit j
 is the exclusive OR of the data bits whose column has bit j set. The
 syndrome is the stored check bits XOR the check bits of the stored data.
 
-================================  ==========================================
-Syndrome                          Outcome
-================================  ==========================================
-Zero                              No error
-Equal to the column of data bit i Single error, data bit i is inverted
-One bit set                       Single error in a check bit, data kept
-Any other                         Double error, stored data returned
-================================  ==========================================
+==================================  ==========================================
+Syndrome                            Outcome
+==================================  ==========================================
+Zero                                No error
+Equal to the column of data bit i   Single error, data bit i is inverted
+One bit set                         Single error in a check bit, data kept
+Any other                           Double error, stored data returned
+==================================  ==========================================
 
 An all-zero word is a valid code word, so the initialization and the clear
 write zeros.
+
+10 Status mirror
+================
+
+The status mirror carries the eleven core counters, ``config_valid`` and the
+last command result from ``rlt_core_regs`` to ``rlt_ring`` as data qualified
+by a four-phase handshake. Its signals are listed below.
+
+==========================  ===========  ==========================================
+Signal                      From, to     Meaning
+==========================  ===========  ==========================================
+mirror_req                  regs, ring   The holding register waits for the ring's
+                                         copy
+mirror_ack                  ring, regs   ring_clk. Raised at the edge where the ring
+                                         takes its copy, dropped once the ring sees
+                                         mirror_req low
+mirror_counters[175:0]      regs, ring   Holding register, counter i in bits
+                                         16i+15:16i
+mirror_config_valid         regs, ring   Holding register
+mirror_result[1:0]          regs, ring   Holding register, result of the last command
+==========================  ===========  ==========================================
+
+The ring synchronizes mirror_req in two stages and takes its copy at the
+``ring_clk`` edge where the synchronized request is high and mirror_ack is
+low, provided that it is out of its own reset and sees ``core_ready`` high.
+Its copies read 0 while it sees ``core_ready`` low. The core synchronizes
+mirror_ack in two stages as mirror_ack_sync.
+
+10.1 Core side
+--------------
+
+Changed in release 1.2. The request and the holding register have one
+enable, so mirror_req rises in the cycle in which the holding register
+loads::
+
+    mirror_load = !mirror_req && !mirror_ack_sync && mirror_wait_done && core_ready
+
+mirror_req falls when mirror_ack_sync is high, and in ``rst``. The holding
+register has no reset and changes only with mirror_load. The new state is
+given below.
+
+====================  =====  =====================================================
+Register              Bits   Function
+====================  =====  =====================================================
+mirror_wait           5      Set to 31 while ``rst`` or mirror_req is high, then
+                             counts down to 0 and stays there
+mirror_wait_done      1      Cleared with mirror_wait, set in the cycle after
+                             mirror_wait reads 0
+====================  =====  =====================================================
+
+In normal operation the handshake alone keeps the holding register still
+while the ring can copy it, because mirror_ack falls only after the ring has
+seen mirror_req low. A reset ends the handshake without that step. A core
+reset drops mirror_req in ``rst`` whether or not the ring has acknowledged,
+and a ring reset clears mirror_ack, which the core takes for the end of the
+transfer. In both cases the ring's synchronizer can still show the request
+high. Without the hold, the holding register would then change while the
+ring could sample it, and the ring could copy cleared counters while its
+acknowledged values were not yet cleared, which raised ``irq`` with no cause.
+
+The wait is derived as follows. mirror_req falls at a ``clk`` edge t. The
+ring's first stage samples it within one ``ring_clk`` cycle, and a sample
+that goes metastable can resolve to the old level, so the synchronized
+request falls at most three ``ring_clk`` cycles after t, 30 ns. The edge at
+which it falls is the last one at which the ring can take a copy, so at
+least 30 ``clk`` cycles are needed. mirror_wait is loaded with 31 at t and
+reads 0 at t + 31, mirror_wait_done rises at t + 32, and the holding
+register loads at t + 33 at the earliest. The 3 ns left exceed the 1.0 ns
+bound on the paths of the crossing.
+
+A core reset is held by ``core_ready``, which is low for the whole reset and
+the 256-cycle initialization, far longer than the wait. The request stays
+low with the holding register, so the first transfer after a core reset
+carries counts from after the reset, ``config_valid`` 0 and the result that
+the core last gave, which the reset does not clear. A ring reset leaves
+``core_ready`` high, and there the wait alone keeps the holding register
+still until the ring's synchronized request has fallen. The ring takes no
+copy in its own reset, but with the wait the holding register never changes
+while the synchronized request is high, which is the reason written for the
+crossing in the sign-off configuration.
+
+The end of the wait is registered, so mirror_load is one four-input gate of
+flip-flop outputs ahead of the buffer tree to the 179 holding flip-flops,
+as the two-input enable was before. In normal operation the wait ends at
+most about ten cycles after mirror_ack_sync falls, and a transfer still
+takes about six ``ring_clk`` cycles, well within the refresh bound of 16
+cycles (Hameln-RLT Interface Specification, section 9.1).
+
+10.2 Cost
+---------
+
+The change adds 6 flip-flops on ``clk`` and about 15 gates (the decrement,
+the zero test, the load of 31 and the enable). A generic mapping of
+``rlt_core_regs`` onto ASAP7 LVT cells gives the figures below.
+
+====================  ==========  ==========  ==========
+Mapping               1.1         1.2         Change
+====================  ==========  ==========  ==========
+Cells                 3,699       3,720       +21
+Flip-flops            940         946         +6
+Area (um2)            525.7       528.9       +3.2
+====================  ==========  ==========  ==========
+
+The registers that the change touches are mirror_req, the 179 holding
+flip-flops (176 counter bits, ``config_valid`` and two result bits),
+mirror_wait and mirror_wait_done, 186 in all, every one on ``clk``. Every
+register name of release 1.1 is kept.
