@@ -93,13 +93,19 @@ TEST_FUNCTION := model cases-check lint unit reset-sim reset-sim-bad signoff-fun
                  eco-check-patches eco-check-patches-bad eco-base-bad eco-repeat-bad eco-model eco-bench \
                  eco-bench-saturation
 TEST_FLOW     := flow-place check-floorplan check-floorplan-bad signoff-early
+TEST_ECO12    := eco-check-patches eco-model eco-bench eco12-mirror-check eco12-mirror-check-bad
 
-.PHONY: test-function test-flow
+.PHONY: test-function test-flow test-eco12
 test:
-	$(MAKE) --no-print-directory -j2 test-function test-flow
+	$(MAKE) --no-print-directory -j3 test-function test-flow test-eco12
 
 test-function:
 	$(MAKE) --no-print-directory -j1 $(TEST_FUNCTION)
 
 test-flow:
 	$(MAKE) --no-print-directory -j1 $(TEST_FLOW)
+
+# Release 1.2's patches, model tests, testbench and mirror check on its own
+# copy in build/eco/1.2, apart from 1.1's in the function checks
+test-eco12:
+	$(MAKE) --no-print-directory -j1 $(TEST_ECO12) ECO_REL=1.2

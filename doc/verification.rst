@@ -517,3 +517,268 @@ Build of the bench, once            706 s
 in which every core counter wraps from 0xFFFF to 0, builds it and runs the
 saturation run. It passes only when the run fails, and its first failure is
 ``counter 6 is 1 (status 0), expected 65535`` at step 3.
+
+9 Release 1.2
+=============
+
+Release 1.2 holds the holding register of the status mirror, and the
+request that loads it, while the ring node can take a copy. ``irq`` then
+rises only for a cause of section 8 of the Hameln-RLT Interface
+Specification, a core reset alone in any phase of a mirror transfer never
+raises it, and every copy holds values that the core's counters held. The
+RTL, model and testbench changes are patches in ``eco/1.2/``, applied after
+those of release 1.1, and ``make eco-bench ECO_REL=1.2`` runs the twelve
+runs of section 4 on the copy. ``design.json`` already holds the twelve runs that sign-off allows, so
+the new cases sit in ``+test=reset_sweep`` and in both ``+test=ring_reset``
+runs, after their existing cases. Every check of releases 1.0 and 1.1
+stays.
+
+9.1 Armed causes
+----------------
+
+Each case first brings every interrupt cause to a non-zero acknowledged
+value, so that a copy of cleared counters taken before the node has seen
+the core reset shows as a pending cause. The steps are listed below. They
+run after a commit, on slot 23 and channel 2.
+
+=====  =============================================  ======================================
+Step   Stimulus                                       Result
+=====  =============================================  ======================================
+1      Single error injected into the row write of    ``ERR_CORRECTED`` 1, read by the
+       step 0, bit 48 (bin 4's word)                  update of step 4
+2      Double error injected into the row write of    ``ERR_UNCORRECTABLE`` 1, read by the
+       step 8, bits 41 and 59 (bin 12's word)         update of step 12
+3      Zero samples of steps 0 to 63, then one of     ``DISCARD_BUSY`` 1, and ``FITS_FAILED``
+       step 5 on the same channel                     1 from the fit, whose first iteration
+                                                      finds an empty component
+4      Discard of slot 23 while its fit runs          Refused, ``IRQ_STATUS`` bit 3 set and
+                                                      ``last_result`` 2
+5      Ten zero samples of slot 22 on channel 4       Slot 22 left filling
+6      ``IRQ_ENABLE`` 0xF, ``IRQ_ACK`` 0xF,           ``IRQ_STATUS`` 0, ``IRQ_CORRECTED``
+       ``IRQ_CORRECTED`` 0x6                          0x2, ``irq`` low
+=====  =============================================  ======================================
+
+The acknowledgement is written after ``FITS_DONE`` has shown the fit, so it
+takes the copy that holds every count. The first case of each sweep also
+reads all eleven counters against their expected values before it.
+
+9.2 Resets across a mirror transfer
+-----------------------------------
+
+A discard of slot 22 is sent at a random point, and the core reset is
+asserted at an offset after the falling ring edge that drives the frame's
+last byte, as in section 4.2. The testbench cannot see the mirror's request,
+so the offsets cover a span rather than observed phases. The core copies
+are refreshed at least every 16 ring cycles (Hameln-RLT Interface
+Specification, section 9.1), so no transfer lasts longer than 160 ns, and
+160 offsets in steps of one ``clk`` cycle pass every phase of one transfer.
+The sweeps below are run, each case with the arming of section 9.1.
+
+=====================  ==================  =====  ================================================
+Sweep                  Run                 Cases  Resets
+=====================  ==================  =====  ================================================
+Offset                 reset_sweep         160    Core reset of 16 cycles (the minimum) at 0 to
+                                                  159 ns
+Length                 reset_sweep         160    Core reset of 17 to 176 cycles at a random
+                                                  offset of 0 to 159 ns
+Second reset           reset_sweep         160    Core reset of 16 cycles at a random offset,
+                                                  then a second one of 16 cycles asserted 240
+                                                  to 399 cycles after the first one's release
+Offset with ring       ring_reset 1        160    As the offset sweep, with a ring reset of 8
+                                                  ring cycles
+Length with ring       ring_reset 2        160    As the length sweep, with a ring reset of 8
+                                                  ring cycles
+=====================  ==================  =====  ================================================
+
+The length sweep moves the release of the reset, and with it the end of the
+initialization 256 cycles later, through 160 ns in steps of one cycle, so
+that the first transfer after the initialization and the rise of
+``core_ready`` at the node meet in every phase. The second reset is
+asserted at every cycle from 16 cycles before the end of the first
+initialization to 143 after it, across the first transfer that follows it.
+The ring reset is asserted at a random point from 80 ns before the core
+reset to the core reset's release, so the two always overlap. The odd seed
+of ``+test=ring_reset`` runs the offset sweep and the even seed the length
+sweep, which keeps each run short.
+
+9.3 Checks
+----------
+
+From the end of the resets the testbench reads the node back to back until
+the core is up, the discard is no longer pending, and five more reads have
+been made. The reads cycle through ``STATUS``, ``IRQ_STATUS``, counters 5,
+7, 9 and 6, ``IRQ_CORRECTED`` and one further counter, which moves on by one
+in each case so that every counter is read. The node has seen the core
+reset by the fourth ring cycle after ``rst_n`` falls (three ``clk`` cycles
+in the core's reset pipeline and two ring stages), so a read issued from
+then on, or after a read that found the core down, must see the cleared
+core. The rules are listed below.
+
+=================  ==========================================================================
+Observation        Rule
+=================  ==========================================================================
+``irq``            Low in every ring cycle from the acknowledgement to the end of the case
+``STATUS``         ``config_valid`` clear once the node has seen the core reset.
+                   ``commit_pending`` never set. ``command_pending`` only for a discard that
+                   the node accepted and no ring reset cancelled, with ``last_result`` 2 (the
+                   refused discard before it) while pending and 1 once it is not. A discard
+                   answered CORE_DOWN leaves 2, and after a ring reset ``last_result`` is 0
+``COUNTER[i]``     CORE_DOWN or 0 once the node has seen the core reset, and before that 0 or
+                   the armed value
+``IRQ_STATUS``     0 in every read
+``IRQ_CORRECTED``  Bit 0 clear in every read, bit 1 as last written
+=================  ==========================================================================
+
+A ring reset clears the enables and the acknowledged values. After it
+``IRQ_ENABLE`` must read 0 and ``STATUS`` bits 5:1 must be clear, and
+every cause is enabled again (``IRQ_ENABLE`` 0xF, ``IRQ_CORRECTED`` 0x2)
+before the reads, by which time the node has seen the core reset. A copy
+that is not zero then shows on ``irq``.
+
+9.4 Mirror hold assertion
+-------------------------
+
+``eco/1.2/assert.patch`` adds an assertion to ``rlt_ring``, outside
+synthesis. At every ``ring_clk`` edge at which the node is out of its own
+reset (``rst_stage1`` low), ``mirror_req_sync`` is high and ``mirror_ack``
+is low, ``mirror_counters``, ``mirror_config_valid`` and ``mirror_result``
+must equal their values at the edge before. These are the edges at which
+the node takes a copy of the counters, ``config_valid`` or a command's
+result. The edges with ``core_ready_sync`` low are included, because the
+result is taken there too. On a change the simulation stops with an
+``%Error`` line that holds MIRROR HOLD and a non-zero exit, and the run
+fails. The flops are random before the first ring reset, so the check
+starts at the first edge that sees it. ``+verilator+error+limit+N`` makes
+it non-fatal.
+
+9.5 Check against the RTL of release 1.1
+----------------------------------------
+
+``make eco12-bench-bad`` builds a copy with the patches of release 1.1 and
+only ``assert.patch`` and ``tb.patch`` of release 1.2, so its status mirror
+is that of release 1.1. It runs the reset sweep and both ring reset runs
+twice, first as listed and then with the assertion made non-fatal. It passes
+only when each run first stops on MIRROR HOLD, and, with the assertion
+non-fatal, fails first on one of the checks of section 9.3. The first
+failures measured are listed below.
+
+=============================  ===================================  ===================================================
+Run                            Assertion (first error)              Testbench, assertion non-fatal (first BENCH FAIL)
+=============================  ===================================  ===================================================
+``+test=reset_sweep +seed=1``  22.4 us, in the command handshake    1,385.7 us, ``irq`` high after a core reset of 16
+                               sweep of section 4.2                 cycles at 0 ns, the first case
+``+test=ring_reset +seed=1``   79.9 us                              79.9 us, ``irq`` high, core reset of 16 cycles at
+                                                                    1 ns and ring reset at 0 ns, the second case
+``+test=ring_reset +seed=2``   111.2 us                             111.2 us, ``irq`` high, core reset of 24 cycles at
+                                                                    97 ns and ring reset at 120 ns, the eighth case
+=============================  ===================================  ===================================================
+
+Each assertion message gives the inputs before and after the change. In
+every run above the counters went to zero and ``config_valid`` from 1 to 0,
+which is the load of the cleared core while the node could still copy it.
+
+The RTL of release 1.1 raises ``irq`` before any read can see a wrong copy,
+so two further targets show the reads on their own. Each applies a case
+patch from ``tests/cases/eco12_mirror_bad/`` to a copy of its own with the
+patches of release 1.1 and the assertion and testbench of release 1.2, and
+runs the reset sweep with ``+irq_unchecked``,
+which leaves ``irq`` unjudged across the resets, and with the assertion
+non-fatal. The cases are listed below.
+
+=========================  =======================  ======================================  ==================================
+Target                     Case patch               Fault                                   Must fail on
+=========================  =======================  ======================================  ==================================
+``eco12-bench-hold-bad``   ``hold_until_ready``     Mirror data held until ``core_ready``,  A read of ``STATUS``, a counter
+                                                    request as in release 1.1 (finding Q1   copy or ``IRQ_STATUS``, before
+                                                    of the design review)                   any other check
+``eco12-bench-reset-bad``  ``reset_lost``           ``config_valid``, and                   ``config_valid`` in ``STATUS`` and
+                                                    ``ERR_UNCORRECTABLE`` at 1, kept        the copy of counter 7
+                                                    through a core reset
+=========================  =======================  ======================================  ==================================
+
+Both targets passed. The hold case failed first at 1,585.4 us, in the case
+at 40 ns of the offset sweep, with ``STATUS`` 0x20: the discard pending
+across the reset was reported with REFUSED, the result of the discard before
+it, as finding Q1 predicts. The same case then read ``IRQ_STATUS`` 0x8, the
+refused cause raised by that stale result. The reset case failed in its
+first case on ``IRQ_STATUS`` 0x2, ``STATUS`` 0x23 (``config_valid`` set
+after the reset) and counter 7 reading 1.
+
+9.6 Design review coverage
+--------------------------
+
+The findings of the review of release 1.2 that the testbench owes are
+covered as below.
+
+=======  ================================================================  =============================
+Finding  Test                                                              Run or target
+=======  ================================================================  =============================
+Q1       Core resets whose release, and so the end of the initialization,  reset_sweep, ring_reset 1 and
+         moves through 160 ns, and a second reset around the end of the    2, eco12-bench-hold-bad
+         first initialization, with ``irq``, ``STATUS``, the copies and
+         the discard's result checked
+Q2       Ring resets overlapping a core reset with the assertion in place  ring_reset 1 and 2
+Q5       No new run and no bench probe. Both the assertion and the         eco12-bench-bad
+         testbench fail on the RTL of release 1.1
+=======  ================================================================  =============================
+
+9.7 Figures
+-----------
+
+The figures below were measured with Verilator 5.046, each run alone on
+one core of a machine shared with other work, against the twelve runs of
+release 1.1 measured in the same way.
+
+==============================  ==================  ==================  ======================
+Run                             Release 1.1         Release 1.2         New cases
+==============================  ==================  ==================  ======================
+``+test=reset_sweep +seed=1``   1.38 ms, 4.2 s      3.85 ms, 11.2 s     480 resets, 4,660 reads
+``+test=ring_reset +seed=1``    0.07 ms, 0.3 s      0.91 ms, 3.2 s      160 resets, 960 reads
+``+test=ring_reset +seed=2``    0.07 ms, 0.4 s      0.92 ms, 2.7 s      160 resets, 960 reads
+All twelve runs                 10.8 s              23.9 s
+==============================  ==================  ==================  ======================
+
+The twelve runs stay within the 40 s that sign-off allows them together. A
+build of the bench takes about 11 minutes with two compiler jobs, and each
+of the three targets of section 9.5 builds a copy of its own.
+
+9.8 Limits
+----------
+
+The new cases have the limits below.
+
+- The testbench sees the mirror only through the ports. A transfer is
+  covered by a span of offsets, not by phases observed, and a copy that the
+  node takes and replaces before the next read is seen only through
+  ``irq``. Reads are about 20 ring cycles apart.
+- In the ring reset runs the causes are enabled again only after the node
+  has seen the core reset. A copy taken between the end of the ring reset
+  and that point is seen by the assertion alone.
+- A copy of zero counters taken before the node has seen the core reset is
+  accepted at the ports, since the counters held zero. It is an error only
+  where an acknowledged value is not zero, through ``IRQ_STATUS`` and
+  ``irq``.
+- The assertion compares the inputs at consecutive ring edges. A change
+  that is undone within one ring cycle, or one in the same instant as a ring
+  edge, is not caught. In the testbench the ring edges lie 3.3 ns off the
+  core edges.
+- The clocks keep the ratio and phase of section 3.1 in every case, so the
+  phases of a transfer against ``clk`` are those of that ratio alone.
+- Only a discard is pending across the resets. A commit pending across a
+  core reset is the case of section 4.2, without armed causes. An injection
+  is not sent across a reset.
+- The ring reset is placed at one random point per case, so not every ring
+  phase meets every core phase. The second reset runs without a ring reset.
+- After the first case the armed counters hold small values (1 for each
+  cause counter, 74 for ``SAMPLES_ACCEPTED``), so a copy taken from the
+  wrong counter of an equal value is not seen. The counters are read one at
+  a time, so a copy whose counters come from different transfers is seen
+  only through ``IRQ_STATUS`` and ``irq``.
+- The bad inputs of section 9.5 make the rules on ``irq``, ``IRQ_STATUS``,
+  ``config_valid``, the counter copies and ``last_result`` after the
+  discard fail. The rule on ``IRQ_CORRECTED``, the rules that no commit or
+  other command is pending and that ``last_result`` stays 2 while the
+  discard is pending, and the ``STATUS`` read after a ring reset have not
+  been seen to fail on a bad input by a target.
+- The runs are made on the RTL. The ECO netlist of release 1.2 carries no
+  assertion and was not run here.
