@@ -538,31 +538,33 @@ eco-own-targets: eco-src
 # table goes to the release's build folder for the run record.
 REPEAT_OTHER    ?=
 REPEAT_VARIANT  := build/flow/results/asap7/hameln_rlt/$(REL_VARIANT)
-REPEAT_FILES    := synthesis=build/flow/results/asap7/hameln_rlt/$(REL_SYNTH_VARIANT)/1_2_yosys.v \
-                   patched=$(ECO_DIR)/patched.odb \
+REPEAT_FILES    := patched=$(ECO_DIR)/patched.odb \
                    placed=$(ECO_DIR)/placed.odb repaired=$(ECO_DIR)/repaired.odb \
                    routed=$(ECO_DIR)/reroute/routed.odb final=$(REPEAT_VARIANT)/6_final.odb \
                    final_def=$(REPEAT_VARIANT)/6_final.def
+REPEAT_NETLISTS := synthesis=build/flow/results/asap7/hameln_rlt/$(REL_SYNTH_VARIANT)/1_2_yosys.v
 REPEAT_LISTS    := changed=$(ECO_DIR)/changed.txt
 REPEAT_GDS      := gds=$(REPEAT_VARIANT)/6_final.gds
 REPEAT_COMPARE   = python3 $(ECO_ROOT)/eco/repeat_compare.py --left $(1) --right $(2) \
-                   $(addprefix --file ,$(3)) $(addprefix --list ,$(4)) $(addprefix --gds ,$(5)) --out $(6)
+                   $(addprefix --file ,$(3)) $(addprefix --netlist ,$(4)) $(addprefix --list ,$(5)) \
+                   $(addprefix --gds ,$(6)) --out $(7)
 
 .PHONY: eco-repeat eco-repeat-bad
 eco-repeat:
 	@test -n "$(REPEAT_OTHER)" || { echo "eco-repeat: REPEAT_OTHER must name the other checkout"; exit 1; }
-	$(call REPEAT_COMPARE,$(ECO_ROOT),$(REPEAT_OTHER),$(REPEAT_FILES),$(REPEAT_LISTS),$(REPEAT_GDS),$(ECO_BUILD)/repeat.rst)
+	$(call REPEAT_COMPARE,$(ECO_ROOT),$(REPEAT_OTHER),$(REPEAT_FILES),$(REPEAT_NETLISTS),$(REPEAT_LISTS),$(REPEAT_GDS),$(ECO_BUILD)/repeat.rst)
 
-# The case's date.gds pair differs in its header dates alone and header.txt
-# in its comment lines alone, and both must be equal. shape.gds differs in
-# one coordinate, register.txt in one register and gone.odb is missing on
-# the right, so the comparison must end with status 2 and those results.
+# The case's date.gds pair differs in its header dates alone, header.txt in
+# its comment lines alone and source.v in its src attributes alone, and all
+# three must be equal. shape.gds differs in one coordinate, register.txt in
+# one register, cell.v in one cell's master and gone.odb is missing on the
+# right, so the comparison must end with status 2 and those results.
 ECO_REPEAT_BAD := $(ECO_BUILD)/repeat_bad
 
 eco-repeat-bad:
 	rm -rf $(ECO_REPEAT_BAD)
 	python3 $(ECO_ROOT)/tests/cases/eco_repeat_bad/make_case.py $(ECO_REPEAT_BAD)
-	status=0; $(call REPEAT_COMPARE,$(ECO_REPEAT_BAD)/left,$(ECO_REPEAT_BAD)/right,same=same.odb gone=gone.odb,header=header.txt register=register.txt,date=date.gds shape=shape.gds,$(ECO_REPEAT_BAD)/repeat.rst) \
+	status=0; $(call REPEAT_COMPARE,$(ECO_REPEAT_BAD)/left,$(ECO_REPEAT_BAD)/right,same=same.odb gone=gone.odb,source=source.v cell=cell.v,header=header.txt register=register.txt,date=date.gds shape=shape.gds,$(ECO_REPEAT_BAD)/repeat.rst) \
 	    > $(ECO_REPEAT_BAD)/compare.log 2>&1 || status=$$?; \
 	cat $(ECO_REPEAT_BAD)/compare.log; \
 	if [ $$status -ne 2 ] || ! grep -q '^equal  *date ' $(ECO_REPEAT_BAD)/compare.log \
@@ -570,7 +572,9 @@ eco-repeat-bad:
 	    || ! grep -q '^unread  *gone ' $(ECO_REPEAT_BAD)/compare.log \
 	    || ! grep -q '^equal  *same ' $(ECO_REPEAT_BAD)/compare.log \
 	    || ! grep -q '^equal  *header ' $(ECO_REPEAT_BAD)/compare.log \
-	    || ! grep -q '^differs  *register ' $(ECO_REPEAT_BAD)/compare.log; then \
+	    || ! grep -q '^differs  *register ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^equal  *source ' $(ECO_REPEAT_BAD)/compare.log \
+	    || ! grep -q '^differs  *cell ' $(ECO_REPEAT_BAD)/compare.log; then \
 	    echo "eco-repeat-bad: the comparison did not give the case's results (status $$status)"; exit 1; \
 	fi
 	@echo "eco-repeat-bad: failed as it must"

@@ -3,12 +3,14 @@
 # ============================================================================
 
 # Run as: repeat_compare.py --left ROOT --right ROOT --file LABEL=PATH ...
-#         --list LABEL=PATH ... --gds LABEL=PATH ... --out table.rst
+#         --list LABEL=PATH ... --netlist LABEL=PATH ... --gds LABEL=PATH ...
+#         --out table.rst
 # Exit status: 0 all equal, 1 a file differs, 2 a file is missing or unread.
 
 import argparse
 import hashlib
 import os
+import re
 import struct
 import sys
 
@@ -21,6 +23,7 @@ parser.add_argument("--left", required=True)
 parser.add_argument("--right", required=True)
 parser.add_argument("--file", action="append", default=[])
 parser.add_argument("--list", action="append", default=[])
+parser.add_argument("--netlist", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -42,6 +45,19 @@ def list_sum(path):
         for line in handle:
             if not line.startswith(b"#"):
                 digest.update(line)
+    return digest.hexdigest()
+
+
+# Yosys writes the source of each cell as a path relative to the build
+# folder, so the netlist is hashed without its src attributes.
+SOURCE = re.compile(rb'\(\* src = "[^"]*" \*\)')
+
+
+def netlist_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            digest.update(SOURCE.sub(b"", line))
     return digest.hexdigest()
 
 
@@ -84,7 +100,8 @@ def label_path(text):
 
 rows = []
 status = 0
-for kind, items in (("file", args.file), ("list", args.list), ("gds", args.gds)):
+for kind, items in (("file", args.file), ("list", args.list), ("netlist", args.netlist),
+                    ("gds", args.gds)):
     for text in items:
         label, path = label_path(text)
         sums = []
@@ -94,6 +111,8 @@ for kind, items in (("file", args.file), ("list", args.list), ("gds", args.gds))
                 if kind == "gds":
                     value, masked = gds_sum(full)
                     sums.append(f"{value[:16]} ({masked} dates masked)")
+                elif kind == "netlist":
+                    sums.append(f"{netlist_sum(full)[:16]} (src skipped)")
                 elif kind == "list":
                     sums.append(f"{list_sum(full)[:16]} (comments skipped)")
                 else:

@@ -5,7 +5,9 @@
 # Run as: make_case.py FOLDER
 # left/ and right/ hold date.gds (only the header dates differ), shape.gds
 # (one coordinate differs), same.odb (equal), header.txt (only comment lines
-# differ), register.txt (one register differs) and, in left/ alone, gone.odb.
+# differ), register.txt (one register differs), source.v (only src
+# attributes differ), cell.v (one master differs) and, in left/ alone,
+# gone.odb.
 
 import os
 import struct
@@ -49,5 +51,10 @@ for side, year, x in (("left", 2026, 100), ("right", 2027, 100)):
         handle.write(f"# gate /{side}/synth/1_2_yosys.v\nchanged    u_ring/irq_enable\n")
     with open(os.path.join(root, side, "register.txt"), "w") as handle:
         handle.write(f"# gate /{side}/synth/1_2_yosys.v\nchanged    u_ring/irq_{side}\n")
+    with open(os.path.join(root, side, "source.v"), "w") as handle:
+        handle.write(f'(* src = "../{side}/synth_src/top.sv:5.8" *)\nINVx1_ASAP7_75t_L u1 (.A(a), .Y(y));\n')
+    with open(os.path.join(root, side, "cell.v"), "w") as handle:
+        master = "INVx1_ASAP7_75t_L" if side == "left" else "INVx2_ASAP7_75t_L"
+        handle.write(f'(* src = "top.sv:5.8" *)\n{master} u1 (.A(a), .Y(y));\n')
 with open(os.path.join(root, "left", "gone.odb"), "wb") as handle:
     handle.write(b"database\n")
