@@ -4,16 +4,17 @@ Hameln-RLT Integration Notes
 
 ``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
 eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz) and two modes (func and shift). The views of release 1.1 are
+100 MHz) and two modes (func and shift). The views of release 1.1.1 are
 built by ``make handoff`` from the ECO's routed database after
 ``make signoff-eco``, and those of releases 1.0 and 1.0.1 by
 ``make handoff HANDOFF_RELEASE=1.0`` after ``make signoff``. Each set is
 listed in ``build/handoff/MANIFEST.json`` with the database, commit and run
 it comes from and a checksum each. The views of release 1.0.1 come from run
-r20 on the database of release 1.0 (run r18), and those of release 1.1
-from run r24. Figures in these notes come from the sign-off runs of 1.0
-(r17, r18 and r20, which gave the same figures) unless another run is
-named. Section 9 lists what release 1.1 changes.
+r20 on the database of release 1.0 (run r18), those of release 1.1 from
+run r24, and those of release 1.1.1, which replace them, from run r27.
+Figures in these notes come from the sign-off runs of 1.0 (r17, r18 and
+r20, which gave the same figures) unless another run is named. Section 9
+lists what release 1.1 changes and section 10 what release 1.1.1 changes.
 
 1 Views
 =======
@@ -28,7 +29,7 @@ Abstract                     ``lef/hameln_rlt.lef``              Outline, pins, 
 Timing models                ``lib/*.lib``                       Late and early, func and shift at SS and FF (section 7)
 Netlist                      ``verilog/hameln_rlt.v``            For simulation and equivalence, no physical cells
 Netlist for LVS              ``verilog/hameln_rlt.lvs.v``        With fill, tap and decap cells and supply pins
-Parasitics                   ``spef/hameln_rlt.CORNER.spef``     Sign-off's extraction, SS, TT and FF
+Parasitics                   ``spef/hameln_rlt.spef``            Sign-off's extraction, read at every corner
 Constraints                  ``sdc/func.sdc``,                   As signed off (section 6)
                              ``sdc/shift.sdc``
 Scan chains                  ``scan/hameln_rlt.scan.json``       Ports, length, order and lockup latch of each chain
@@ -36,8 +37,12 @@ Scan chains                  ``scan/hameln_rlt.scan.json``       Ports, length, 
 
 ``make handoff-check`` compares the abstract with the routed database, the
 netlists' ports with the RTL's, and each timing model's port slacks with
-flat timing of the block. The extraction is one run of the kit's rules, so
-the three SPEF files differ in name only.
+flat timing of the block. The kit gives one set of RC values, so the block
+has one extraction, and every library corner (SS, TT and FF) reads the same
+SPEF file. Before it copies the file, ``make handoff`` compares sign-off's
+three corner files and stops unless they are equal. The views of releases
+1.0.1 and 1.1 keep the three files, ``spef/hameln_rlt.CORNER.spef``, that
+they were released with, which differ in name only.
 
 The same target reads the layout view against the DEF that the flow wrote
 beside the final database and against the abstract. The view must hold one
@@ -312,3 +317,28 @@ Scan flops                     13,330         13,347
 Chains that invert             0 and 1        0 to 2
 =============================  =============  =============
 
+10 Release 1.1.1
+================
+
+Release 1.1.1 has the function, netlist patch, placement and scan chains of
+release 1.1 and replaces its views. The ECO build of 1.1 did not repeat
+its database, because it swept dead gates in an order that changed from one
+process to the next, and the routers then met the nets in another order.
+1.1.1 is built in a defined order, so the same commit gives the same
+database, DEF and GDS on any host, and a later ECO can start from the
+database that integration holds. The views of 1.1 and 1.1.1 differ only
+through the route. The figures of the release run are listed below.
+
+=============================  =============  =============
+Figure                         1.1 (r24)      1.1.1 (r27)
+=============================  =============  =============
+Setup slack, SS func           +20.5 ps       +19.9 ps
+Hold slack, FF                 +5.5 ps        +5.4 ps
+Power on the workload          66.3 mW        66.3 mW
+Static IR drop                 1.82%          1.82%
+Nets routed again from 1.0     70,044         70,020
+Parasitics                     Three files    One file
+=============================  =============  =============
+
+The views of 1.1.1 carry the block's one extraction as one file,
+``spef/hameln_rlt.spef``, which every library corner reads (section 1).

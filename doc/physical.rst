@@ -716,6 +716,42 @@ sign-off read +20.5 ps and +5.5 ps. The two builds differ because the
 sweep of the patch does not remove gates in a fixed order (README).
 No repair follows the route, since a repair would change 1.0 cells.
 
+15.3 Repeatable ECO build of release 1.1.1
+------------------------------------------
+
+Release 1.1.1 has the function, patch and counts of 1.1 (691 cells added,
+185 removed, 0 moved), built so that the same commit gives the same
+database on any host. Each step handles nets and cells in a defined order.
+The dead gates of the patch are swept by net and cell name, the anchor of
+the placement is averaged over cells taken by name, and the placement tries
+the start sites of a hole in site order. Object ids in the database follow
+the order of creation and deletion, so an order that changes from one
+process to the next (a Python set of names, which follows the string hash)
+changes the ids and, through them, the order in which the routers meet the
+nets. The hash seed is not fixed, so that a dependence on it would show.
+The whole-block route runs on twelve threads, a count fixed in the make
+file, since the router repeats its result only at one thread count.
+
+Two builds are compared by ``make eco-repeat``, which hashes the
+resynthesized netlist, every step's database, the final DEF and the GDS of
+two checkouts. The changed-register list is hashed without its comment
+lines, which name the netlists by path and give the run time, and the GDS
+with the twelve date words of its library and structure headers as zeros.
+
+Each ECO release has a folder in ``eco/`` with its patches and its
+settings (``release.mk``): the patch lists that it applies in order, the
+patches that synthesis reads, its synthesis and flow variants, its sign-off
+configuration and its base database with that database's sha256. ``ECO_REL``
+picks the release, and its copy and ECO build go to ``build/eco/ECO_REL/``,
+so a later release leaves 1.1.1's build and sign-off as they are.
+
+r25 on one host and r27 on another, from 1.0's database rebuilt there,
+wrote the same patched, placed, repaired, routed and final databases, and
+the route met the same markers in each of its six iterations. r28, in the
+working checkout at a commit that holds release 1.2, repeated every step
+before routing and the finish of r27's routed database, with the same
+final DEF and GDS apart from the dates in its headers.
+
 16 Hottest logic
 ================
 

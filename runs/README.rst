@@ -40,6 +40,10 @@ r21    Rebuild of 1.0 on a new host        GDS             +20.9       0        
 r22    Release 1.1 routing trials on r21   ECO routing     --          --        --        --        10 markers  --
 r23    Release 1.1 whole-block route       GDS             +9.7        0         +5.8      0         0           --
 r24    Release 1.1, clean checkout         Hand-off        +20.5       0         +5.5      0         0           --
+r25    Release 1.1.1 ECO in name order     ECO routing     --          --        --        0         0 router    --
+r26    Release 1.1.1, clean checkout       ECO routing     --          --        --        --        --          --
+r27    Release 1.1.1 with 1.0, new host    Hand-off        +19.9       0         +5.4      0         0           --
+r28    Release 1.1.1 steps from 1.2's      ECO finish      --          --        --        --        --          --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -163,6 +167,16 @@ Records:
 - ``r24_release_11.rst``: the release run of 1.1, ``make eco-build`` from a
   clean checkout on r21's database, the sign-off run under ``--release``,
   the own target checks and the hand-off.
+- ``r25_ordered_eco.rst``: release 1.1.1, the ECO steps in a defined order,
+  their databases under four hash seeds, the ECO built in the working
+  checkout, and r26, the release run that the replaced host ended.
+  ``r25_order_audit.rst`` lists every place of the ECO build that walks a
+  set, a map, a listing or an array, with the order it follows.
+- ``r27_release_111.rst``: the release run of 1.1.1 on a new host, with
+  1.0's database rebuilt first, the sign-off run under ``--release``, the
+  own target checks and the hand-off, and r28, the ECO build of 1.1.1 from
+  the commit that holds release 1.2, compared step by step with r25 and
+  r27.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 - ``read_path_slack_11.rst``: the same stage slacks on r23 (release 1.1),

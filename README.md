@@ -13,40 +13,48 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.1**, tag `v1.1` (commit 956497d), the corrected-error interrupt as a
-functional ECO on the layout of release 1.0. Run r24, on a clean checkout
-with r21's database of release 1.0 named by `RELEASE_ROOT`, built the ECO
-with `make eco-build` at commit aa16dbf and ran the ECO's whole sign-off
-under `signoff run --release` and its own target checks at commit
-b4944f6: **SIGNOFF PASS** (30 checks passed, the frozen check and the
-record against 1.0 among them), with every own target check passing.
-`make handoff` built the 18 views of 1.1 from the ECO's database and
-`make handoff-check` passed with the model bounds of 1.0.1 (models within
--2.7 to +2.1 ps of flat timing). The tagged commit differs from b4944f6
-only in this README, `doc/` and `runs/`, which neither the build nor
-sign-off reads. Changes from 1.0.1:
+Release: **1.1.1**, tag `v1.1.1`, release 1.1's
+corrected-error interrupt as a functional ECO on the layout of release 1.0,
+built so that it repeats byte for byte. Run r27, a clean clone of commit
+fcf2583 on a new host, rebuilt 1.0's database (sha256 equal to r18's), built
+the ECO with `make eco-build`, and ran the ECO's whole sign-off under
+`signoff run --release` and its own target checks: **SIGNOFF PASS**
+(29 checks passed, the frozen check and the record against 1.0 among
+them, and the lock check in a run of its own), with every own target check passing. `make handoff` built the views
+of 1.1.1 from that database and `make handoff-check` passed with the model
+bounds of 1.0.1. The tagged commit differs from fcf2583 in the repeat
+comparison, in the route's thread count now written as fixed (at the same
+value), in release 1.2's files, this README, `doc/` and `runs/`, none of
+which changes the build or sign-off of 1.1.1 (r28 repeated its steps to the
+repaired database from that commit). Changes from 1.1:
 
-- The register `IRQ_CORRECTED` at 0x07 (interface specification, sections
-  8 and 9): a cause of `irq` pending while the ring's copy of
-  `ERR_CORRECTED` differs from the value last acknowledged. No 1.0
-  register changes, and a 1.0 driver's interrupt service behaves as on
-  1.0 with corrected errors present (bench of 1.1).
-- The layout is 1.0's with 691 cells added and 185 removed, every 1.0 cell
-  in its place with its master, and ports, pins, outline and clock tree
-  unchanged (sign-off's frozen check against the 1.0 database). The block
-  was routed again as a whole, so 70,044 nets are wired differently.
-  Setup at SS reads +20.5 ps (1.0: +20.9 ps) and hold at FF +5.5 ps
-  (1.0: +5.1 ps).
-- Scan: 13,347 flops in three chains of 1,669 and five of 1,668, the 17
-  new flops in chain 5 ahead of its lockup latch. Chains 0 to 2 now invert
-  (integration notes, sections 6 and 9).
+- The ECO build repeats. Its steps handle nets and cells by name, so the
+  patched, placed, repaired, routed and final databases and the final DEF
+  of two builds are equal byte for byte, and the GDS apart from the dates
+  in its headers (runs/, r25 and r27 records). 1.1's database (r24) came
+  from a build that cannot be repeated, and 1.1.1 replaces it. Function,
+  patch and counts are 1.1's (691 cells added, 185 removed, 0 moved).
+- The hand-off carries the block's one extraction as one SPEF file,
+  `spef/hameln_rlt.spef`, which every library corner reads.
+- Timing differs from 1.1 only through the route: setup at SS reads
+  +19.9 ps (1.1: +20.5 ps) and hold at FF +5.4 ps (1.1: +5.5 ps).
+
+Release 1.1 is tag `v1.1` (commit 956497d, run r24). It added the register
+`IRQ_CORRECTED` at 0x07 (interface specification, sections 8 and 9), a
+cause of `irq` pending while the ring's copy of `ERR_CORRECTED` differs
+from the value last acknowledged, with no 1.0 register changed. Its layout
+is 1.0's with 691 cells added and 185 removed, every 1.0 cell in its place
+with its master, the block routed again as a whole, and 13,347 scan flops
+in three chains of 1,669 and five of 1,668, the 17 new flops in chain 5
+ahead of its lockup latch (integration notes, sections 6 and 9).
 
 Each release is built from this repository:
 
 | Release | Command | Database |
 |---|---|---|
 | 1.0 and 1.0.1 | `make signoff`, then `make handoff HANDOFF_RELEASE=1.0` | The flow and its ECO stage, rebuilt byte for byte (r18 repeated r17, r21 repeated r18 on a new host) |
-| 1.1 | `make signoff-eco`, then `make handoff` | The ECO of `eco/` on 1.0's database, which it builds first when absent (or that of `RELEASE_ROOT`) |
+| 1.1.1 (and 1.1's function) | `make signoff-eco`, then `make handoff` | The ECO of `eco/1.1/` on 1.0's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks); two builds repeat byte for byte (r25, r27) |
+| 1.2 (not yet built) | `make signoff-eco ECO_REL=1.2` once its sign-off configuration exists | The ECO of `eco/1.1/` and then `eco/1.2/` on 1.1.1's database, checked by its sha256 |
 
 Release 1.0.1 is tag `v1.0.1` (commit 5804c9f, run r20 on r18's database)
 and release 1.0 tag `v1.0` (commit e502093, run r18). 1.0.1 changed no
@@ -64,40 +72,41 @@ stage, `signoff run --release` and the own target checks), then `make
 handoff`. It repeated r17, whose sign-off run wrote `runs/signoff.csv`. r20
 is the release run of 1.0.1 on r18's database: the whole sign-off run under
 `--release` and the own target checks from a clean checkout of commit
-48f770a, then the hand-off. r24 is the release run of 1.1 (see above).
+48f770a, then the hand-off. r24 is the release run of 1.1, and r27 that
+of 1.1.1 (see above).
 Sign-off figures come from each run's whole sign-off run, the others name
 their check.
 
-| Target | Limit | r18 (release 1.0) | r20 (release 1.0.1) | r24 (release 1.1) | Source |
-|---|---|---|---|---|---|
-| Stream throughput | 0 stall cycles | 0 | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
-| Iteration at four lanes | 176 cycles | 172.75 | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
-| Offset lookup latency | 4 cycles | 4 | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
-| Histogram fit read latency | 4 cycles | 4 | 4 | 4 | tests/unit/store |
-| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
-| Macros, none of 2048x39 | at most 8 | 8 | 8 | 8 | floorplan check and sign-off macros |
-| Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | +20.5 ps | sign-off slack |
-| Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | +5.5 ps (FF) | sign-off slack |
-| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | 19.9 ps, 31.6 ps | sign-off clocks |
-| Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off electrical |
-| SLVT share | at most 28% | 7.0% | 7.0% | 7.0% | floorplan check |
-| Keep-out contents | nothing on M1 to M7, no grid | none | none | none | floorplan check |
-| Static IR drop | 2.5% per rail | 1.82% | 1.82% | 1.82% | sign-off ir |
-| Power on the workload | none | 66.3 mW | 66.3 mW | 66.3 mW | sign-off power |
-| DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | none (the same 92 windows) | sign-off drc |
-| Routing | no error | none | none | none | sign-off routing |
-| LVS | pass | pass | pass | pass | sign-off lvs |
-| Equivalence, RTL, gate simulation | pass | pass | pass | pass | sign-off equiv, rtl, gatesim |
-| Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
-| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | 90% all, 85% control | sign-off mutants |
-| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | ring +8.3 ps SS, +4.5 ps FF | clock report on sign-off's SPEF |
-| Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.216 mW) | hottest-window check on sign-off's power report |
-| Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,347 flops | scan shift simulation of the routed netlist |
-| Reset | no control output unknown | pass | pass | pass (patched RTL) | four-state reset simulation (RTL) |
-| Corrected-error interrupt (1.1) | as the interface specification | -- | -- | bench of 1.1 passes, saturation run passes | sign-off bench, `make eco-bench-saturation` |
-| ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | sign-off frozen and goals |
-| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views (late and early models), all checks pass, models within -2.6 to +2.0 ps of flat timing | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | `make handoff`, `make handoff-check` |
-| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  | synthesis r13 |
+| Target | Limit | r18 (release 1.0) | r20 (release 1.0.1) | r24 (release 1.1) | r27 (release 1.1.1) | Source |
+|---|---|---|---|---|---|---|
+| Stream throughput | 0 stall cycles | 0 | 0 | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
+| Iteration at four lanes | 176 cycles | 172.75 | 172.75 | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
+| Offset lookup latency | 4 cycles | 4 | 4 | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
+| Histogram fit read latency | 4 cycles | 4 | 4 | 4 | 4 | tests/unit/store |
+| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
+| Macros, none of 2048x39 | at most 8 | 8 | 8 | 8 | 8 | floorplan check and sign-off macros |
+| Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | +20.5 ps | +19.9 ps | sign-off slack |
+| Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | +5.5 ps (FF) | +5.4 ps (FF) | sign-off slack |
+| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | 19.9 ps, 31.6 ps | 20.1 ps, 32.5 ps | sign-off clocks |
+| Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off electrical |
+| SLVT share | at most 28% | 7.0% | 7.0% | 7.0% | 7.0% | floorplan check |
+| Keep-out contents | nothing on M1 to M7, no grid | none | none | none | none | floorplan check |
+| Static IR drop | 2.5% per rail | 1.82% | 1.82% | 1.82% | 1.82% | sign-off ir |
+| Power on the workload | none | 66.3 mW | 66.3 mW | 66.3 mW | 66.3 mW | sign-off power |
+| DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | none (the same 92 windows) | none (the same 92 windows) | sign-off drc |
+| Routing | no error | none | none | none | none | sign-off routing |
+| LVS | pass | pass | pass | pass | pass | sign-off lvs |
+| Equivalence, RTL, gate simulation | pass | pass | pass | pass | pass | sign-off equiv, rtl, gatesim |
+| Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
+| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | 90% all, 85% control | 90% all, 85% control | sign-off mutants |
+| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | ring +8.3 ps SS, +4.5 ps FF | ring +7.6 ps SS, +4.0 ps FF | clock report on sign-off's SPEF |
+| Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.217 mW) | hottest-window check on sign-off's power report |
+| Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,347 flops | SCAN PASS, 8 chains, 13,347 flops | scan shift simulation of the routed netlist |
+| Reset | no control output unknown | pass | pass | pass (patched RTL) | pass (patched RTL) | four-state reset simulation (RTL) |
+| Corrected-error interrupt (1.1) | as the interface specification | -- | -- | bench of 1.1 passes, saturation run passes | bench of 1.1 passes | sign-off bench, `make eco-bench-saturation` |
+| ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | kept; 691, 185, 0; 70,020 nets routed again (no bound) | sign-off frozen and goals |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views (late and early models), all checks pass, models within -2.6 to +2.0 ps of flat timing | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | `make handoff`, `make handoff-check` |
+| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  |  | synthesis r13 |
 
 ## Using the repository
 
@@ -108,7 +117,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input), `signoff run --only lock,design,bench,coverage,mutants`, and release 1.1's patches, model tests and whole testbench on the patched RTL, side by side with the flow through placement, the floorplan check (also on its bad input) and the early sign-off run |
+| `make test` | The test command, run by CI, in three lanes side by side: model self-checks, case files against their generator, lint, unit tests, the four-state reset simulation (also on its bad input), `signoff run --only lock,design,bench,coverage,mutants`, and release 1.1's patches, model tests, whole testbench and saturation run on the patched RTL; the flow through placement, the floorplan check (also on its bad input) and the early sign-off run; and release 1.2's patches, model tests, whole testbench and mirror check on its patched RTL, with the mirror check on 1.1's RTL, which must fail |
 | `make bench` | The top-level testbench alone, every run |
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
@@ -121,6 +130,8 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
 | `make eco-src`, `make eco-model`, `make eco-bench` | An ECO release (`ECO_REL`, default 1.1 for release 1.1.1): the patch lists that `eco/<release>/release.mk` names applied in order to a copy of the RTL, model and testbench in `build/eco/<release>/src`, the model's tests and the whole testbench on the copy; `make eco-check-patches` (and `-bad`) holds the patches to the committed files |
 | `make eco-bench-saturation`, `make eco-bench-saturation-bad` | Release 1.1: the run `+test=saturation`, which takes `ERR_CORRECTED` to 0xFFFF and is not in the sign-off's list of runs, on the build of `make eco-bench`; the `-bad` target must fail it on a copy whose counters wrap |
+| `make eco12-mirror-check`, `make eco12-mirror-check-bad` | Release 1.2: the directed check of the status mirror on the core reset, core register and ring units of the patched RTL (core resets at every clk offset of a transfer, ring resets and both, seven runs at four ring periods and with a synchronizer model); the `-bad` target must fail every run on 1.1's RTL |
+| `make eco12-bench-bad`, `make eco12-bench-hold-bad`, `make eco12-bench-reset-bad` | Release 1.2's testbench and assertion on 1.1's RTL (the assertion and then the bench's checks must fail the reset sweep and both ring reset runs), on a copy that holds the mirror's data alone, and on one that keeps `config_valid` through a core reset; each must fail. About 12 minutes each, outside `make test` |
 | `make eco-base` | The base database of the ECO release, built when absent, its sha256 held to the release's settings and, when `RELEASE_ROOT` names another checkout's build folder, linked into build/; `make eco-base-bad` must fail |
 | `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | Release 1.1.1: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the 1.0 database and its equivalence with the resynthesis (each check has a `-bad` target) |
 | `make eco-place`, `make eco-repair`, `make eco-reroute`, `make eco-final` | Release 1.1.1: placement of the new cells and the chain balance, buffers on long scan connections, the whole-block route of 1.0's ECO stage, and fill, final report and GDS as variant eco11 |
@@ -250,10 +261,12 @@ Open (known weaknesses, from 1.0 on):
   plan's cell figures were estimates, and the size check allows 150,000.
 - During a core reset, `irq` can rise for one or two `ring_clk` cycles when
   an interrupt cause is enabled and its acknowledged value is not zero,
-  because the ring's counter copy falls to 0 a cycle or two before the
-  acknowledged values are cleared (seen in the bench of release 1.1 for
-  the 1.0 causes too). The interface specification neither allows nor
-  forbids it, and no check covers it.
+  because the status mirror's holding register loads the cleared counters
+  while the ring can still take a copy (seen in the bench of release 1.1
+  for the 1.0 causes too). This holds for every released layout up to
+  1.1.1. Release 1.2 fixes it in the RTL, and its bench and mirror check
+  show the fix on the patched RTL and fail on 1.1's (below); the item
+  closes when 1.2's layout is signed off.
 
 Release 1.1, the corrected-error interrupt as a functional ECO on the 1.0
 layout. Its steps are make targets in `eco/`, run on the 1.0 database of
@@ -321,17 +334,60 @@ Figures are from r23 on r21's database (scripts of commits aa16dbf and
   not provoke both kinds of error in the cycle that crosses 0xFFFF, and
   drives no counter other than `ERR_CORRECTED` and `SAMPLES_ACCEPTED` to
   saturation.
-- Open: `make eco-build` does not repeat its database exactly. The sweep
-  in `eco/patch.py` destroys gates in the order of a Python set of net
-  names, which follows Python's string hash and so changes from run to
-  run, and the placement and repair steps reuse the freed object ids in
-  that order. The DEF of the patched database was the same in r23 and r24
-  and the binary database was not, and their routes differed (36,681 and
-  36,934 markers after the first iteration). Each build is signed off on
-  its own. Sorting the sweep would fix it but changes the build, and the
-  repeat run it needs was not made.
+- Closed (release 1.1.1): `make eco-build` repeats its database. The
+  sweep of `eco/patch.py` destroyed gates in the order of a Python set of
+  net names, which follows the string hash of each process, and the later
+  steps reused the freed object ids in that order, so r23 and r24 differed.
+  Every step now handles nets and cells by name (runs/, r25 record and its
+  listing of every ordered walk). r25 (working checkout, previous host), r27
+  (clean clone, new host, with 1.0's database rebuilt) and r28 (working
+  checkout at the commit that holds release 1.2) wrote the same patched,
+  placed and repaired databases, r25 and r27 the same routed and final
+  databases (sha256 `4cabcf0c02764ad8...`), and r28's finish of that database the
+  same final DEF and GDS as r27's (runs/, r27 record).
 - Closed: the stage slacks of the histogram and offset reads on 1.1 (r23,
   `runs/read_path_slack_11.rst`), each within 8.0 ps of 1.0's.
+
+Release 1.2, the status mirror held through a core reset, as a functional
+ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
+1.1's (`ECO_REL=1.2`).
+
+- Closed: the RTL patch (`eco/1.2/rtl.patch`). The mirror's request and
+  holding register load on one enable, which waits for `core_ready` and
+  for 33 `clk` cycles after the request falls, longer than the ring's
+  synchronizer can show it after a core or a ring reset (unit interfaces,
+  section 10: 6 flops and about 15 gates). The interface specification
+  states what `irq`, the copies, `STATUS` and a pending command show across
+  a core reset (sections 8, 9.1 and 10.4), marked as changed in 1.2, with
+  no register changed. The model follows (`make eco-model ECO_REL=1.2`, 35
+  tests).
+- Closed: the bench and the assertion. The reset sweep asserts a core reset
+  at every `clk` cycle of a transfer, at lengths that move its end across
+  the end of initialization, and the ring reset runs under seeds 1 and 2
+  overlap a ring reset, with every cause enabled and non-zero acknowledged
+  values, checking `irq`, `STATUS`, the counter copies and a pending
+  discard's result. The ring node holds the assertion MIRROR HOLD.
+  `make eco-bench ECO_REL=1.2` passes all twelve runs on 1.2's patched RTL
+  (also in CI), and `make eco12-bench-bad` fails the three runs on 1.1's
+  RTL, on the assertion and then on the bench's `irq` check.
+- Closed: `make eco12-mirror-check`, a directed check on the core reset,
+  core register and ring units, passes its seven runs on 1.2 and fails all
+  seven on 1.1 (`make eco12-mirror-check-bad`, in CI).
+- Open: the ECO itself (resynthesis, changed registers, netlist patch on
+  1.1.1's database, placement beside `u_core_regs`, scan, routing trial),
+  its sign-off configuration `signoff/hameln_rlt_eco12.toml` with its
+  `[frozen]` table against 1.1.1, the gate-level runs of the bench, the
+  four-state reset simulation, the saturation run and the 1.0 driver's
+  interrupt service on 1.2, the views and the tag. The ECO scripts still
+  place new cells by the ring node and put new flops on ring_clk leaves,
+  as 1.1 needs, and must take these from the release's settings.
+- Open: weaknesses of the 1.2 checks (verification plan, section 9). The
+  bench cannot see the mirror's request, so it sweeps 160 ns of offsets
+  instead of observing the phases, at one clock ratio and phase, and only a
+  discard is pending across the resets. The mirror check runs without
+  delays, with stand-ins for the scheduler and the counter pulses. Its
+  copy without the `core_ready` term passes, because the wait alone also
+  covers a core reset, and no test at the ports tells the two apart.
 
 Runs and their records are in `runs/`; the figures of the last whole
 sign-off run are recorded in `runs/signoff.csv`.
