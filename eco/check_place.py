@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as: openroad -python -exit eco/check_place.py -- --before patched.odb
-#         --after placed.odb
+#         --after placed.odb [--prefix eco11_]
 
 import argparse
 import collections
@@ -16,12 +16,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from verdict import fail, note, passed, verdict  # noqa: E402
 
 FILL_PREFIXES = ("FILLER", "DECAP")
-NEW_FILL = "eco11_FILLER_"
 
 parser = argparse.ArgumentParser()
 for option in ("before", "after"):
     parser.add_argument("--" + option, required=True)
+parser.add_argument("--prefix", default="eco11_")
 arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
+NEW_FILL = arguments.prefix + "FILLER_"
 
 
 def read_block(path):
@@ -106,7 +107,7 @@ else:
     passed("fill and decap cells removed only under new cells: %d FILLER, %d DECAP"
            % (gone["FILLER"], gone["DECAP"]))
 if gone["DECAP"]:
-    note("the %d decap cells are cells of the 1.0 layout, so a comparison of the layout with 1.0 "
+    note("the %d decap cells are cells of the base layout, so a comparison of the layout with the base "
          "counts them as removed" % gone["DECAP"])
 
 strange = [inst.getName() for inst in after.getInsts()

@@ -7,6 +7,7 @@ ECO_BUILD   := $(ECO_ROOT)/$(ECO_DIR)
 ECO_RTL     := $(ECO_BUILD)/synth_src
 ECO_PATCH   := $(addprefix $(ECO_ROOT)/eco/,$(REL_RTL_PATCHES))
 ECO_RESULTS_ROOT := $(ECO_ROOT)/build/flow/results/asap7/hameln_rlt
+ECO_SETTINGS := $(ECO_ROOT)/eco/$(ECO_REL)/release.mk
 
 # The base database that the release's settings name, read and never
 # written. RELEASE_ROOT may name the build folder of another checkout.
@@ -15,7 +16,11 @@ RELEASE_RESULTS ?= $(RELEASE_ROOT)/flow/results/asap7/hameln_rlt
 RELEASE_ODB     ?= $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.odb
 RELEASE_NETLIST ?= $(RELEASE_RESULTS)/$(REL_BASE_NETLIST)
 
-SYNTH11_NETLIST := $(ECO_RESULTS_ROOT)/$(REL_SYNTH_VARIANT)/1_2_yosys.v
+ECO_SYNTH_NETLIST := $(ECO_RESULTS_ROOT)/$(REL_SYNTH_VARIANT)/1_2_yosys.v
+
+# A variant folder of this build that is a link holds another build's
+# results, which no step here may write.
+eco_own_results = test ! -L $(1) || { echo "eco: $(1) is a link to another build's results"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Base database
@@ -23,11 +28,14 @@ SYNTH11_NETLIST := $(ECO_RESULTS_ROOT)/$(REL_SYNTH_VARIANT)/1_2_yosys.v
 
 # The base is built when absent and must have the checksum of its release
 # run. A base from another checkout is linked into build/, where the frozen
-# check of the sign-off configuration reads it.
+# check of the sign-off configuration reads it, and is never built here.
 ECO_BASE_LINK := $(ECO_RESULTS_ROOT)/$(REL_BASE_VARIANT)
 
 .PHONY: eco-base
 eco-base:
+	@if [ ! -s $(RELEASE_ODB) ] && [ "$(abspath $(RELEASE_RESULTS))" != "$(ECO_RESULTS_ROOT)" ]; then \
+	    echo "eco-base: $(RELEASE_ODB) is missing, and RELEASE_ROOT names another build"; exit 1; \
+	fi
 	test -s $(RELEASE_ODB) || $(MAKE) --no-print-directory $(REL_BASE_MAKE)
 	@sum=$$(sha256sum < $(RELEASE_ODB) | cut -d ' ' -f 1); \
 	if [ "$$sum" != "$(REL_BASE_SHA256)" ]; then \
@@ -71,7 +79,7 @@ ECO_SYNTH_MAKE  := $(subst NUM_CORES=6,NUM_CORES=2,$(subst FLOW_VARIANT=$(FLOW_V
 eco-synth: flow-platform $(ECO_RTL)/patched
 	$(ECO_SYNTH_MAKE) synth
 
-$(SYNTH11_NETLIST): $(ECO_RTL)/patched | $(FLOW_PLATFORM).stamp
+$(ECO_SYNTH_NETLIST): $(ECO_RTL)/patched | $(FLOW_PLATFORM).stamp
 	$(ECO_SYNTH_MAKE) synth
 
 $(ECO_RTL)/patched: $(wildcard $(ECO_ROOT)/rtl/*.sv) $(ECO_PATCH)
@@ -85,9 +93,9 @@ $(ECO_RTL)/patched: $(wildcard $(ECO_ROOT)/rtl/*.sv) $(ECO_PATCH)
 # Changed registers
 # ----------------------------------------------------------------------------
 
-# Every register's next state in 1.1 against 1.0, with register outputs as
-# free inputs. Differences are the result here, so the target fails only on
-# a run that could not finish, which writes no list.
+# Every register's next state in the release against its base, with
+# register outputs as free inputs. Differences are the result here, so the
+# target fails only on a run that could not finish, which writes no list.
 ECO_COMPARE := TMPDIR=/tmp python3 $(ECO_ROOT)/eco/compare.py --platform $(FLOW_PLATFORM)
 ECO_TOOLS   := $(ECO_ROOT)/eco/compare.py $(ECO_ROOT)/eco/netlist.py
 
@@ -95,10 +103,10 @@ ECO_TOOLS   := $(ECO_ROOT)/eco/compare.py $(ECO_ROOT)/eco/netlist.py
 eco-changed: $(ECO_BUILD)/changed.txt
 	cat $<
 
-$(ECO_BUILD)/changed.txt: $(RELEASE_NETLIST) $(SYNTH11_NETLIST) $(ECO_TOOLS) | $(FLOW_PLATFORM).stamp
+$(ECO_BUILD)/changed.txt: $(RELEASE_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_TOOLS) | $(FLOW_PLATFORM).stamp
 	mkdir -p $(ECO_BUILD)/changed
 	rm -f $@
-	status=0; $(ECO_COMPARE) --gold $(RELEASE_NETLIST) --gate $(SYNTH11_NETLIST) \
+	status=0; $(ECO_COMPARE) --gold $(RELEASE_NETLIST) --gate $(ECO_SYNTH_NETLIST) \
 	    --work $(ECO_BUILD)/changed --report $(ECO_BUILD)/changed/compare.txt --registers $@ \
 	    || status=$$?; \
 	test $$status -le 1 && test -s $@
@@ -108,13 +116,15 @@ $(ECO_BUILD)/changed.txt: $(RELEASE_NETLIST) $(SYNTH11_NETLIST) $(ECO_TOOLS) | $
 # ----------------------------------------------------------------------------
 
 ECO_PATCH_RUN = TMPDIR=/tmp openroad -python -exit $(ECO_ROOT)/eco/patch.py -- \
-                --netlist $(SYNTH11_NETLIST) --changed $(ECO_BUILD)/changed.txt \
-                --platform $(FLOW_PLATFORM) --work $(ECO_BUILD)/patch
+                --netlist $(ECO_SYNTH_NETLIST) --changed $(ECO_BUILD)/changed.txt \
+                --platform $(FLOW_PLATFORM) --work $(ECO_BUILD)/patch \
+                --prefix $(REL_PREFIX) --anchor $(REL_ANCHOR) --clock $(REL_CLOCK)
 
 .PHONY: eco-patch eco-patch-bad
 eco-patch: $(ECO_BUILD)/patched.odb
 
-$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/changed.txt $(RELEASE_ODB) $(ECO_ROOT)/eco/patch.py $(ECO_TOOLS)
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/changed.txt $(RELEASE_ODB) $(ECO_ROOT)/eco/patch.py $(ECO_TOOLS) \
+        $(ECO_SETTINGS)
 	mkdir -p $(ECO_BUILD)/patch
 	cp $(RELEASE_ODB) $(ECO_BUILD)/release.odb
 	rm -f $@
@@ -141,7 +151,8 @@ eco-patch-bad: $(ECO_BUILD)/changed.txt
 # Equivalence of the patch
 # ----------------------------------------------------------------------------
 
-# The patched netlist against the 1.1 synthesis in func, with scan_en at 0.
+# The patched netlist against the release's synthesis in func, with scan_en
+# at 0.
 # Scan pins and the lockup latch exist in the layout alone, and every SE pin
 # must be proved 0 there.
 ECO_CHECK_ARGS := --hold scan_en=0 --extra '/(SE|SI)$$|^scan_lockup' --zero '/SE$$'
@@ -149,7 +160,7 @@ ECO_CHECK_ARGS := --hold scan_en=0 --extra '/(SE|SI)$$|^scan_lockup' --zero '/SE
 .PHONY: eco-check eco-check-bad
 eco-check: $(ECO_BUILD)/patched.odb
 	mkdir -p $(ECO_BUILD)/check
-	$(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(SYNTH11_NETLIST) --gate $(ECO_BUILD)/patched.v \
+	$(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(ECO_SYNTH_NETLIST) --gate $(ECO_BUILD)/patched.v \
 	    --work $(ECO_BUILD)/check --report $(ECO_BUILD)/check.txt
 
 # The same check on a patched database whose gate at the D pin of u_ring.irq
@@ -161,7 +172,7 @@ eco-check-bad: $(ECO_BUILD)/patched.odb
 	rm -f $(ECO_CHECK_BAD)/check.txt
 	openroad -python -exit $(ECO_ROOT)/tests/cases/eco_bad_gate/make_bad.py -- \
 	    $(ECO_BUILD)/patched.odb u_ring.irq $(ECO_CHECK_BAD)/bad.v
-	status=0; $(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(SYNTH11_NETLIST) --gate $(ECO_CHECK_BAD)/bad.v \
+	status=0; $(ECO_COMPARE) $(ECO_CHECK_ARGS) --gold $(ECO_SYNTH_NETLIST) --gate $(ECO_CHECK_BAD)/bad.v \
 	    --work $(ECO_CHECK_BAD) --report $(ECO_CHECK_BAD)/check.txt || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '^differs *u_ring.irq/D$$' $(ECO_CHECK_BAD)/check.txt; then \
 	    echo "eco-check-bad: the changed gate was not caught (status $$status)"; exit 1; \
@@ -172,27 +183,32 @@ eco-check-bad: $(ECO_BUILD)/patched.odb
 # Placement, clock and scan of the patch
 # ----------------------------------------------------------------------------
 
-# New cells take free sites by the ring node with every 1.0 cell locked, the
-# new flops join the nearest clock and scan enable leaves, and the chains
-# are balanced again. The lists for the timing estimate go to place/.
+# New cells take free sites by the release's anchor unit with every base
+# cell locked, the new flops join the nearest leaves of their clock and of
+# the scan enable, and the chains are balanced again. The lists for the
+# timing estimate go to place/.
 ECO_PLACED := $(ECO_BUILD)/placed.odb
+ECO_SCAN_ARGS := --join $(REL_SCAN_JOIN) $(if $(REL_SCAN_CHAIN),--chain $(REL_SCAN_CHAIN)) \
+                 $(if $(REL_SCAN_LOCKUP),--lockup $(REL_SCAN_LOCKUP))
 
 .PHONY: eco-place eco-place-check eco-place-check-bad
 eco-place: $(ECO_PLACED)
 
-$(ECO_PLACED): $(ECO_BUILD)/patched.odb $(ECO_ROOT)/eco/place.py
+$(ECO_PLACED): $(ECO_BUILD)/patched.odb $(ECO_ROOT)/eco/place.py $(ECO_SETTINGS)
 	mkdir -p $(ECO_BUILD)/place
 	rm -f $@
 	TMPDIR=/tmp openroad -python -exit -threads 2 $(ECO_ROOT)/eco/place.py -- --odb $< \
 	    --release $(ECO_BUILD)/release.odb --out $@ --report $(ECO_BUILD)/place_report.txt \
-	    --work $(ECO_BUILD)/place 2>&1 | tee $(ECO_BUILD)/place.log; \
+	    --work $(ECO_BUILD)/place --prefix $(REL_PREFIX) --anchor $(REL_ANCHOR) --clock $(REL_CLOCK) \
+	    $(ECO_SCAN_ARGS) 2>&1 | tee $(ECO_BUILD)/place.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Every cell of the patched database in its place and master, the floorplan
 # check on the final database, and the scan shift simulation of its netlist.
-ECO_CHECK_PLACE := openroad -python -exit $(ECO_ROOT)/eco/check_place.py -- --before $(ECO_BUILD)/patched.odb
+ECO_CHECK_PLACE := openroad -python -exit $(ECO_ROOT)/eco/check_place.py -- --before $(ECO_BUILD)/patched.odb \
+                   --prefix $(REL_PREFIX)
 ECO_FLOORPLAN   := openroad -python -exit $(ECO_ROOT)/scripts/check_floorplan.py -- \
-                   --results $(dir $(SYNTH11_NETLIST)) --config $(ECO_ROOT)/flow/config.mk \
+                   --results $(dir $(ECO_SYNTH_NETLIST)) --config $(ECO_ROOT)/flow/config.mk \
                    --platform $(FLOW_PLATFORM) --final
 
 eco-place-check: $(ECO_PLACED)
@@ -221,10 +237,11 @@ eco-place-check-bad: $(ECO_PLACED)
 # Timing estimate of the placed patch
 # ----------------------------------------------------------------------------
 
-# Sign-off's SPEF of 1.0 without the changed nets, which are estimated from
-# placement. One session a corner and mode, two at a time on one thread each.
+# The base's SPEF from its sign-off run without the changed nets, which are
+# estimated from placement. One session a corner and mode, two at a time on
+# one thread each.
 ECO_TIMING      := $(ECO_BUILD)/timing
-ECO_SIGNOFF_RC  ?= $(RELEASE_ROOT)/signoff/hameln_rlt/parasitics
+ECO_SIGNOFF_RC  ?= $(RELEASE_ROOT)/$(REL_BASE_SIGNOFF)/parasitics
 
 $(ECO_TIMING)/%.spef: $(ECO_SIGNOFF_RC)/%.spef $(ECO_PLACED) $(ECO_ROOT)/eco/spef_filter.py
 	mkdir -p $(@D)
@@ -284,11 +301,12 @@ ECO_REPAIR   := $(ECO_BUILD)/repair
 .PHONY: eco-repair
 eco-repair: $(ECO_REPAIRED)
 
-$(ECO_REPAIRED): $(ECO_PLACED) $(ECO_ROOT)/eco/repair.tcl
+$(ECO_REPAIRED): $(ECO_PLACED) $(ECO_ROOT)/eco/repair.tcl $(ECO_SETTINGS)
 	mkdir -p $(ECO_REPAIR)
 	rm -f $@
 	ECO_ODB=$< ECO_OUT=$@ ECO_CHANGED_NETS=$(ECO_BUILD)/place/changed_nets.txt \
 	    ECO_NEW_CELLS=$(ECO_BUILD)/place/new_cells.txt ECO_WORK=$(ECO_REPAIR) \
+	    ECO_PREFIX=$(REL_PREFIX) ECO_SCAN_JOIN=$(REL_SCAN_JOIN) \
 	    LIB_FILES="$(call own_libs,SLOW)" TMPDIR=/tmp \
 	    openroad -exit -no_init -threads 2 $(ECO_ROOT)/eco/repair.tcl 2>&1 | tee $(ECO_REPAIR)/repair.log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -s $@
@@ -330,13 +348,13 @@ eco-repair-timing: $(ECO_REPAIR_TIMING)/SS.spef $(ECO_REPAIR_TIMING)/FF.spef $(E
 # Routing trial of the repaired patch
 # ----------------------------------------------------------------------------
 
-# The nets whose pins differ from 1.0 are routed in the ECO stage's held
-# session (eco_route.tcl), every other net held as special wiring, and
+# The nets whose pins differ from the base are routed in the ECO stage's
+# held session (eco_route.tcl), every other net held as special wiring, and
 # their wiring is read back into the repaired database. ECO_RELEASE may
 # name held nets to route with them, and ECO_ROUTE names the folder of a
-# trial. The session runs in variant eco11 of the flow under a guard of
-# ECO_ROUTE_GB and ECO_ROUTE_MINUTES. It held 22 to 24 GB from the tenth
-# iteration on, at four threads as at eight.
+# trial. The session runs in the release's variant of the flow under a
+# guard of ECO_ROUTE_GB and ECO_ROUTE_MINUTES. For 1.1 it held 22 to 24 GB
+# from the tenth iteration on, at four threads as at eight.
 ECO_ROUTE         ?= $(ECO_BUILD)/route
 ECO_ROUTED        := $(ECO_ROUTE)/routed.odb
 ECO_RELEASE       ?=
@@ -344,7 +362,7 @@ ECO_ROUTE_MINUTES ?= 90
 ECO_ROUTE_ITER    ?= 16
 ECO_ROUTE_THREADS ?= 4
 ECO_ROUTE_GB      ?= 30
-ECO11_MAKE        := $(subst NUM_CORES=6,NUM_CORES=$(ECO_ROUTE_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REL_VARIANT),$(FLOW_MAKE)))
+ECO_REL_MAKE      := $(subst NUM_CORES=6,NUM_CORES=$(ECO_ROUTE_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REL_VARIANT),$(FLOW_MAKE)))
 ECO_WATCH         := $(ECO_ROOT)/eco/watch.sh
 
 ECO_ROUTE_PREPARE  = $(ECO_WATCH) 24 12 20 $(ECO_ROUTE)/watch.txt env ECO_ODB=$(ECO_REPAIRED) \
@@ -366,7 +384,7 @@ eco-route: $(ECO_REPAIRED)
 	rm -f $(ECO_ROUTED) $(ECO_ROUTE)/eco_route_out.def $(ECO_ROUTE)/watch.txt
 	$(ECO_ROUTE_PREPARE)
 	$(ECO_ROUTE_SESSION) ECO_ROUTE_DEF=$(ECO_ROUTE)/eco_route_in.def \
-	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco11_route \
+	    $(ECO_REL_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(REL_VARIANT)_route \
 	    > $(ECO_ROUTE)/route.log 2>&1
 	$(ECO_ROUTE_ASSEMBLE)
 
@@ -384,8 +402,8 @@ eco-route-incremental: $(ECO_REPAIRED)
 	$(ECO_WATCH) $(ECO_ROUTE_GB) $(ECO_ROUTE_START_GB) $(ECO_ROUTE_MINUTES) $(ECO_ROUTE)/watch.txt env \
 	    ECO_ODB=$(ECO_REPAIRED) ECO_WORK=$(ECO_ROUTE) ECO_ROUTE_ODB=$(ECO_ROUTED) \
 	    ECO_ROUTE_END_ITER=$(ECO_ROUTE_ITER) TMPDIR=/tmp \
-	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/route_incremental.tcl \
-	    RUN_LOG_NAME_STEM=eco11_route_incremental > $(ECO_ROUTE)/route.log 2>&1
+	    $(ECO_REL_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/route_incremental.tcl \
+	    RUN_LOG_NAME_STEM=$(REL_VARIANT)_route_incremental > $(ECO_ROUTE)/route.log 2>&1
 	grep -h 'FLW-096[12]\|FLW-0944\|^watch' $(ECO_ROUTE)/*.log $(ECO_ROUTE)/watch.txt
 
 # Held nets with M1 or M2 wiring over a new cell, which covers its pins or
@@ -399,6 +417,41 @@ eco-release-over: $(ECO_RELEASE_OVER)
 $(ECO_RELEASE_OVER): $(ECO_REPAIRED) $(ECO_ROOT)/eco/release_over.py
 	openroad -python -exit $(ECO_ROOT)/eco/release_over.py -- --odb $(ECO_REPAIRED) \
 	    --new-cells $(ECO_REPAIR)/new_cells.txt --changed $(ECO_REPAIR)/changed_nets.txt --out $@
+
+# The routing trial of release 1.2: eco-route-incremental with the nets of
+# eco-release-over released, as 1.1's third attempt released them. Where the
+# router stops on DRT-1231, the nets of the pins that it names are added to
+# the release list and the session runs again from the repaired database,
+# at most ECO_TRIAL_ROUNDS times. Each round's log is kept. r22's session of
+# eco-route-incremental took 38 to 41 GB on eight threads.
+ECO_ROUTE_TRIAL    := $(ECO_BUILD)/route_trial
+ECO_TRIAL_ROUNDS   ?= 6
+ECO_TRIAL_SETTINGS := ECO_ROUTE=$(ECO_ROUTE_TRIAL) ECO_RELEASE=$(ECO_ROUTE_TRIAL)/release.txt \
+                      ECO_ROUTE_THREADS=8 ECO_ROUTE_GB=45 ECO_ROUTE_START_GB=40 ECO_ROUTE_MINUTES=120
+
+.PHONY: eco-route-trial
+eco-route-trial: $(ECO_RELEASE_OVER)
+	mkdir -p $(ECO_ROUTE_TRIAL)
+	rm -f $(ECO_ROUTE_TRIAL)/route_*.log $(ECO_ROUTE_TRIAL)/access_nets.txt
+	grep -v '^#' $(ECO_RELEASE_OVER) > $(ECO_ROUTE_TRIAL)/release.txt
+	round=1; \
+	while true; do \
+	    status=0; \
+	    $(MAKE) --no-print-directory eco-route-incremental $(ECO_TRIAL_SETTINGS) || status=$$?; \
+	    cp $(ECO_ROUTE_TRIAL)/route.log $(ECO_ROUTE_TRIAL)/route_$$round.log; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if ! grep -q 'FLW-0963' $(ECO_ROUTE_TRIAL)/route.log || [ ! -s $(ECO_ROUTE_TRIAL)/access_nets.txt ]; then \
+	        echo "eco-route-trial: round $$round failed, and not on DRT-1231 alone"; exit 1; \
+	    fi; \
+	    if [ $$round -ge $(ECO_TRIAL_ROUNDS) ]; then \
+	        echo "eco-route-trial: DRT-1231 in each of $$round rounds"; exit 1; \
+	    fi; \
+	    echo "eco-route-trial: round $$round stopped on DRT-1231, released again:"; \
+	    cat $(ECO_ROUTE_TRIAL)/access_nets.txt; \
+	    cat $(ECO_ROUTE_TRIAL)/access_nets.txt >> $(ECO_ROUTE_TRIAL)/release.txt; \
+	    round=$$((round + 1)); \
+	done; \
+	echo "eco-route-trial: routed in round $$round, $$(wc -l < $(ECO_ROUTE_TRIAL)/release.txt) held nets released"
 
 # Held nets that the router's markers of a session name beside a routed net,
 # added to that session's release list for a session of its own from the
@@ -435,8 +488,8 @@ eco-route-markers: $(ECO_RELEASE_MARKERS)
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE=$(ECO_ROUTE_NEXT) ECO_RELEASE=$(ECO_RELEASE_MARKERS)
 
 # The whole-block route of 1.0's ECO stage, for when the changed nets cannot
-# be routed alone. The block is routed globally with the base flow's
-# settings (eco/reroute_prepare.tcl), and flow/scripts/eco_reroute.tcl
+# be routed alone (release 1.1). The block is routed globally with the base
+# flow's settings (eco/reroute_prepare.tcl), and flow/scripts/eco_reroute.tcl
 # clears every signal wire and routes the whole block on twelve threads, as
 # in 1.0. That took 40.7 GB at its peak in r21. The route repeats only at
 # one thread count, so the count is fixed here and not read from the
@@ -445,21 +498,22 @@ ECO_REROUTE         := $(ECO_BUILD)/reroute
 ECO_REROUTE_THREADS := 12
 ECO_REROUTE_GB      ?= 45
 ECO_REROUTE_MINUTES ?= 120
-ECO11_REROUTE_MAKE  := $(subst NUM_CORES=$(ECO_ROUTE_THREADS),NUM_CORES=$(ECO_REROUTE_THREADS),$(ECO11_MAKE))
+ECO_REL_REROUTE_MAKE := $(subst NUM_CORES=$(ECO_ROUTE_THREADS),NUM_CORES=$(ECO_REROUTE_THREADS),$(ECO_REL_MAKE))
 
 .PHONY: eco-reroute
 eco-reroute: $(ECO_REPAIRED)
-	mkdir -p $(ECO_REROUTE) $(ECO11_RESULTS)
-	rm -f $(ECO_REROUTE)/routed.odb $(ECO_REROUTE)/watch.txt $(ECO11_RESULTS)/5_4_eco_repaired.odb $(ECO11_RESULTS)/5_route.odb
-	cp $(ECO_REPAIRED) $(ECO11_RESULTS)/5_4_eco11_in.odb
-	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO11_RESULTS)/5_route_in.sdc
+	@$(call eco_own_results,$(ECO_REL_RESULTS))
+	mkdir -p $(ECO_REROUTE) $(ECO_REL_RESULTS)
+	rm -f $(ECO_REROUTE)/routed.odb $(ECO_REROUTE)/watch.txt $(ECO_REL_RESULTS)/5_4_eco_repaired.odb $(ECO_REL_RESULTS)/5_route.odb
+	cp $(ECO_REPAIRED) $(ECO_REL_RESULTS)/5_4_eco11_in.odb
+	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO_REL_RESULTS)/5_route_in.sdc
 	$(ECO_WATCH) 24 12 30 $(ECO_REROUTE)/watch.txt env ECO_CHANGED_NETS=$(ECO_REPAIR)/changed_nets.txt \
-	    $(ECO11_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/reroute_prepare.tcl RUN_LOG_NAME_STEM=eco11_reroute_prepare \
+	    $(ECO_REL_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/reroute_prepare.tcl RUN_LOG_NAME_STEM=$(REL_VARIANT)_reroute_prepare \
 	    > $(ECO_REROUTE)/prepare.log 2>&1
 	$(ECO_WATCH) $(ECO_REROUTE_GB) 40 $(ECO_REROUTE_MINUTES) $(ECO_REROUTE)/watch.txt \
-	    $(ECO11_REROUTE_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=eco11_reroute \
+	    $(ECO_REL_REROUTE_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=$(REL_VARIANT)_reroute \
 	    > $(ECO_REROUTE)/route.log 2>&1
-	cp $(ECO11_RESULTS)/5_route.odb $(ECO_REROUTE)/routed.odb
+	cp $(ECO_REL_RESULTS)/5_route.odb $(ECO_REROUTE)/routed.odb
 	{ echo "# Changed nets of the patch, routed again globally"; \
 	  sed -n 's/^changed //p' $(ECO_REPAIR)/changed_nets.txt; } > $(ECO_REROUTE)/route_nets.txt
 	grep -h 'FLW-093[3-5]\|GRT-0014\|FLW-0969\|FLW-0986\|FLW-0967\|^watch' $(ECO_REROUTE)/*.log $(ECO_REROUTE)/watch.txt
@@ -472,7 +526,7 @@ ECO_PICTURE_LABEL ?= routed again
 eco-picture:
 	openroad -python -exit $(ECO_ROOT)/eco/region_picture.py -- --odb $(ECO_ROUTED) \
 	    --new-cells $(ECO_REPAIR)/new_cells.txt --nets $(ECO_ROUTE)/route_nets.txt --out $(ECO_ROUTE)/region.png \
-	    --nets-label "$(ECO_PICTURE_LABEL)"
+	    --nets-label "$(ECO_PICTURE_LABEL)" --prefix $(REL_PREFIX) --title "Release $(REL_NAME) ECO region"
 
 # ----------------------------------------------------------------------------
 # Final database of the release
@@ -480,34 +534,46 @@ eco-picture:
 
 # The routed patch goes through the flow's finish and GDS merge as the
 # release's variant, with the constraints of the base's final database.
-ECO11_RESULTS := $(ECO_RESULTS_ROOT)/$(REL_VARIANT)
+ECO_REL_RESULTS := $(ECO_RESULTS_ROOT)/$(REL_VARIANT)
 
 .PHONY: eco-final
 eco-final:
 	test -s $(ECO_ROUTED)
-	mkdir -p $(ECO11_RESULTS)
-	rm -f $(ECO11_RESULTS)/6_*
-	cp $(ECO_ROUTED) $(ECO11_RESULTS)/5_route.odb
-	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO11_RESULTS)/5_route.sdc
-	$(ECO11_MAKE) do-finish
-	$(ECO11_MAKE) do-gds
+	@$(call eco_own_results,$(ECO_REL_RESULTS))
+	mkdir -p $(ECO_REL_RESULTS)
+	rm -f $(ECO_REL_RESULTS)/6_*
+	cp $(ECO_ROUTED) $(ECO_REL_RESULTS)/5_route.odb
+	cp $(RELEASE_RESULTS)/$(REL_BASE_VARIANT)/6_final.sdc $(ECO_REL_RESULTS)/5_route.sdc
+	$(ECO_REL_MAKE) do-finish
+	$(ECO_REL_MAKE) do-gds
 
 # ----------------------------------------------------------------------------
 # Sign-off of the release
 # ----------------------------------------------------------------------------
 
-# The base database is built first when absent. Routing is the whole-block
-# route of 1.0's ECO stage, because no attempt at routing 1.1's changed nets
-# alone among held wiring came out clean at sign-off.
+# The base database is built first when absent. The release's settings name
+# the route. For 1.1 it is the whole-block route of 1.0's ECO stage,
+# because no attempt at routing 1.1's changed nets alone among held wiring
+# came out clean at sign-off. For 1.2 it is the routing trial.
 ECO_SIGNOFF := $(REL_SIGNOFF)
 
-.PHONY: signoff-eco eco-build eco-own-targets
+ifeq ($(REL_ROUTE),reroute)
+ECO_ROUTE_STEP   := eco-reroute
+ECO_ROUTE_FOLDER := $(ECO_REROUTE)
+else ifeq ($(REL_ROUTE),trial)
+ECO_ROUTE_STEP   := eco-route-trial
+ECO_ROUTE_FOLDER := $(ECO_ROUTE_TRIAL)
+else
+$(error REL_ROUTE=$(REL_ROUTE) is neither reroute nor trial)
+endif
+
+.PHONY: signoff-eco eco-build eco-own-targets eco-frozen
 eco-build:
 	$(MAKE) --no-print-directory eco-base
 	$(MAKE) --no-print-directory eco-src eco-synth
 	$(MAKE) --no-print-directory eco-patch eco-check eco-place eco-repair
-	$(MAKE) --no-print-directory eco-reroute
-	$(MAKE) --no-print-directory eco-final ECO_ROUTE=$(ECO_REROUTE)
+	$(MAKE) --no-print-directory $(ECO_ROUTE_STEP)
+	$(MAKE) --no-print-directory eco-final ECO_ROUTE=$(ECO_ROUTE_FOLDER)
 
 signoff-eco: eco-build
 	cd $(ECO_ROOT) && status=0; \
@@ -515,19 +581,26 @@ signoff-eco: eco-build
 	$(MAKE) --no-print-directory eco-own-targets || status=1; \
 	exit $$status
 
-# The own target checks of make signoff on the release's database, with the reset
-# simulation on the patched RTL.
+# The own target checks of make signoff on the release's database, with the
+# reset simulation on the patched RTL.
 eco-own-targets: eco-src
 	cd $(ECO_ROOT) && status=0; \
 	bash tests/unit/store/run.sh || status=1; \
 	replace=$$(for file in $(ECO_SRC)/rtl/*.sv; do \
 	    cmp -s $$file rtl/$${file##*/} || echo "--replace rtl/$${file##*/}=$$file"; done); \
 	bash tests/reset/run.sh --out $(ECO_DIR)/reset_sim $$replace || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO11_RESULTS)/6_final.v \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_REL_RESULTS)/6_final.v \
 	    SCAN_BUILD=$(ECO_BUILD)/scan_sim || status=1; \
-	$(MAKE) --no-print-directory own-checks ODB=$(ECO11_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory own-checks ODB=$(ECO_REL_RESULTS)/6_final.odb \
 	    OWN_RESULTS=$(RELEASE_RESULTS)/base SIGNOFF_OUT=$(ECO_ROOT)/$(ECO_SIGNOFF) || status=1; \
 	exit $$status
+
+# The [frozen] table of the release's configuration, written from the patch
+# report against the base's final database.
+eco-frozen: $(ECO_BUILD)/patched.odb
+	python3 $(ECO_ROOT)/eco/frozen_except.py --report $(ECO_BUILD)/patch_report.txt \
+	    --config $(ECO_ROOT)/$(REL_TOML) --tree $(REL_FROZEN_TREE) --reason "$(REL_FROZEN_REASON)" \
+	    --start build/flow/results/asap7/hameln_rlt/$(REL_BASE_VARIANT)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Two builds compared
@@ -540,7 +613,7 @@ REPEAT_OTHER    ?=
 REPEAT_VARIANT  := build/flow/results/asap7/hameln_rlt/$(REL_VARIANT)
 REPEAT_FILES    := patched=$(ECO_DIR)/patched.odb \
                    placed=$(ECO_DIR)/placed.odb repaired=$(ECO_DIR)/repaired.odb \
-                   routed=$(ECO_DIR)/reroute/routed.odb final=$(REPEAT_VARIANT)/6_final.odb \
+                   routed=$(ECO_DIR)/$(notdir $(ECO_ROUTE_FOLDER))/routed.odb final=$(REPEAT_VARIANT)/6_final.odb \
                    final_def=$(REPEAT_VARIANT)/6_final.def
 REPEAT_NETLISTS := synthesis=build/flow/results/asap7/hameln_rlt/$(REL_SYNTH_VARIANT)/1_2_yosys.v
 REPEAT_LISTS    := changed=$(ECO_DIR)/changed.txt

@@ -1,9 +1,10 @@
 # ============================================================================
-# frozen_except.py : [frozen] table of the release 1.1 sign-off
+# frozen_except.py : [frozen] table of an ECO release's sign-off
 # ============================================================================
 
-# Run as: python3 eco/frozen_except.py --report build/eco/patch_report.txt
-#         --config signoff/hameln_rlt_eco.toml
+# Run as: python3 eco/frozen_except.py --report build/eco/1.1/patch_report.txt
+#         --config signoff/hameln_rlt_eco.toml [--start ODB --tree ring
+#         --reason TEXT]
 # Rewrites the table between the config's generated-table markers.
 
 import argparse
@@ -16,6 +17,11 @@ END = "# ---- end of the written table ----\n"
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--start", default="build/flow/results/asap7/hameln_rlt/eco/6_final.odb")
+parser.add_argument("--tree", default="ring")
+parser.add_argument("--reason", default="the corrected-error interrupt adds scan flops on ring_clk leaves and"
+                    " replaces the next-state cones of six ring registers, whose old gates are swept; every"
+                    " other cell keeps its place and master")
 args = parser.parse_args()
 
 removed, flops = [], []
@@ -40,15 +46,13 @@ def names(items):
 
 table = (BEGIN
          + "[frozen]\n"
-         + 'start  = "build/flow/results/asap7/hameln_rlt/eco/6_final.odb"\n'
+         + f'start  = "{args.start}"\n'
          + 'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
          + "except = [\n"
-         + f"    # {len(flops)} new flops, new sinks of the ring tree\n" + names(registers)
+         + f"    # {len(flops)} new flops, new sinks of the {args.tree} tree\n" + names(registers)
          + f"    # {len(removed)} gates of the replaced cones, swept by the patch\n" + names(removed)
          + "]\n"
-         + 'reason = "the corrected-error interrupt adds scan flops on ring_clk leaves and replaces the'
-         + ' next-state cones of six ring registers, whose old gates are swept; every other cell keeps'
-         + ' its place and master"\n'
+         + f'reason = "{args.reason}"\n'
          + END)
 
 with open(args.config) as config:

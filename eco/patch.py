@@ -1,10 +1,11 @@
 # ============================================================================
-# patch.py : release 1.1 cones copied into the routed 1.0 database
+# patch.py : changed cones copied into the routed base database
 # ============================================================================
 
 # Run as: openroad -python -exit eco/patch.py -- --odb IN --netlist 1_2_yosys.v
 #         --changed changed.txt --platform DIR --work DIR --out patched.odb
 #         --verilog patched.v --report patch_report.txt
+#         [--prefix eco11_ --anchor u_ring. --clock ring_clk]
 
 import argparse
 import collections
@@ -19,15 +20,19 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-PREFIX = "eco11_"
-RING = "u_ring."
 SITE_RADII = (20, 40, 60)
 
+# The release names the prefix of new gates and nets, the unit whose scan
+# flops anchor the new cells, and the clock port of the new flops.
 parser = argparse.ArgumentParser()
 for option in ("odb", "netlist", "changed", "platform", "work", "out", "verilog", "report"):
     parser.add_argument("--" + option, required=True)
+parser.add_argument("--prefix", default="eco11_")
+parser.add_argument("--anchor", default="u_ring.")
+parser.add_argument("--clock", default="ring_clk")
 args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 os.makedirs(args.work, exist_ok=True)
+PREFIX = args.prefix
 
 
 def fail(message):
@@ -49,11 +54,11 @@ def centre(shape):
 
 
 # ----------------------------------------------------------------------------
-# Release 1.1 netlist and the registers to patch
+# Release netlist and the registers to patch
 # ----------------------------------------------------------------------------
 
 libs, ports, logic = netlist.cell_library(args.platform, args.work)
-graph = netlist.Graph(netlist.read(args.netlist, libs, args.work, "synth11"), ports)
+graph = netlist.Graph(netlist.read(args.netlist, libs, args.work, "release"), ports)
 registers = {netlist.register_key(name): name for name, cell in graph.cells.items()
              if re.match(r"DFFHQNx\d_", cell["type"])}
 
@@ -136,15 +141,15 @@ def connect(inst, pin, net):
 
 
 # ----------------------------------------------------------------------------
-# Ring node
+# Anchor unit
 # ----------------------------------------------------------------------------
 
-ring_flops = [inst for inst in block.getInsts()
-              if inst.getName().startswith(RING) and inst.getMaster().getName().startswith("SDFH")]
-if not ring_flops:
-    fail("no scan flop of the ring node")
-ring_x = sum(centre(inst)[0] for inst in ring_flops) / len(ring_flops)
-ring_y = sum(centre(inst)[1] for inst in ring_flops) / len(ring_flops)
+unit_flops = [inst for inst in block.getInsts()
+              if inst.getName().startswith(args.anchor) and inst.getMaster().getName().startswith("SDFH")]
+if not unit_flops:
+    fail(f"no scan flop of {args.anchor}")
+unit_x = sum(centre(inst)[0] for inst in unit_flops) / len(unit_flops)
+unit_y = sum(centre(inst)[1] for inst in unit_flops) / len(unit_flops)
 
 
 def distance(inst, x, y):
@@ -152,21 +157,43 @@ def distance(inst, x, y):
     return math.hypot(inst_x - x, inst_y - y)
 
 
-# The ring tree's leaf buffers are the drivers of the ring flops' clock pins.
+# The clock port behind a clock net, through the buffers and inverters of
+# its tree. A net behind a clock gate or any other cell has none.
+def clock_port(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        ports_in = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports_in:
+            return ports_in[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        source = drivers[0].getInst().findITerm("A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
+# The tree's leaf buffers are the drivers of the anchor flops' clock pins,
+# taken from the flops on the release's clock alone.
 leaves = {}
-for inst in ring_flops:
+for inst in unit_flops:
     net = inst.findITerm("CLK").getNet()
+    if clock_port(net) != args.clock:
+        continue
     drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
     if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
         fail(f"clock net {net.getName()} of {inst.getName()} has no single leaf buffer")
     leaves[drivers[0].getName()] = drivers[0]
-leaf = min(leaves.values(), key=lambda inst: distance(inst, ring_x, ring_y))
+if not leaves:
+    fail(f"no flop of {args.anchor} is clocked by {args.clock}")
+leaf = min(leaves.values(), key=lambda inst: distance(inst, unit_x, unit_y))
 clock_net = leaf.findITerm("Y").getNet()
 clock_loads = len(clock_net.getITerms()) - 1
 
 # The scan enable reaches the flops through the buffer tree of global
-# routing, so the new flops join the leaf that serves the nearest ring flop.
-nearest_flop = min(ring_flops, key=lambda inst: distance(inst, ring_x, ring_y))
+# routing, so the new flops join the leaf that serves the nearest anchor flop.
+nearest_flop = min(unit_flops, key=lambda inst: distance(inst, unit_x, unit_y))
 scan_enable = nearest_flop.findITerm("SE").getNet()
 scan_loads = len(scan_enable.getITerms()) - 1
 
@@ -207,7 +234,7 @@ while pending:
     seen.add(bit)
     driver, _ = graph.driver.get(bit, (None, None))
     if driver is None:
-        fail(f"net {graph.names.get(bit, bit)} of the 1.1 netlist has no driver")
+        fail(f"net {graph.names.get(bit, bit)} of the release netlist has no driver")
     if driver != "port" and graph.cells[driver]["type"] in logic:
         cone.add(driver)
         for pin, bits in graph.cells[driver]["connections"].items():
@@ -244,7 +271,7 @@ def net_of(bit):
         key = netlist.register_key(driver)
         inst = new_flops.get(key) or cut_cells.get(renamed.get(key, key))
         if inst is None:
-            fail(f"leaf {driver} of the 1.1 netlist is not in the database")
+            fail(f"leaf {driver} of the release netlist is not in the database")
         iterm = inst.findITerm(escaped(pin)) or inst.findITerm(pin)
         if iterm is None:
             fail(f"{inst.getName()} has no pin {pin}")
@@ -355,11 +382,11 @@ for name in sorted(touched):
 design.evalTclString("global_connect")
 
 # ----------------------------------------------------------------------------
-# Free sites near the ring node
+# Free sites near the anchor unit
 # ----------------------------------------------------------------------------
 
 # Fill and decap cells are removed before an ECO placement, so their sites
-# count as free. Distances run from the ring node's centre to each site's.
+# count as free. Distances run from the anchor unit's centre to each site's.
 anchors = {}
 for net_name in sorted(touched):
     net = block.findNet(net_name)
@@ -370,13 +397,13 @@ anchor_x = sum(centre(anchors[name])[0] for name in sorted(anchors)) / len(ancho
 anchor_y = sum(centre(anchors[name])[1] for name in sorted(anchors)) / len(anchors)
 
 reach = max(SITE_RADII) * dbu
-rows = [row for row in block.getRows() if abs(centre(row)[1] - ring_y) <= reach]
+rows = [row for row in block.getRows() if abs(centre(row)[1] - unit_y) <= reach]
 row_height = rows[0].getBBox().dy()
 occupied = collections.defaultdict(list)
 for inst in block.getInsts():
     box = inst.getBBox()
     if inst.getMaster().getType() == "CORE_SPACER" or inst.getPlacementStatus() == "UNPLACED" \
-            or box.yMax() < ring_y - reach - row_height or box.yMin() > ring_y + reach + row_height:
+            or box.yMax() < unit_y - reach - row_height or box.yMin() > unit_y + reach + row_height:
         continue
     for y in range(box.yMin(), box.yMax(), row_height):
         occupied[y].append((box.xMin(), box.xMax()))
@@ -386,8 +413,8 @@ for row in rows:
     box = row.getBBox()
     site_width = row.getSite().getWidth()
     x0 = box.xMin()
-    first = max(0, int((ring_x - reach - x0) // site_width))
-    last = min(row.getSiteCount(), int((ring_x + reach - x0) // site_width) + 1)
+    first = max(0, int((unit_x - reach - x0) // site_width))
+    last = min(row.getSiteCount(), int((unit_x + reach - x0) // site_width) + 1)
     taken = bytearray(row.getSiteCount())
     for start, end in occupied.get(box.yMin(), []):
         for index in range(max(first, (start - x0) // site_width), min(last, -(-(end - x0) // site_width))):
@@ -395,7 +422,7 @@ for row in rows:
     for index in range(first, last):
         if taken[index]:
             continue
-        gap = math.hypot(x0 + (index + 0.5) * site_width - ring_x, centre(row)[1] - ring_y)
+        gap = math.hypot(x0 + (index + 0.5) * site_width - unit_x, centre(row)[1] - unit_y)
         for radius in SITE_RADII:
             if gap <= radius * dbu:
                 free[radius] += 1
@@ -416,8 +443,8 @@ with open(args.verilog, "w") as file:
 
 surviving = sorted(name for name in touched if block.findNet(name) is not None)
 rerouted = [name for name in surviving if name not in created_nets]
-ring_box = [min(inst.getBBox().xMin() for inst in ring_flops), min(inst.getBBox().yMin() for inst in ring_flops),
-            max(inst.getBBox().xMax() for inst in ring_flops), max(inst.getBBox().yMax() for inst in ring_flops)]
+unit_box = [min(inst.getBBox().xMin() for inst in unit_flops), min(inst.getBBox().yMin() for inst in unit_flops),
+            max(inst.getBBox().xMax() for inst in unit_flops), max(inst.getBBox().yMax() for inst in unit_flops)]
 created = [name for name in created_nets if block.findNet(name) is not None]
 lines = [
     "# Generated by eco/patch.py",
@@ -431,13 +458,13 @@ lines = [
     f"nets removed         {len(removed_nets):6d}",
     f"nets with new pins   {len(rerouted):6d}  (existing nets)",
     f"nets to route        {len(surviving):6d}  (created and existing)",
-    f"ring node flops      {len(ring_flops):6d}",
-    f"ring node centre     {ring_x / dbu:.3f} {ring_y / dbu:.3f} um",
-    f"ring node box        {' '.join(f'{value / dbu:.3f}' for value in ring_box)} um",
+    f"anchor flops         {len(unit_flops):6d}  ({args.anchor})",
+    f"anchor centre        {unit_x / dbu:.3f} {unit_y / dbu:.3f} um",
+    f"anchor box           {' '.join(f'{value / dbu:.3f}' for value in unit_box)} um",
     f"new cells            unplaced, their connections centre on {anchor_x / dbu:.3f} {anchor_y / dbu:.3f} um"
-    f" ({math.hypot(anchor_x - ring_x, anchor_y - ring_y) / dbu:.1f} um from the ring centre)",
-    f"clock leaf           {leaf.getName()}, {distance(leaf, ring_x, ring_y) / dbu:.1f} um from the ring centre,"
-    f" {clock_loads} loads before, {len(clock_net.getITerms()) - 1} after",
+    f" ({math.hypot(anchor_x - unit_x, anchor_y - unit_y) / dbu:.1f} um from the anchor centre)",
+    f"clock leaf           {leaf.getName()} ({args.clock}), {distance(leaf, unit_x, unit_y) / dbu:.1f} um"
+    f" from the anchor centre, {clock_loads} loads before, {len(clock_net.getITerms()) - 1} after",
     f"scan enable net      {scan_enable.getName()}, {scan_loads} loads before,"
     f" {len(scan_enable.getITerms()) - 1} after",
     f"sites needed         {needed:6.0f}",

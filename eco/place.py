@@ -4,7 +4,8 @@
 
 # Run as: openroad -python -exit eco/place.py -- --odb patched.odb
 #         --release release.odb --out placed.odb --report place_report.txt
-#         --work DIR
+#         --work DIR [--prefix eco11_ --anchor u_ring. --clock ring_clk
+#         --join lockup --chain 5 --lockup scan_lockup_5]
 
 import argparse
 import bisect
@@ -18,11 +19,7 @@ import sys
 import odb
 import openroad
 
-PREFIX = "eco11_"
-RING = "u_ring."
 CHAIN_COUNT = 8
-LOCKUP = "scan_lockup_5"
-RING_CHAIN = 5
 FIRST_STAGE = re.compile(r"sync\.meta(\$\S*)?$")
 
 # A decap under a new cell is lost to the block, so a site that keeps one
@@ -32,10 +29,24 @@ DECAP_COST_UM = 10.0
 FANOUT_LIMIT = 40
 MARGIN_UM = 30.0
 
+# The release names the prefix of new cells, the unit whose scan flops
+# anchor them, the clock port of the new flops and how they join the chains:
+# lockup puts them ahead of the lockup latch of one chain and moves that
+# chain's tail to the others, splice puts each between two flops of its
+# clock in the chains that it balances, so no other flop moves.
 parser = argparse.ArgumentParser()
 for option in ("odb", "release", "out", "report", "work"):
     parser.add_argument("--" + option, required=True)
+parser.add_argument("--prefix", default="eco11_")
+parser.add_argument("--anchor", default="u_ring.")
+parser.add_argument("--clock", default="ring_clk")
+parser.add_argument("--join", choices=("lockup", "splice"), default="lockup")
+parser.add_argument("--chain", type=int, default=5)
+parser.add_argument("--lockup", default="scan_lockup_5")
 args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
+PREFIX = args.prefix
+LOCKUP = args.lockup
+RING_CHAIN = args.chain
 
 
 def fail(message):
@@ -80,8 +91,25 @@ def is_fill(master):
     return master.getName().startswith(("FILLER", "DECAP"))
 
 
+# The clock port behind a clock net, through the buffers and inverters of
+# its tree. A net behind a clock gate or any other cell has none.
+def clock_port(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        ports_in = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports_in:
+            return ports_in[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        source = drivers[0].getInst().findITerm("A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
 # ----------------------------------------------------------------------------
-# New cells and the ring node
+# New cells and the anchor unit
 # ----------------------------------------------------------------------------
 
 new_cells = sorted((inst for inst in block.getInsts() if inst.getPlacementStatus() == "NONE"),
@@ -91,12 +119,12 @@ if not new_cells:
 new_names = {inst.getName() for inst in new_cells}
 new_flops = [inst for inst in new_cells if inst.getMaster().getName().startswith("SDFH")]
 
-ring_flops = [inst for inst in block.getInsts() if inst.getName().startswith(RING)
+unit_flops = [inst for inst in block.getInsts() if inst.getName().startswith(args.anchor)
               and inst.getMaster().getName().startswith("SDFH") and inst.getName() not in new_names]
-if not ring_flops:
-    fail("no scan flop of the ring node")
-ring_x = sum(centre(inst)[0] for inst in ring_flops) / len(ring_flops)
-ring_y = sum(centre(inst)[1] for inst in ring_flops) / len(ring_flops)
+if not unit_flops:
+    fail(f"no scan flop of {args.anchor}")
+unit_x = sum(centre(inst)[0] for inst in unit_flops) / len(unit_flops)
+unit_y = sum(centre(inst)[1] for inst in unit_flops) / len(unit_flops)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -116,7 +144,7 @@ for inst in new_cells:
             nets.append(net)
     pulls[inst.getName()] = nets
 
-position = {inst.getName(): (ring_x, ring_y) for inst in new_cells}
+position = {inst.getName(): (unit_x, unit_y) for inst in new_cells}
 
 
 def connections_centre(inst):
@@ -161,7 +189,7 @@ for row in block.getRows():
     rows.append({"row": row, "y": box.yMin(), "x0": box.xMin(), "site": row.getSite().getWidth(),
                  "count": row.getSiteCount(), "fixed": [], "fill": []})
 if not rows:
-    fail("no row near the ring node")
+    fail("no row near the new cells' targets")
 row_height = rows[0]["row"].getSite().getHeight()
 rows_at = collections.defaultdict(list)
 for entry in rows:
@@ -311,7 +339,7 @@ for inst in new_cells:
 # ----------------------------------------------------------------------------
 
 # Each new flop goes to the nearest leaf that is below the largest load the
-# tree gave any leaf of its kind in 1.0.
+# tree gave any leaf of its kind in the base database.
 def spread(pin, leaves):
     before = {name: sum(1 for iterm in net.getITerms() if iterm.isInputSignal()
                         and iterm.getInst().getName() not in new_names)
@@ -332,7 +360,7 @@ def spread(pin, leaves):
         iterm.disconnect()
         iterm.connect(leaves[chosen[flop.getName()]][1])
     changed = [(name, before[name], patched[name], load[name],
-                math.dist(centre(leaves[name][0]), (ring_x, ring_y)) / dbu)
+                math.dist(centre(leaves[name][0]), (unit_x, unit_y)) / dbu)
                for name in leaves if patched[name] != before[name] or load[name] != before[name]]
     touched.update(leaves[name][1].getName() for name, *_ in changed)
     return limit, sorted(changed, key=lambda row: row[4])
@@ -346,9 +374,10 @@ def leaf_of(inst, pin):
     return source.getInst().getName(), (source.getInst(), net)
 
 
-clock_leaves = dict(filter(None, (leaf_of(inst, "CLK") for inst in ring_flops)))
+clock_leaves = dict(filter(None, (leaf_of(inst, "CLK") for inst in unit_flops
+                                  if clock_port(inst.findITerm("CLK").getNet()) == args.clock)))
 if len(clock_leaves) == 0:
-    fail("no leaf buffer of the ring tree")
+    fail(f"no leaf buffer of the {args.clock} tree serves {args.anchor}")
 enable_leaves = dict(filter(None, (leaf_of(inst, "SE") for inst in block.getInsts()
                                    if inst.getMaster().getName().startswith("SDFH")
                                    and inst.getName() not in new_names)))
@@ -434,85 +463,164 @@ def wire(net, iterm):
 before_chains = {index: trace(index) for index in range(CHAIN_COUNT)}
 before_lengths = [len(flops_of(before_chains[index])) for index in range(CHAIN_COUNT)]
 total = sum(before_lengths) + len(new_flops)
-targets_length = [total // CHAIN_COUNT + (1 if index < total % CHAIN_COUNT else 0)
-                  for index in range(CHAIN_COUNT)]
-
-# The new flops join the ring flops ahead of the lockup latch, nearest first
-# from the last ring flop.
 connections = []
-ring_chain = before_chains[RING_CHAIN]
-latch_at = next((index for index, stop in enumerate(ring_chain) if stop[1].getName() == LOCKUP), None)
-if latch_at is None or ring_chain[latch_at - 1][0] != "flop":
-    fail(f"chain {RING_CHAIN} has no {LOCKUP} behind a flop")
-latch, latch_feed = ring_chain[latch_at][1], ring_chain[latch_at][2]
-pending = list(new_flops)
-point = centre(ring_chain[latch_at - 1][1])
-path = []
-while pending:
-    nearest = min(pending, key=lambda inst: math.dist(point, centre(inst)))
-    pending.remove(nearest)
-    path.append(nearest)
-    point = centre(nearest)
-feed = latch_feed
-for inst in path:
-    move(inst.findITerm("SI"), feed, "new flops")
-    feed = inst.findITerm("QN").getNet()
-move(latch.findITerm("D"), feed, "new flops")
+chain_notes = []
 
-# Chain 5's last clk flops go to the tails of the chains that are short, in
-# groups of consecutive flops, so that their own shift paths stay as they
-# are. The assignment of groups to chains with the least new wire wins.
-after_insert = trace(RING_CHAIN)
-lengths = dict(enumerate(before_lengths))
-lengths[RING_CHAIN] += len(new_flops)
-needs = {index: targets_length[index] - lengths[index] for index in range(CHAIN_COUNT) if index != RING_CHAIN}
-if any(need < 0 for need in needs.values()) or sum(needs.values()) != lengths[RING_CHAIN] - targets_length[RING_CHAIN]:
-    fail(f"chain lengths {lengths} cannot reach {targets_length} from chain {RING_CHAIN} alone")
-count = sum(needs.values())
-behind_latch = flops_of(after_insert[[stop[0] for stop in after_insert].index("latch") + 1:])
-if len(behind_latch) <= count:
-    fail(f"chain {RING_CHAIN} has only {len(behind_latch)} clk flops behind {LOCKUP}")
-tail = behind_latch[-count:]
-keeper = behind_latch[-count - 1][1]
-if FIRST_STAGE.search(keeper.getName().replace("\\", "")):
-    fail(f"chain {RING_CHAIN} would end on the synchronizer first stage {keeper.getName()}")
-ends = {index: before_chains[index][-1] for index in range(CHAIN_COUNT)}
-outputs = [stop[2] for stop in tail[1:]] + [after_insert[-1][2]]
+if args.join == "lockup":
+    targets_length = [total // CHAIN_COUNT + (1 if index < total % CHAIN_COUNT else 0)
+                      for index in range(CHAIN_COUNT)]
 
-best = None
-for chains in itertools.permutations(sorted(index for index, need in needs.items() if need > 0)):
-    start = 0
-    cost = 0.0
-    groups = []
-    for index in chains:
-        first, last = start, start + needs[index] - 1
-        if FIRST_STAGE.search(tail[last][1].getName().replace("\\", "")):
-            break
-        cost += wire(ends[index][2], tail[first][1].findITerm("SI"))
-        cost += wire(outputs[last], ends[index][1].findITerm("A"))
-        groups.append((index, first, last))
-        start = last + 1
-    else:
+    # The new flops join the ring flops ahead of the lockup latch, nearest
+    # first from the last ring flop.
+    ring_chain = before_chains[RING_CHAIN]
+    latch_at = next((index for index, stop in enumerate(ring_chain) if stop[1].getName() == LOCKUP), None)
+    if latch_at is None or ring_chain[latch_at - 1][0] != "flop":
+        fail(f"chain {RING_CHAIN} has no {LOCKUP} behind a flop")
+    latch, latch_feed = ring_chain[latch_at][1], ring_chain[latch_at][2]
+    pending = list(new_flops)
+    point = centre(ring_chain[latch_at - 1][1])
+    path = []
+    while pending:
+        nearest = min(pending, key=lambda inst: math.dist(point, centre(inst)))
+        pending.remove(nearest)
+        path.append(nearest)
+        point = centre(nearest)
+    feed = latch_feed
+    for inst in path:
+        move(inst.findITerm("SI"), feed, "new flops")
+        feed = inst.findITerm("QN").getNet()
+    move(latch.findITerm("D"), feed, "new flops")
+
+    # The chain's last clk flops go to the tails of the chains that are
+    # short, in groups of consecutive flops, so that their own shift paths
+    # stay as they are. The assignment of groups to chains with the least
+    # new wire wins.
+    after_insert = trace(RING_CHAIN)
+    lengths = dict(enumerate(before_lengths))
+    lengths[RING_CHAIN] += len(new_flops)
+    needs = {index: targets_length[index] - lengths[index] for index in range(CHAIN_COUNT) if index != RING_CHAIN}
+    if any(need < 0 for need in needs.values()) \
+            or sum(needs.values()) != lengths[RING_CHAIN] - targets_length[RING_CHAIN]:
+        fail(f"chain lengths {lengths} cannot reach {targets_length} from chain {RING_CHAIN} alone")
+    count = sum(needs.values())
+    behind_latch = flops_of(after_insert[[stop[0] for stop in after_insert].index("latch") + 1:])
+    if len(behind_latch) <= count:
+        fail(f"chain {RING_CHAIN} has only {len(behind_latch)} clk flops behind {LOCKUP}")
+    tail = behind_latch[-count:]
+    keeper = behind_latch[-count - 1][1]
+    if FIRST_STAGE.search(keeper.getName().replace("\\", "")):
+        fail(f"chain {RING_CHAIN} would end on the synchronizer first stage {keeper.getName()}")
+    ends = {index: before_chains[index][-1] for index in range(CHAIN_COUNT)}
+    outputs = [stop[2] for stop in tail[1:]] + [after_insert[-1][2]]
+
+    best = None
+    for chains in itertools.permutations(sorted(index for index, need in needs.items() if need > 0)):
+        start = 0
+        cost = 0.0
+        groups = []
+        for index in chains:
+            first, last = start, start + needs[index] - 1
+            if FIRST_STAGE.search(tail[last][1].getName().replace("\\", "")):
+                break
+            cost += wire(ends[index][2], tail[first][1].findITerm("SI"))
+            cost += wire(outputs[last], ends[index][1].findITerm("A"))
+            groups.append((index, first, last))
+            start = last + 1
+        else:
+            if best is None or cost < best[0]:
+                best = (cost, groups)
+    if best is None:
+        fail("every assignment of the moved flops ends a chain on a synchronizer first stage")
+
+    move(after_insert[-1][1].findITerm("A"), tail[0][2], "balance")
+    for index, first, last in best[1]:
+        move(tail[first][1].findITerm("SI"), ends[index][2], "balance")
+        move(ends[index][1].findITerm("A"), outputs[last], "balance")
+    chain_notes += [f"  new flops ahead of {LOCKUP}: {' '.join(inst.getName() for inst in path)}",
+                    f"  chain {RING_CHAIN} now ends on {keeper.getName()}"]
+    chain_notes += [f"  chain {index} takes {' '.join(stop[1].getName() for stop in tail[first:last + 1])}"
+                    for index, first, last in best[1]]
+
+else:
+    clocks = {}
+
+    def clock_of(inst):
+        net = inst.findITerm("CLK").getNet()
+        if net.getName() not in clocks:
+            clocks[net.getName()] = clock_port(net)
+        return clocks[net.getName()]
+
+    # Places for a new flop: after a flop of its clock, ahead of another one
+    # or of the scan_out gate. The cost is the wire that it adds (um).
+    def splice_points(stops, inst):
+        found = []
+        for index in range(1, len(stops)):
+            before, after = stops[index - 1], stops[index]
+            if before[0] != "flop" or clock_of(before[1]) != args.clock:
+                continue
+            if after[0] == "gate" and not FIRST_STAGE.search(inst.getName().replace("\\", "")):
+                load = after[1].findITerm("A")
+            elif after[0] == "flop" and clock_of(after[1]) == args.clock:
+                load = after[1].findITerm("SI")
+            else:
+                continue
+            source = centre(driver(after[2]))
+            cost = (manhattan(source, centre(inst)) + manhattan(centre(inst), centre(load))
+                    - manhattan(source, centre(load))) / dbu
+            found.append((cost, index, load))
+        return found
+
+    costs = {}
+    for inst in new_flops:
+        for index in range(CHAIN_COUNT):
+            points = splice_points(before_chains[index], inst)
+            costs[inst.getName(), index] = min(point[0] for point in points) if points else math.inf
+
+    # The chains reach the lengths that the scan shift simulation expects,
+    # the first ones one flop longer, and the cheapest assignment wins.
+    targets_length = [total // CHAIN_COUNT + (1 if index < total % CHAIN_COUNT else 0)
+                      for index in range(CHAIN_COUNT)]
+    if any(before_lengths[index] > targets_length[index] for index in range(CHAIN_COUNT)):
+        fail(f"chains of {before_lengths} flops cannot reach {targets_length} by adding new flops alone")
+    if len(new_flops) > 8:
+        fail(f"{len(new_flops)} new flops, the splice assigns eight at most")
+    slots = sorted(index for index in range(CHAIN_COUNT)
+                   for _ in range(targets_length[index] - before_lengths[index]))
+    best = None
+    for order in sorted(set(itertools.permutations(slots))):
+        cost = sum(costs[inst.getName(), index] for inst, index in zip(new_flops, order))
         if best is None or cost < best[0]:
-            best = (cost, groups)
-if best is None:
-    fail("every assignment of the moved flops ends a chain on a synchronizer first stage")
+            best = (cost, order)
+    if best is None or math.isinf(best[0]):
+        fail(f"no chain has a place for every new flop between two {args.clock} flops")
 
-move(after_insert[-1][1].findITerm("A"), tail[0][2], "balance")
-for index, first, last in best[1]:
-    move(tail[first][1].findITerm("SI"), ends[index][2], "balance")
-    move(ends[index][1].findITerm("A"), outputs[last], "balance")
+    for index, inst in sorted(zip(best[1], new_flops), key=lambda pair: (pair[0], pair[1].getName())):
+        stops = trace(index)
+        cost, at, load = min(splice_points(stops, inst), key=lambda point: (point[0], point[1]))
+        move(inst.findITerm("SI"), stops[at][2], "new flops")
+        move(load, inst.findITerm("QN").getNet(), "new flops")
+        chain_notes.append(f"  chain {index} takes {inst.getName()} after {stops[at - 1][1].getName()},"
+                           f" ahead of {stops[at][1].getName()} ({cost:+.1f} um)")
 
 after_chains = {index: trace(index) for index in range(CHAIN_COUNT)}
 after_lengths = [len(flops_of(after_chains[index])) for index in range(CHAIN_COUNT)]
 if after_lengths != targets_length:
     fail(f"chains hold {after_lengths} flops after the moves, {targets_length} wanted")
 
+# A splice keeps every other flop of a chain in its order.
+if args.join == "splice":
+    new_flop_names = {inst.getName() for inst in new_flops}
+    for index in range(CHAIN_COUNT):
+        kept = [stop[1].getName() for stop in flops_of(after_chains[index])
+                if stop[1].getName() not in new_flop_names]
+        if kept != [stop[1].getName() for stop in flops_of(before_chains[index])]:
+            fail(f"chain {index} lost the order of its flops")
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# The gaps take the masters of the 1.0 fill, under names of their own.
+# The gaps take the masters of the base fill, under names of their own.
 fill_masters = sorted({inst.getMaster().getName() for inst in block.getInsts() if is_fill(inst.getMaster())})
 tcl(f"filler_placement -prefix {PREFIX}FILLER_ {{{' '.join(fill_masters)}}}")
 tcl("global_connect")
@@ -521,11 +629,11 @@ added_fill = collections.Counter(inst.getMaster().getName() for inst in block.ge
                                  if inst.getName().startswith(PREFIX + "FILLER_"))
 
 # ----------------------------------------------------------------------------
-# Nets against 1.0
+# Nets against the base
 # ----------------------------------------------------------------------------
 
-# Every net whose pins differ from the 1.0 database, and every 1.0 net that
-# is gone, keeps no extracted parasitics in the timing estimate.
+# Every net whose pins differ from the base database, and every base net
+# that is gone, keeps no extracted parasitics in the timing estimate.
 def pin_sets(chip_block):
     return {net.getName(): frozenset(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
                                      for iterm in net.getITerms())
@@ -558,8 +666,8 @@ sites = sum(inst.getMaster().getWidth() for inst in new_cells) // rows[0]["site"
 
 
 def leaf_table(title, limit, changed):
-    return ["", f"{title}, largest 1.0 load {limit}",
-            f"  {'leaf':30s} {'1.0':>5s} {'patched':>8s} {'placed':>7s} {'from ring centre (um)':>22s}"] + \
+    return ["", f"{title}, largest base load {limit}",
+            f"  {'leaf':30s} {'base':>5s} {'patched':>8s} {'placed':>7s} {'from anchor (um)':>22s}"] + \
         [f"  {name:30s} {before:5d} {patched:8d} {after:7d} {gap:22.1f}" for name, before, patched, after, gap in changed]
 
 
@@ -578,17 +686,15 @@ lines = [
     f"decap cells removed    {len(decaps):6d}  (only under new cells, names in removed_fill.txt)",
     f"fill cells inserted    {sum(added_fill.values()):6d}  "
     f"({', '.join(f'{name} {count}' for name, count in sorted(added_fill.items()))})",
-    f"nets whose pins differ from 1.0 {len(changed_nets)}, 1.0 nets gone {len(gone_nets)}",
+    f"nets whose pins differ from the base {len(changed_nets)}, base nets gone {len(gone_nets)}",
 ]
-lines += leaf_table("clock leaves (ring_clk)", clock_limit, clock_rows)
+lines += leaf_table(f"clock leaves ({args.clock})", clock_limit, clock_rows)
 lines += leaf_table("scan enable leaves", enable_limit, enable_rows)
-lines += ["", "scan chains", f"  {'chain':>5s} {'1.0':>6s} {'inverts':>8s} {'1.1':>6s} {'inverts':>8s}"]
+lines += ["", f"scan chains ({args.join})",
+          f"  {'chain':>5s} {'base':>6s} {'inverts':>8s} {'placed':>6s} {'inverts':>8s}"]
 lines += [f"  {index:5d} {before_lengths[index]:6d} {inverts(before_lengths[index]):>8s} "
           f"{after_lengths[index]:6d} {inverts(after_lengths[index]):>8s}" for index in range(CHAIN_COUNT)]
-lines += [f"  new flops ahead of {LOCKUP}: {' '.join(inst.getName() for inst in path)}",
-          f"  chain {RING_CHAIN} now ends on {keeper.getName()}"]
-lines += [f"  chain {index} takes {' '.join(stop[1].getName() for stop in tail[first:last + 1])}"
-          for index, first, last in best[1]]
+lines += chain_notes
 summary = len(lines)
 lines += ["", "scan connections (length from driver pin to load pin, um)"]
 lines += [f"  {group:9s} {kind:8s} {net.getName():30s} -> {iterm.getInst().getName()}/{iterm.getMTerm().getName()}"

@@ -1,9 +1,10 @@
 # ============================================================================
-# region_picture.py : picture of the ECO region of release 1.1
+# region_picture.py : picture of the ECO region of a release
 # ============================================================================
 
 # Run as: openroad -python -exit eco/region_picture.py -- --odb routed.odb
 #         --new-cells new_cells.txt --nets route_nets.txt --out region.png
+#         [--prefix eco11_ --title TEXT]
 
 import argparse
 import shutil
@@ -20,6 +21,7 @@ parser.add_argument("--margin", type=float, default=12.0, help="um around the ne
 parser.add_argument("--scale", type=float, default=8.0, help="pixels per um")
 parser.add_argument("--title", default="Release 1.1 ECO region")
 parser.add_argument("--nets-label", default="routed again")
+parser.add_argument("--prefix", default="eco11_")
 arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
 magick = shutil.which("magick") or shutil.which("convert")
@@ -46,8 +48,9 @@ if not new_names or not net_names:
 # ----------------------------------------------------------------------------
 
 # The scan buffers lie along the chain connections across the die, so the
-# region is drawn around the other new cells, which stand by the ring node.
-logic = [block.findInst(name) for name in new_names if not name.startswith("eco11_scan")]
+# region is drawn around the other new cells, which stand by the anchor unit.
+scan_prefix = arguments.prefix + "scan"
+logic = [block.findInst(name) for name in new_names if not name.startswith(scan_prefix)]
 if any(inst is None for inst in logic):
     sys.exit("region_picture.py: a new cell is missing from the database")
 margin = arguments.margin * dbu
@@ -99,7 +102,7 @@ for inst in block.getInsts():
     if master.isBlock():
         fill(rect, COLOURS["macro"])
     elif inst.getName() in new_names:
-        kind = "scan buffer" if inst.getName().startswith("eco11_scan") else "new cell"
+        kind = "scan buffer" if inst.getName().startswith(scan_prefix) else "new cell"
         counts[kind] += 1
         new_rects.append((rect, kind))
     elif master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run as: ECO_ODB=placed.odb ECO_OUT=repaired.odb ECO_CHANGED_NETS=...
-#         ECO_NEW_CELLS=... ECO_WORK=DIR LIB_FILES="..."
-#         openroad -exit -no_init -threads 2 eco/repair.tcl
+#         ECO_NEW_CELLS=... ECO_WORK=DIR LIB_FILES="..." [ECO_PREFIX=eco11_
+#         ECO_SCAN_JOIN=lockup] openroad -exit -no_init -threads 2 eco/repair.tcl
 
 source [file join [file dirname [info script]] lists.tcl]
 
@@ -27,7 +27,7 @@ set scan_length [env_or ECO_SCAN_LENGTH 50]
 set segment     [env_or ECO_SCAN_SEGMENT 100]
 set search      [expr {[env_or ECO_SITE_SEARCH 10] * $dbu}]
 set buffer_cell BUFx4_ASAP7_75t_L
-set prefix      eco11_scan
+set prefix      [env_or ECO_PREFIX eco11_]scan
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -63,8 +63,14 @@ foreach name [changed_nets $block $::env(ECO_CHANGED_NETS)] {
         }
     }
 }
+# A chain balance by moves always leaves long connections, so none means
+# that the lists were not read. New flops spliced into the chains may leave
+# none at all.
 if {![llength $connections]} {
-    stop "no scan connection of the changed nets is longer than $scan_length um"
+    if {[env_or ECO_SCAN_JOIN lockup] eq "lockup"} {
+        stop "no scan connection of the changed nets is longer than $scan_length um"
+    }
+    puts "repair.tcl: no scan connection of the changed nets is longer than $scan_length um"
 }
 
 # ----------------------------------------------------------------------------

@@ -15,8 +15,29 @@ REL_TOML          := signoff/hameln_rlt_eco12.toml
 REL_SIGNOFF       := build/signoff/hameln_rlt_eco12
 
 # Base: the final database of release 1.1.1 and 1.1's resynthesis, built
-# with ECO_REL=1.1 when absent.
+# with ECO_REL=1.1 when absent, and the folder of its sign-off run under
+# the base's build folder.
 REL_BASE_VARIANT  := eco11
 REL_BASE_NETLIST  := synth11/1_2_yosys.v
 REL_BASE_SHA256   := 4cabcf0c02764ad81422a6201e71cc6643a1fb661e5ecaec9357f0638bdc8cb4
-REL_BASE_MAKE     := eco-build ECO_REL=1.1
+REL_BASE_MAKE     := eco-build ECO_REL=1.1 REL_ROUTE=reroute
+REL_BASE_SIGNOFF  := signoff/hameln_rlt_eco
+
+# Patch, placement and scan. New cells take the prefix and stand beside the
+# core registers, the new flops are clocked by clk and each is spliced
+# between two clk flops of a chain, so that no other flop changes chain.
+REL_PREFIX        := eco12_
+REL_ANCHOR        := u_core_regs.
+REL_CLOCK         := clk
+REL_SCAN_JOIN     := splice
+REL_SCAN_CHAIN    :=
+REL_SCAN_LOCKUP   :=
+
+# Routing and sign-off. The changed nets are routed by the stock router
+# among the regular 1.1.1 wiring (eco-route-trial). REL_ROUTE=reroute on
+# the command line takes the whole-block route of 1.1 instead.
+REL_ROUTE         := trial
+REL_FROZEN_TREE   := clk
+REL_FROZEN_REASON := the status mirror's request and holding registers take a new load enable and a wait \
+                     counter adds scan flops on clk leaves, the old gates of their cones are swept, and \
+                     every other cell keeps its place and master
