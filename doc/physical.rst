@@ -752,6 +752,45 @@ working checkout at a commit that holds release 1.2, repeated every step
 before routing and the finish of r27's routed database, with the same
 final DEF and GDS apart from the dates in its headers.
 
+15.4 Functional ECO of release 1.2
+----------------------------------
+
+Release 1.2 is built from the final database of release 1.1.1 by the same
+make targets with ``ECO_REL=1.2``. The settings that differ between the
+releases stand in ``eco/<release>/release.mk`` and are listed below.
+
+==========================  ======================================  ======================================
+Setting                     1.1 and 1.1.1                           1.2
+==========================  ======================================  ======================================
+Base database               1.0 (variant eco)                       1.1.1 (variant eco11)
+Prefix of new cells, nets   ``eco11_``                              ``eco12_``
+New cells placed beside     ``u_ring``                              ``u_core_regs``
+Clock of the new flops      ring_clk                                clk
+New flops in the chains     Ahead of chain 5's lockup latch,        Spliced between two clk flops
+                            chain 5's tail moved to the others
+Route                       Whole-block route (``eco-reroute``)     Routing trial (``eco-route-trial``)
+Variant                     eco11                                   eco12
+==========================  ======================================  ======================================
+
+The new flops of 1.2 join the leaves of the clk tree that serve
+``u_core_regs``, each below the largest load of those leaves in 1.1.1. A
+leaf counts only when its net reaches the clk port through buffers and
+inverters alone, so no new flop is clocked behind a clock gate. Each new
+flop is placed in a chain between two clk flops, or between a clk flop and
+the ``scan_out`` gate, of a chain that is short of the balanced length (the
+first chains one flop longer, as the scan shift simulation expects). Of
+those assignments the one that adds the least wire is taken, so no flop of
+1.1.1 changes its chain or its place in it, and ``place.py`` stops if a
+chain has lost the order of its flops.
+
+The routing trial routes the changed nets with the stock router among the
+regular 1.1.1 wiring, with the nets whose M1 or M2 wiring crosses a new
+cell released as in 1.1's third attempt. When the router stops on DRT-1231,
+the nets of the pins that it names are released too and the session runs
+again from the repaired database, up to six times. Sign-off judges the
+result, and ``REL_ROUTE=reroute`` takes the whole-block route of 1.1
+instead.
+
 16 Hottest logic
 ================
 
