@@ -132,17 +132,19 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/changed.txt $(RELEASE_ODB) $(ECO_ROOT)/ec
 	    --report $(ECO_BUILD)/patch_report.txt 2>&1 | tee $(ECO_BUILD)/patch.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-# A database that lacks a register of the cones must stop the patch.
+# A database that lacks a register of the cones, the release's REL_BAD_LEAF,
+# must stop the patch.
 ECO_PATCH_BAD := $(ECO_BUILD)/patch_bad
+ECO_BAD_LEAF_RE := $(subst [,\[,$(subst ],\],$(REL_BAD_LEAF)))
 
 eco-patch-bad: $(ECO_BUILD)/changed.txt
 	mkdir -p $(ECO_PATCH_BAD)
 	openroad -python -exit $(ECO_ROOT)/tests/cases/eco_missing_leaf/make_bad.py -- \
-	    $(RELEASE_ODB) 'u_ring.counter_copy[6][0]' $(ECO_PATCH_BAD)/release.odb
+	    $(RELEASE_ODB) '$(REL_BAD_LEAF)' $(ECO_PATCH_BAD)/release.odb
 	status=0; $(ECO_PATCH_RUN) --odb $(ECO_PATCH_BAD)/release.odb --out $(ECO_PATCH_BAD)/patched.odb \
 	    --verilog $(ECO_PATCH_BAD)/patched.v --report $(ECO_PATCH_BAD)/patch_report.txt \
 	    > $(ECO_PATCH_BAD)/patch.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -q 'ERROR: leaf u_ring.counter_copy\[6\]\[0\]' $(ECO_PATCH_BAD)/patch.log; then \
+	if [ $$status -eq 0 ] || ! grep -q 'ERROR: leaf $(ECO_BAD_LEAF_RE)' $(ECO_PATCH_BAD)/patch.log; then \
 	    echo "eco-patch-bad: the missing register was not caught (status $$status)"; exit 1; \
 	fi
 	@echo "eco-patch-bad: failed as it must"

@@ -11,13 +11,20 @@ HANDOFF_CASES   := $(HANDOFF_ROOT)/tests/cases
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/handoff
 
 # Inputs are named relative to the repository, as the manifest gives them.
-# HANDOFF_RELEASE picks the database: 1.1.1 is the ECO of make signoff-eco,
-# 1.0 the database of make signoff. The kit has one set of RC values, so
-# sign-off's three corner files hold one extraction. 1.1.1 delivers it as
-# one file, and 1.0.1's views keep the three files as released.
+# HANDOFF_RELEASE picks the database: 1.2 is the ECO of make signoff-eco
+# ECO_REL=1.2, 1.1.1 that of make signoff-eco, 1.0 the database of make
+# signoff. The kit has one set of RC values, so sign-off's three corner
+# files hold one extraction. 1.1.1 and 1.2 deliver it as one file, and
+# 1.0.1's views keep the three files as released.
 HANDOFF_RELEASE ?= 1.1.1
 HANDOFF_CORNERS := SS TT FF
-ifeq ($(HANDOFF_RELEASE),1.1.1)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco12
+HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco12
+HANDOFF_DESIGN  := build/eco/1.2/src/design.json
+HANDOFF_MAKE    := make signoff-eco ECO_REL=1.2
+HANDOFF_SPEF_VIEWS := hameln_rlt.spef=SS
+else ifeq ($(HANDOFF_RELEASE),1.1.1)
 HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco11
 HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco
 HANDOFF_DESIGN  := build/eco/1.1/src/design.json
@@ -30,7 +37,7 @@ HANDOFF_DESIGN  := design.json
 HANDOFF_MAKE    := make signoff
 HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),hameln_rlt.$(corner).spef=$(corner))
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1.1)
+$(error HANDOFF_RELEASE must be 1.0, 1.1.1 or 1.2)
 endif
 HANDOFF_ODB     := $(HANDOFF_ECO)/6_final.odb
 HANDOFF_GDS     := $(HANDOFF_ECO)/6_final.gds

@@ -32,6 +32,10 @@ REL_SCAN_JOIN     := lockup
 REL_SCAN_CHAIN    := 5
 REL_SCAN_LOCKUP   := scan_lockup_5
 
+# A leaf register of the patch's cones, renamed in a copy of the base by
+# make eco-patch-bad, which the patch must then stop on.
+REL_BAD_LEAF      := u_ring.counter_copy[6][0]
+
 # Routing and sign-off. The changed nets could not be routed alone to a
 # clean layout, so the whole block is routed again (eco-reroute).
 REL_ROUTE         := reroute

@@ -33,6 +33,12 @@ REL_SCAN_JOIN     := splice
 REL_SCAN_CHAIN    :=
 REL_SCAN_LOCKUP   :=
 
+# A leaf register of the patch's cones, renamed in a copy of the base by
+# make eco-patch-bad, which the patch must then stop on: the second stage
+# of the mirror acknowledge's synchronizer, read by the request's and the
+# load's cones.
+REL_BAD_LEAF      := u_core_regs.u_mirror_ack_sync.q
+
 # Routing and sign-off. The changed nets are routed by the stock router
 # among the regular 1.1.1 wiring (eco-route-trial). REL_ROUTE=reroute on
 # the command line takes the whole-block route of 1.1 instead.

@@ -124,7 +124,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
 | `make signoff-eco` | Release 1.1.1: the ECO built from 1.0's database (`make eco-build`, which runs the flow first when that database is absent and stops when its sha256 is not 1.0's), the ECO's whole sign-off run (`signoff/hameln_rlt_eco.toml`) and the own target checks on it With `ECO_REL=1.2`, release 1.2 on 1.1.1's database, routed by `make eco-route-trial` (`REL_ROUTE=reroute` takes the whole-block route), with `signoff/hameln_rlt_eco12.toml` (written, not yet run) |
-| `make handoff` | After `make signoff-eco`: the views of 1.1.1, namely GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, one SPEF file for every corner, SDC, scan chain list and a manifest with checksums, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds those of 1.0.1 after `make signoff` |
+| `make handoff` | After `make signoff-eco`: the views of 1.1.1, namely GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, one SPEF file for every corner, SDC, scan chain list and a manifest with checksums, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds those of 1.0.1 after `make signoff`, and `HANDOFF_RELEASE=1.2` those of 1.2 after `make signoff-eco ECO_REL=1.2` |
 | `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing, sign-off's corner SPEF files equal where one file is delivered), and each check on its bad input |
 | `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
 | `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
@@ -133,7 +133,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make eco12-mirror-check`, `make eco12-mirror-check-bad` | Release 1.2: the directed check of the status mirror on the core reset, core register and ring units of the patched RTL (core resets at every clk offset of a transfer, ring resets and both, seven runs at four ring periods and with a synchronizer model); the `-bad` target must fail every run on 1.1's RTL |
 | `make eco12-bench-bad`, `make eco12-bench-hold-bad`, `make eco12-bench-reset-bad` | Release 1.2's testbench and assertion on 1.1's RTL (the assertion and then the bench's checks must fail the reset sweep and both ring reset runs), on a copy that holds the mirror's data alone, and on one that keeps `config_valid` through a core reset; each must fail. About 12 minutes each, outside `make test` |
 | `make eco-base` | The base database of the ECO release, built when absent, its sha256 held to the release's settings and, when `RELEASE_ROOT` names another checkout's build folder, linked into build/; `make eco-base-bad` must fail |
-| `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | An ECO release: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the base database and its equivalence with the resynthesis (each check has a `-bad` target, written for 1.1) |
+| `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | An ECO release: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the base database and its equivalence with the resynthesis (each check has a `-bad` target that must fail, run for 1.1 and for 1.2; the patch's takes the leaf register that the release's `REL_BAD_LEAF` names) |
 | `make eco-place`, `make eco-repair`, `make eco-reroute`, `make eco-final` | An ECO release: placement of the new cells by the unit that `eco/<release>/release.mk` names, the new flops on leaves of its clock and in the chains as it names (1.1: ahead of chain 5's lockup latch and a balance by moves; 1.2: spliced between clk flops), buffers on long scan connections, the whole-block route of 1.0's ECO stage, and fill, final report and GDS as the release's variant |
 | `make eco-route-trial`, `make eco-frozen` | Release 1.2: the changed nets routed by the stock router among the regular 1.1.1 wiring with the nets over new cells released, in rounds that also release the nets named by DRT-1231 (written, not yet run); the `[frozen]` table of the release's configuration written from its patch report |
 | `make eco-route`, `make eco-route-incremental`, `make eco-route-markers` | Release 1.1 routing trials that route the changed nets alone (runs/, r22 and r23 records), kept for the record |
@@ -386,14 +386,19 @@ ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
   repaired netlist), and 4 buffers go on two long scan connections.
   `signoff/hameln_rlt_eco12.toml` holds the same locked limits, a `[frozen]`
   table against 1.1.1 and goals of 612 added, 367 removed and 0 moved.
+- Closed: the bad inputs of the patch, equivalence and placement checks on
+  1.2's build (working checkout at the commit after c320dfd, on the
+  synthesis, patched and placed databases of 1.2 on r27's database):
+  `make eco-patch-bad ECO_REL=1.2` stops the patch on the renamed leaf
+  `u_core_regs.u_mirror_ack_sync.q`, `make eco-check-bad` finds
+  `u_ring.irq/D` changed, and `make eco-place-check-bad` finds the moved,
+  resized and removed cells, each as it must.
 - Open: the routing trial (`make eco-route-trial ECO_REL=1.2`, written and
   not run, since its 42 GB could not run beside 1.1.1's release run), the
   finish, the sign-off run of 1.2, the gate-level runs of the bench, the
   four-state reset simulation, the saturation run and the 1.0 driver's
   interrupt service on 1.2, shift-mode hold of the spliced scan links, the
   integration notes on the changed chain inversion, the views and the tag.
-  The bad-input targets of the patch, equivalence and placement checks
-  still name 1.1's cells.
 - Open: weaknesses of the 1.2 checks (verification plan, section 9). The
   bench cannot see the mirror's request, so it sweeps 160 ns of offsets
   instead of observing the phases, at one clock ratio and phase, and only a
