@@ -791,6 +791,30 @@ again from the repaired database, up to six times. Sign-off judges the
 result, and ``REL_ROUTE=reroute`` takes the whole-block route of 1.1
 instead.
 
+In run r29 the first session routed the 1,931 listed nets (1,172 with
+changed pins and 759 released) without DRT-1231. The router's markers fell
+from 3,235 after the first iteration to 0 after the fifth, in 37 minutes on
+eight threads with a peak of 41.7 GB, and sign-off's routing, DRC and LVS
+passed on the result. ``eco/wiring_diff.py`` compared every signal net's
+wiring with 1.1.1's, shape by shape. The table below gives its counts.
+
+=============================================  =====
+Nets                                           Count
+=============================================  =====
+New, of the new cells                          612
+Listed and routed with other wiring            1,279
+Listed and routed with the same wiring         40
+Not listed, with other wiring                  84
+Removed with the swept gates                   367
+=============================================  =====
+
+The router leaves held nets alone in its first three iterations and later
+rips up any net at a marker, which is how held nets came to be routed
+again. Sign-off reports 2,350 nets routed again, 8 more than the 2,342
+new, changed and removed nets above. The difference was not traced. The wire
+length grew by 6,486 um (0.9%) over 1.1.1's, against 8,271 um for 1.1's
+whole-block route over 1.0's.
+
 16 Hottest logic
 ================
 

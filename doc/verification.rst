@@ -780,5 +780,7 @@ The new cases have the limits below.
   other command is pending and that ``last_result`` stays 2 while the
   discard is pending, and the ``STATUS`` read after a ring reset have not
   been seen to fail on a bad input by a target.
-- The runs are made on the RTL. The ECO netlist of release 1.2 carries no
-  assertion and was not run here.
+- The assertion runs on the RTL alone, since synthesis leaves it out.
+  Sign-off's gate simulation ran the twelve runs, the new cases among them,
+  on the resynthesized and the ECO netlists of release 1.2 without it, and
+  passed (run r29).

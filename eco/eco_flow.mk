@@ -521,14 +521,16 @@ eco-reroute: $(ECO_REPAIRED)
 	grep -h 'FLW-093[3-5]\|GRT-0014\|FLW-0969\|FLW-0986\|FLW-0967\|^watch' $(ECO_REROUTE)/*.log $(ECO_REROUTE)/watch.txt
 
 # The ECO region with its new cells and the wiring of the nets in the routing
-# folder's route_nets.txt (ECO_PICTURE_LABEL names them in the legend),
+# folder's route_nets.txt (ECO_PICTURE_LABEL names them in the legend and
+# ECO_PICTURE_BASE the base release's cells),
 # from the routed trial. runs/eco_region.png is a copy made after the run.
 .PHONY: eco-picture
 ECO_PICTURE_LABEL ?= routed again
+ECO_PICTURE_BASE  ?= 1.0 cell
 eco-picture:
 	openroad -python -exit $(ECO_ROOT)/eco/region_picture.py -- --odb $(ECO_ROUTED) \
 	    --new-cells $(ECO_REPAIR)/new_cells.txt --nets $(ECO_ROUTE)/route_nets.txt --out $(ECO_ROUTE)/region.png \
-	    --nets-label "$(ECO_PICTURE_LABEL)" --prefix $(REL_PREFIX) --title "Release $(REL_NAME) ECO region"
+	    --nets-label "$(ECO_PICTURE_LABEL)" --base-label "$(ECO_PICTURE_BASE)" --prefix $(REL_PREFIX) --title "Release $(REL_NAME) ECO region"
 
 # ----------------------------------------------------------------------------
 # Final database of the release

@@ -4,9 +4,10 @@
 
 # Run as: openroad -python -exit eco/region_picture.py -- --odb routed.odb
 #         --new-cells new_cells.txt --nets route_nets.txt --out region.png
-#         [--prefix eco11_ --title TEXT]
+#         [--prefix eco11_ --title TEXT --nets-label TEXT --base-label TEXT]
 
 import argparse
+import os
 import shutil
 import subprocess
 import sys
@@ -21,6 +22,7 @@ parser.add_argument("--margin", type=float, default=12.0, help="um around the ne
 parser.add_argument("--scale", type=float, default=8.0, help="pixels per um")
 parser.add_argument("--title", default="Release 1.1 ECO region")
 parser.add_argument("--nets-label", default="routed again")
+parser.add_argument("--base-label", default="1.0 cell", help="legend of the base release's cells")
 parser.add_argument("--prefix", default="eco11_")
 arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
@@ -79,7 +81,7 @@ def fill(box, colour, outline=None):
 
 
 COLOURS = {
-    "1.0 cell": (200, 200, 200),
+    arguments.base_label: (200, 200, 200),
     "fill": (238, 238, 238),
     "macro": (31, 59, 115),
     "new cell": (214, 39, 40),
@@ -108,7 +110,7 @@ for inst in block.getInsts():
     elif master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
         fill(rect, COLOURS["fill"])
     else:
-        fill(rect, COLOURS["1.0 cell"], (150, 150, 150))
+        fill(rect, COLOURS[arguments.base_label], (150, 150, 150))
 
 routed_shapes = 0
 for name in net_names:
@@ -146,5 +148,6 @@ span = f"x {x_min / dbu:.1f} to {x_max / dbu:.1f} um, y {y_min / dbu:.1f} to {y_
 subprocess.run([magick, raw, "-font", "DejaVu-Sans", "-background", "white", "-gravity", "northwest", "-extent", f"{width + 230}x{height + 40}",
                 "-pointsize", "16", "-fill", "black", "-annotate", f"+20+{height + 12}",
                 f"{arguments.title}: {span}", *legend, arguments.out], check=True)
+os.remove(raw)
 print(f"region_picture.py: {counts['new cell']} new cells and {counts['scan buffer']} scan buffers in the region, "
       f"{routed_shapes} shapes of {len(net_names)} nets ({arguments.nets_label}), {arguments.out}")
