@@ -5,7 +5,12 @@
 include = "signoff/hameln_rlt.limits.toml"
 name    = "hameln_rlt"
 design  = "build/eco/1.2/src/design.json"
-patience = 4
+
+# The comparison of the final netlist with the RTL takes about 40 minutes
+# on this block, close to its time-out at a patience of 4. In r29 one run
+# finished it in time, and the next ran out of time, went on with a shorter
+# proof and failed on registers that the shorter proof left unmatched.
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/hameln_rlt/synth12/1_2_yosys.v"
