@@ -4,17 +4,19 @@ Hameln-RLT Integration Notes
 
 ``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
 eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz) and two modes (func and shift). The views of release 1.1.1 are
-built by ``make handoff`` from the ECO's routed database after
-``make signoff-eco``, and those of releases 1.0 and 1.0.1 by
-``make handoff HANDOFF_RELEASE=1.0`` after ``make signoff``. Each set is
-listed in ``build/handoff/MANIFEST.json`` with the database, commit and run
-it comes from and a checksum each. The views of release 1.0.1 come from run
-r20 on the database of release 1.0 (run r18), those of release 1.1 from
-run r24, and those of release 1.1.1, which replace them, from run r27.
-Figures in these notes come from the sign-off runs of 1.0 (r17, r18 and
-r20, which gave the same figures) unless another run is named. Section 9
-lists what release 1.1 changes and section 10 what release 1.1.1 changes.
+100 MHz) and two modes (func and shift). The views of release 1.2 are
+built by ``make handoff HANDOFF_RELEASE=1.2`` from the ECO's routed
+database after ``make signoff-eco ECO_REL=1.2``, those of release 1.1.1 by
+``make handoff`` after ``make signoff-eco``, and those of releases 1.0 and
+1.0.1 by ``make handoff HANDOFF_RELEASE=1.0`` after ``make signoff``. Each
+set is listed in ``build/handoff/MANIFEST.json`` with the database, commit
+and run it comes from and a checksum each. The views of release 1.0.1 come
+from run r20 on the database of release 1.0 (run r18), those of release 1.1
+from run r24, those of release 1.1.1, which replace them, from run r27, and
+those of release 1.2, which is not yet signed off, from run r29. Figures in these notes come from the
+sign-off runs of 1.0 (r17, r18 and r20, which gave the same figures) unless
+another run is named. Section 9 lists what release 1.1 changes, section 10
+what release 1.1.1 changes and section 11 what release 1.2 changes.
 
 1 Views
 =======
@@ -342,3 +344,54 @@ Parasitics                     Three files    One file
 
 The views of 1.1.1 carry the block's one extraction as one file,
 ``spef/hameln_rlt.spef``, which every library corner reads (section 1).
+
+11 Release 1.2
+==============
+
+Release 1.2 holds the status mirror's holding register, and the request
+that loads it, while the ring node can take a copy. During a core reset
+``irq`` then rises only for a cause of section 8 of the Hameln-RLT
+Interface Specification, and every copy that the ring takes holds values
+that the core's counters held (sections 8, 9.1 and 10.4 there). No register
+changes, so a driver of 1.0, 1.1 or 1.1.1 sees the same block. The
+``qualified`` crossing of the mirror in the sign-off configuration is held
+from the request until its acknowledge, also across a core or ring reset,
+because the register loads only while the request and its synchronized
+acknowledge are low, ``core_ready`` is high and 33 ``clk`` cycles have passed
+since the request fell.
+
+Release 1.2 is not yet signed off. Every sign-off check passed on its
+database, but the comparison with the RTL passed in one of four runs on the
+same inputs (run r29), so its views are not yet released.
+
+The change was made as an ECO on the database of release 1.1.1. Ports,
+pins, pin order, outline and the placement and master of every 1.1.1 cell
+are those of 1.1.1, and the clock tree differs only by the 6 new flops on
+five clk leaves beside ``u_core_regs``, as sign-off's frozen check shows
+against the 1.1.1 database. The patch adds 612 cells (602 gates, 6 scan
+flops and 4 buffers on two long scan connections) and removes 367 gates of
+the old logic. Only the changed nets, and the nets whose M1 or M2 wiring
+crossed a new cell, were routed again (1,931 listed), and 2,350 nets differ
+from 1.1.1 at sign-off, so the parasitics and timing models of 1.1.1 do
+not apply to 1.2. The figures of r29 are listed below.
+
+=============================  ==============  ==============
+Figure                         1.1.1 (r27)     1.2 (r29)
+=============================  ==============  ==============
+Setup slack, SS func           +19.9 ps        +19.8 ps
+Hold slack, FF                 +5.4 ps         +5.6 ps
+Power on the workload          66.35 mW        66.36 mW
+Static IR drop                 1.82%           1.82%
+Wire length                    712,104 um      718,590 um
+Nets routed again              70,020 (1.0)    2,350 (1.1.1)
+Scan flops                     13,347          13,353
+Chains that invert             0 to 2          1 to 7
+=============================  ==============  ==============
+
+Each new flop was spliced into a chain between two clk flops, so that no
+1.1.1 flop changes its chain or its place in it. Chain 0 now holds 1,670
+flops and every other chain 1,669. ASAP7's scan flops have only an inverted
+output, so one more flop changes whether a chain inverts the pattern.
+Chains 0 and 3 to 7 took a flop each, so chain 0 no longer inverts and
+chains 3 to 7 now do. Test patterns of 1.1.1 do not apply to 1.2, and
+``scan/hameln_rlt.scan.json`` gives the new order of every chain.

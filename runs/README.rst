@@ -44,6 +44,7 @@ r25    Release 1.1.1 ECO in name order     ECO routing     --          --       
 r26    Release 1.1.1, clean checkout       ECO routing     --          --        --        --        --          --
 r27    Release 1.1.1 with 1.0, new host    Hand-off        +19.9       0         +5.4      0         0           --
 r28    Release 1.1.1 steps from 1.2's      ECO finish      --          --        --        --        --          --
+r29    Release 1.2, routing trial          Hand-off        +19.8       0         +5.6      0         0           --
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -177,6 +178,11 @@ Records:
   own target checks and the hand-off, and r28, the ECO build of 1.1.1 from
   the commit that holds release 1.2, compared step by step with r25 and
   r27.
+- ``r29_release_12.rst``: the release run of 1.2 on r27's database of
+  1.1.1, the routing trial among the regular wiring, the sign-off run that
+  failed the record on wire length, the record written from 1.2, the
+  release run, the own target checks and the hand-off.
+  ``eco_region_12.png`` is its ECO region.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 - ``read_path_slack_11.rst``: the same stage slacks on r23 (release 1.1),

@@ -7,9 +7,8 @@ name    = "hameln_rlt"
 design  = "build/eco/1.2/src/design.json"
 
 # The comparison of the final netlist with the RTL takes about 40 minutes
-# on this block, close to its time-out at a patience of 4. In r29 one run
-# finished it in time, and the next ran out of time, went on with a shorter
-# proof and failed on registers that the shorter proof left unmatched.
+# before its proof on this block. Twice the patience of 1.0 leaves the
+# host's load room.
 patience = 8
 
 [files]

@@ -13,31 +13,41 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.1.1**, tag `v1.1.1` (commit 1ca1f80), release 1.1's
-corrected-error interrupt as a functional ECO on the layout of release 1.0,
-built so that it repeats byte for byte. Run r27, a clean clone of commit
-fcf2583 on a new host, rebuilt 1.0's database (sha256 equal to r18's), built
-the ECO with `make eco-build`, and ran the ECO's whole sign-off under
-`signoff run --release` and its own target checks: **SIGNOFF PASS**
-(29 checks passed, the frozen check and the record against 1.0 among
-them, and the lock check in a run of its own), with every own target check passing. `make handoff` built the views
-of 1.1.1 from that database and `make handoff-check` passed with the model
-bounds of 1.0.1. The tagged commit differs from fcf2583 in the repeat
-comparison, in the route's thread count now written as fixed (at the same
-value), in release 1.2's files, this README, `doc/` and `runs/`, none of
-which changes the build or sign-off of 1.1.1 (r28 repeated its steps to the
-repaired database from that commit). Changes from 1.1:
+Release: **1.1.1**, tag `v1.1.1` (commit 1ca1f80, run r27), release 1.1's
+corrected-error interrupt built again on 1.0's layout so that its database
+repeats byte for byte (r25, r27). Setup +19.9 ps at SS, hold +5.4 ps at
+FF, 691 cells added, 185 removed, 70,020 nets routed again, and the
+hand-off carries one SPEF file for every corner.
 
-- The ECO build repeats. Its steps handle nets and cells by name, so the
-  patched, placed, repaired, routed and final databases and the final DEF
-  of two builds are equal byte for byte, and the GDS apart from the dates
-  in its headers (runs/, r25 and r27 records). 1.1's database (r24) came
-  from a build that cannot be repeated, and 1.1.1 replaces it. Function,
-  patch and counts are 1.1's (691 cells added, 185 removed, 0 moved).
-- The hand-off carries the block's one extraction as one SPEF file,
-  `spef/hameln_rlt.spef`, which every library corner reads.
-- Timing differs from 1.1 only through the route: setup at SS reads
-  +19.9 ps (1.1: +20.5 ps) and hold at FF +5.4 ps (1.1: +5.5 ps).
+Release 1.2 (the status mirror held through a core reset, as a functional
+ECO on 1.1.1's layout) is built and judged but **not signed off**. Run r29,
+a clean clone of commit c320dfd with `RELEASE_ROOT` naming r27's build of
+1.1.1 (sha256 checked), built it with `make eco-build ECO_REL=1.2` in 72
+minutes, routing the changed nets among the regular 1.1.1 wiring, and every
+own target check passed. Four whole sign-off runs judged the same database.
+The first passed 29 checks and failed the record alone (wire length 2.1%
+over 1.0's record, which 1.2's figures now replace). The other three failed
+sign-off's comparison with the RTL alone, which the first had passed with
+every register proved. The check gave both verdicts on the same inputs,
+so it stands in `signoff/pending` as a `tool:` row, with the patch's
+equivalence against the resynthesis (`make eco-check`), sign-off's equiv
+and its gate simulation standing in. A release needs SIGNOFF PASS under
+`--release`, so 1.2 is not tagged. `make handoff HANDOFF_RELEASE=1.2`
+built its views and `make handoff-check` passed (runs/, r29 record). Against
+1.1.1:
+
+- During a core reset, in any phase of a status mirror transfer and with a
+  ring reset overlapping it or not, `irq` rises only for a cause that the
+  interface specification names (section 8), and every copy that the ring
+  takes holds values that the core's counters held. The mirror's request
+  and holding register load on one enable, which waits for `core_ready`
+  and for 33 `clk` cycles after the request falls. No register changes.
+- 612 cells added (6 scan flops), 367 removed, 0 moved, every 1.1.1 cell in
+  its place with its master. 2,350 nets differ from 1.1.1. Chain 0 holds
+  1,670 flops and the others 1,669, and chains 1 to 7 now invert
+  (integration notes, section 11).
+- Setup at SS +19.8 ps, hold at FF +5.6 ps, wire length 718,590 um
+  (1.1.1: 712,104 um).
 
 Release 1.1 is tag `v1.1` (commit 956497d, run r24). It added the register
 `IRQ_CORRECTED` at 0x07 (interface specification, sections 8 and 9), a
@@ -52,9 +62,9 @@ Each release is built from this repository:
 
 | Release | Command | Database |
 |---|---|---|
-| 1.0 and 1.0.1 | `make signoff`, then `make handoff HANDOFF_RELEASE=1.0` | The flow and its ECO stage, rebuilt byte for byte (r18 repeated r17, r21 repeated r18 on a new host) |
+| 1.0 and 1.0.1 | `make signoff`, then `make handoff HANDOFF_RELEASE=1.0` | The flow and its ECO stage, rebuilt byte for byte (r18 repeated r17, r21 repeated r18 on a new host). From this commit its sign-off fails the record check on wire length alone (703,833 um against 1.2's 718,590 um, 2.05% apart), and the tags `v1.0` and `v1.0.1` hold 1.0's record |
 | 1.1.1 (and 1.1's function) | `make signoff-eco`, then `make handoff` | The ECO of `eco/1.1/` on 1.0's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks); two builds repeat byte for byte (r25, r27) |
-| 1.2 (not yet built) | `make signoff-eco ECO_REL=1.2` once its sign-off configuration exists | The ECO of `eco/1.1/` and then `eco/1.2/` on 1.1.1's database, checked by its sha256 |
+| 1.2 (not signed off) | `make signoff-eco ECO_REL=1.2`, then `make handoff HANDOFF_RELEASE=1.2` | The ECO of `eco/1.1/` and then `eco/1.2/` on 1.1.1's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks), routed by the routing trial (r29) |
 
 Release 1.0.1 is tag `v1.0.1` (commit 5804c9f, run r20 on r18's database)
 and release 1.0 tag `v1.0` (commit e502093, run r18). 1.0.1 changed no
@@ -72,41 +82,43 @@ stage, `signoff run --release` and the own target checks), then `make
 handoff`. It repeated r17, whose sign-off run wrote `runs/signoff.csv`. r20
 is the release run of 1.0.1 on r18's database: the whole sign-off run under
 `--release` and the own target checks from a clean checkout of commit
-48f770a, then the hand-off. r24 is the release run of 1.1, and r27 that
-of 1.1.1 (see above).
+48f770a, then the hand-off. r24 is the release run of 1.1, r27 that of
+1.1.1 and r29 the build and sign-off runs of 1.2, not signed off (see above).
 Sign-off figures come from each run's whole sign-off run, the others name
 their check.
 
-| Target | Limit | r18 (release 1.0) | r20 (release 1.0.1) | r24 (release 1.1) | r27 (release 1.1.1) | Source |
-|---|---|---|---|---|---|---|
-| Stream throughput | 0 stall cycles | 0 | 0 | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
-| Iteration at four lanes | 176 cycles | 172.75 | 172.75 | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
-| Offset lookup latency | 4 cycles | 4 | 4 | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
-| Histogram fit read latency | 4 cycles | 4 | 4 | 4 | 4 | tests/unit/store |
-| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
-| Macros, none of 2048x39 | at most 8 | 8 | 8 | 8 | 8 | floorplan check and sign-off macros |
-| Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | +20.5 ps | +19.9 ps | sign-off slack |
-| Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | +5.5 ps (FF) | +5.4 ps (FF) | sign-off slack |
-| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | 19.9 ps, 31.6 ps | 20.1 ps, 32.5 ps | sign-off clocks |
-| Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off electrical |
-| SLVT share | at most 28% | 7.0% | 7.0% | 7.0% | 7.0% | floorplan check |
-| Keep-out contents | nothing on M1 to M7, no grid | none | none | none | none | floorplan check |
-| Static IR drop | 2.5% per rail | 1.82% | 1.82% | 1.82% | 1.82% | sign-off ir |
-| Power on the workload | none | 66.3 mW | 66.3 mW | 66.3 mW | 66.3 mW | sign-off power |
-| DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | none (the same 92 windows) | none (the same 92 windows) | sign-off drc |
-| Routing | no error | none | none | none | none | sign-off routing |
-| LVS | pass | pass | pass | pass | pass | sign-off lvs |
-| Equivalence, RTL, gate simulation | pass | pass | pass | pass | pass | sign-off equiv, rtl, gatesim |
-| Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | sign-off coverage |
-| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | 90% all, 85% control | 90% all, 85% control | sign-off mutants |
-| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | ring +8.3 ps SS, +4.5 ps FF | ring +7.6 ps SS, +4.0 ps FF | clock report on sign-off's SPEF |
-| Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.217 mW) | hottest-window check on sign-off's power report |
-| Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,347 flops | SCAN PASS, 8 chains, 13,347 flops | scan shift simulation of the routed netlist |
-| Reset | no control output unknown | pass | pass | pass (patched RTL) | pass (patched RTL) | four-state reset simulation (RTL) |
-| Corrected-error interrupt (1.1) | as the interface specification | -- | -- | bench of 1.1 passes, saturation run passes | bench of 1.1 passes | sign-off bench, `make eco-bench-saturation` |
-| ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | kept; 691, 185, 0; 70,020 nets routed again (no bound) | sign-off frozen and goals |
-| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views (late and early models), all checks pass, models within -2.6 to +2.0 ps of flat timing | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | `make handoff`, `make handoff-check` |
-| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  |  | synthesis r13 |
+| Target | Limit | r18 (release 1.0) | r20 (release 1.0.1) | r24 (release 1.1) | r27 (release 1.1.1) | r29 (1.2, not signed off) | Source |
+|---|---|---|---|---|---|---|---|
+| Stream throughput | 0 stall cycles | 0 | 0 | 0 | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
+| Iteration at four lanes | 176 cycles | 172.75 | 172.75 | 172.75 | 172.75 | 172.75 | `FIGURE iteration_cycles`, sign-off bench |
+| Offset lookup latency | 4 cycles | 4 | 4 | 4 | 4 | 4 | `FIGURE lookup_latency_cycles`, sign-off bench |
+| Histogram fit read latency | 4 cycles | 4 | 4 | 4 | 4 | 4 | tests/unit/store |
+| Die area (outline fixed at freeze) | 45,270 to 45,273 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | 45,271 um2 | sign-off goals |
+| Macros, none of 2048x39 | at most 8 | 8 | 8 | 8 | 8 | 8 | floorplan check and sign-off macros |
+| Setup at SS, 5% OCV | WNS >= 0 | +20.9 ps | +20.9 ps | +20.5 ps | +19.9 ps | +19.8 ps | sign-off slack |
+| Hold, every mode and corner | WNS >= 0 | +5.1 ps (FF) | +5.1 ps (FF) | +5.5 ps (FF) | +5.4 ps (FF) | +5.6 ps (FF) | sign-off slack |
+| Clock slew, port skew | 60 ps, 50 ps | 19.9 ps, 32.4 ps | 19.9 ps, 32.4 ps | 19.9 ps, 31.6 ps | 20.1 ps, 32.5 ps | 20.1 ps, 32.3 ps | sign-off clocks |
+| Electrical (slew, load, port buffers) | no violation | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items | 13 of 13 items | sign-off electrical |
+| SLVT share | at most 28% | 7.0% | 7.0% | 7.0% | 7.0% | 7.0% | floorplan check |
+| Keep-out contents | nothing on M1 to M7, no grid | none | none | none | none | none | floorplan check |
+| Static IR drop | 2.5% per rail | 1.82% | 1.82% | 1.82% | 1.82% | 1.82% | sign-off ir |
+| Power on the workload | none | 66.3 mW | 66.3 mW | 66.3 mW | 66.3 mW | 66.4 mW | sign-off power |
+| DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | none (the same 92 windows) | none (the same 92 windows) | none (the same 92 windows) | sign-off drc |
+| Routing | no error | none | none | none | none | none | sign-off routing |
+| LVS | pass | pass | pass | pass | pass | pass | sign-off lvs |
+| Equivalence, RTL, gate simulation | pass | pass | pass | pass | pass | equiv and gatesim pass in four runs; rtl passed in the first and failed in three (`tool:` row) | sign-off equiv, rtl, gatesim |
+| Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.2%, 99.2% | sign-off coverage |
+| Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | 90% all, 85% control | 90% all, 85% control | 90% all, 90% control | sign-off mutants |
+| Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | ring +8.3 ps SS, +4.5 ps FF | ring +7.6 ps SS, +4.0 ps FF | ring +8.6 ps SS, +4.5 ps FF | clock report on sign-off's SPEF |
+| Hottest window of standard-cell logic | within 5 um of the keep-out | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.216 mW) | 0 um (1.217 mW) | 0 um (1.217 mW) | hottest-window check on sign-off's power report |
+| Scan chains | every chain shifts | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,330 flops | SCAN PASS, 8 chains, 13,347 flops | SCAN PASS, 8 chains, 13,347 flops | SCAN PASS, 8 chains, 13,353 flops | scan shift simulation of the routed netlist |
+| Reset | no control output unknown | pass | pass | pass (patched RTL) | pass (patched RTL) | pass (patched RTL) | four-state reset simulation (RTL) |
+| Corrected-error interrupt (1.1) | as the interface specification | -- | -- | bench of 1.1 passes, saturation run passes | bench of 1.1 passes | bench of 1.2 passes, saturation run passes | sign-off bench, `make eco-bench-saturation` |
+| ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | kept; 691, 185, 0; 70,020 nets routed again (no bound) | -- | sign-off frozen and goals |
+| ECO against the 1.1.1 database (1.2) | ports, pins, outline, placement and clock tree kept; at most 612 cells added, 367 removed, 0 moved | -- | -- | -- | -- | kept; 612, 367, 0; 2,350 nets routed again (no bound) | sign-off frozen and goals |
+| Status mirror across a core reset (1.2) | `irq` only for a named cause, copies hold the core's values | -- | -- | -- | -- | bench of 1.2 passes on the RTL and both netlists, and on the RTL with the assertion MIRROR HOLD (`make eco-bench`), mirror check passes | sign-off bench and gatesim, `make eco12-mirror-check` |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views (late and early models), all checks pass, models within -2.6 to +2.0 ps of flat timing | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | views with one SPEF file, all checks pass (HANDOFF_PORTS) | `make handoff`, `make handoff-check` |
+| Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  |  |  | synthesis r13 |
 
 ## Using the repository
 
@@ -123,7 +135,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make flow-finish` | The flow from synthesis to GDS (`flow-cts`, `flow-grt`, `flow-route` stop earlier) |
 | `make flow-eco` | The flow to GDS, then the ECO stage on the routed database, to the GDS that sign-off reads |
 | `make signoff` | The flow and the ECO stage to GDS, the whole sign-off run, and the project's own target checks |
-| `make signoff-eco` | Release 1.1.1: the ECO built from 1.0's database (`make eco-build`, which runs the flow first when that database is absent and stops when its sha256 is not 1.0's), the ECO's whole sign-off run (`signoff/hameln_rlt_eco.toml`) and the own target checks on it With `ECO_REL=1.2`, release 1.2 on 1.1.1's database, routed by `make eco-route-trial` (`REL_ROUTE=reroute` takes the whole-block route), with `signoff/hameln_rlt_eco12.toml` (written, not yet run) |
+| `make signoff-eco` | Release 1.1.1: the ECO built from 1.0's database (`make eco-build`, which runs the flow first when that database is absent and stops when its sha256 is not 1.0's), the ECO's whole sign-off run (`signoff/hameln_rlt_eco.toml`) and the own target checks on it. With `ECO_REL=1.2`, release 1.2 on 1.1.1's database, routed by `make eco-route-trial` (`REL_ROUTE=reroute` takes the whole-block route), with `signoff/hameln_rlt_eco12.toml` (r29) |
 | `make handoff` | After `make signoff-eco`: the views of 1.1.1, namely GDS, LEF abstract, Liberty models (late and early, func and shift at SS and FF), netlists for simulation and LVS, one SPEF file for every corner, SDC, scan chain list and a manifest with checksums, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds those of 1.0.1 after `make signoff`, and `HANDOFF_RELEASE=1.2` those of 1.2 after `make signoff-eco ECO_REL=1.2` |
 | `make handoff-check`, `make handoff-check-bad` | Checks of the views (LEF against the database, netlist ports against the RTL, GDS against the final DEF and the manifest, Liberty port slacks against flat timing, sign-off's corner SPEF files equal where one file is delivered), and each check on its bad input |
 | `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
@@ -135,7 +147,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a `signoff
 | `make eco-base` | The base database of the ECO release, built when absent, its sha256 held to the release's settings and, when `RELEASE_ROOT` names another checkout's build folder, linked into build/; `make eco-base-bad` must fail |
 | `make eco-synth`, `make eco-changed`, `make eco-patch`, `make eco-check` | An ECO release: synthesis of the patched RTL with the 1.0 settings, its changed registers, the netlist patch of the base database and its equivalence with the resynthesis (each check has a `-bad` target that must fail, run for 1.1 and for 1.2; the patch's takes the leaf register that the release's `REL_BAD_LEAF` names) |
 | `make eco-place`, `make eco-repair`, `make eco-reroute`, `make eco-final` | An ECO release: placement of the new cells by the unit that `eco/<release>/release.mk` names, the new flops on leaves of its clock and in the chains as it names (1.1: ahead of chain 5's lockup latch and a balance by moves; 1.2: spliced between clk flops), buffers on long scan connections, the whole-block route of 1.0's ECO stage, and fill, final report and GDS as the release's variant |
-| `make eco-route-trial`, `make eco-frozen` | Release 1.2: the changed nets routed by the stock router among the regular 1.1.1 wiring with the nets over new cells released, in rounds that also release the nets named by DRT-1231 (written, not yet run); the `[frozen]` table of the release's configuration written from its patch report |
+| `make eco-route-trial`, `make eco-frozen` | Release 1.2: the changed nets routed by the stock router among the regular 1.1.1 wiring with the nets over new cells released, in rounds that also release the nets named by DRT-1231 (r29: one round, no DRT-1231); the `[frozen]` table of the release's configuration written from its patch report |
 | `make eco-route`, `make eco-route-incremental`, `make eco-route-markers` | Release 1.1 routing trials that route the changed nets alone (runs/, r22 and r23 records), kept for the record |
 | `make eco-repeat REPEAT_OTHER=<checkout>` | The synthesis, changed-register list, every ECO step's database, the final DEF and the GDS (header dates masked) of this checkout's build against another's, as a table in `build/eco/<release>/repeat.rst`; `make eco-repeat-bad` must fail |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
@@ -188,7 +200,7 @@ Closed:
   which read exactly sign-off's worst slacks on r14 and r17.
 - Layout of r17: SIGNOFF PASS, setup +20.9 ps at SS and hold +5.1 ps at FF,
   LVS, routing and DRC clean, IR drop 1.82%, 66.3 mW, and every own target
-  check passing (runs/, r17 record). `signoff/pending` is empty.
+  check passing (runs/, r17 record). `signoff/pending` was then empty (it now holds the `tool:` row of 1.2, below).
 - Closing and release run r18: `make signoff` from a clean checkout of
   commit f5f21ba with an empty build/ (3 h 25 min for the flow and the ECO
   stage) gave SIGNOFF PASS under `--release` (29 passed, lock compared,
@@ -231,6 +243,14 @@ Closed:
 
 Open (known weaknesses, from 1.0 on):
 
+- During a core reset, `irq` can rise for one or two `ring_clk` cycles when
+  an interrupt cause is enabled and its acknowledged value is not zero,
+  because the status mirror's holding register loads the cleared counters
+  while the ring can still take a copy. This holds for every released
+  layout up to 1.1.1. Release 1.2's layout fixes it: its bench passes on
+  its RTL and both netlists in r29's sign-off runs, and the bench and
+  assertion fail on 1.1's RTL (`make eco12-bench-bad`). The item closes
+  when 1.2 is signed off (below).
 - DRC has been checked on 340 of the die's 459 windows (74.1%) by the
   sign-off draw and fourteen further draws (r19), short of the four fifths
   that were wanted. The draws had nearly stopped adding windows. Of the 119
@@ -260,14 +280,6 @@ Open (known weaknesses, from 1.0 on):
   of the budgets (each clock-to-output table keeps the writer's slope).
 - The synthesized design holds 128,338 cells against the planned 50,000. The
   plan's cell figures were estimates, and the size check allows 150,000.
-- During a core reset, `irq` can rise for one or two `ring_clk` cycles when
-  an interrupt cause is enabled and its acknowledged value is not zero,
-  because the status mirror's holding register loads the cleared counters
-  while the ring can still take a copy (seen in the bench of release 1.1
-  for the 1.0 causes too). This holds for every released layout up to
-  1.1.1. Release 1.2 fixes it in the RTL, and its bench and mirror check
-  show the fix on the patched RTL and fail on 1.1's (below); the item
-  closes when 1.2's layout is signed off.
 
 Release 1.1, the corrected-error interrupt as a functional ECO on the 1.0
 layout. Its steps are make targets in `eco/`, run on the 1.0 database of
@@ -374,31 +386,52 @@ ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
 - Closed: `make eco12-mirror-check`, a directed check on the core reset,
   core register and ring units, passes its seven runs on 1.2 and fails all
   seven on 1.1 (`make eco12-mirror-check-bad`, in CI).
-- Closed up to repair, on r27's database of 1.1.1 and not yet in a run
-  record: the ECO steps take the release's settings from
+- Closed: the ECO steps take the release's settings from
   `eco/<release>/release.mk` (anchor unit, clock of the new flops, how they
   join the chains, route), with 1.1.1's databases before routing unchanged
-  by sha256 and its route and finish commands unchanged. For 1.2 the
-  resynthesis gave 180 changed and 6 new registers, the patch adds 608
-  cells (6 flops) and removes 367, proved equal to the resynthesis (41,006
+  by sha256 and its route and finish commands unchanged. In r29 the
+  resynthesis gave 180 changed and 6 new registers, the patch added 608
+  cells (6 flops) and removed 367, proved equal to the resynthesis (41,006
   points), the new flops stand on five clk leaves by `u_core_regs`, each
-  spliced into a chain (chains of 1,670 and seven of 1,669, SCAN PASS on the
-  repaired netlist), and 4 buffers go on two long scan connections.
-  `signoff/hameln_rlt_eco12.toml` holds the same locked limits, a `[frozen]`
-  table against 1.1.1 and goals of 612 added, 367 removed and 0 moved.
-- Closed: the bad inputs of the patch, equivalence and placement checks on
-  1.2's build (working checkout at the commit after c320dfd, on the
-  synthesis, patched and placed databases of 1.2 on r27's database):
-  `make eco-patch-bad ECO_REL=1.2` stops the patch on the renamed leaf
-  `u_core_regs.u_mirror_ack_sync.q`, `make eco-check-bad` finds
-  `u_ring.irq/D` changed, and `make eco-place-check-bad` finds the moved,
-  resized and removed cells, each as it must.
-- Open: the routing trial (`make eco-route-trial ECO_REL=1.2`, written and
-  not run, since its 42 GB could not run beside 1.1.1's release run), the
-  finish, the sign-off run of 1.2, the gate-level runs of the bench, the
-  four-state reset simulation, the saturation run and the 1.0 driver's
-  interrupt service on 1.2, shift-mode hold of the spliced scan links, the
-  integration notes on the changed chain inversion, the views and the tag.
+  spliced into a chain (chains of 1,670 and seven of 1,669), and 4 buffers
+  went on two long scan connections.
+- Closed: routing by the routing trial (`make eco-route-trial`). In r29 the
+  first session routed the 1,931 listed nets (759 of them released because
+  their M1 or M2 wiring crossed a new cell) among the regular 1.1.1 wiring
+  with 0 markers after five iterations, without DRT-1231, in 45 minutes at
+  41.7 GB. Sign-off's routing, DRC and LVS passed, and 2,350 nets differ
+  from 1.1.1 (1.1.1: 70,020 from 1.0). `runs/eco_region_12.png` shows the
+  region.
+- Open (`tool:` row): sign-off of 1.2 (`signoff/hameln_rlt_eco12.toml`,
+  the same locked limits, a `[frozen]` table against 1.1.1 and goals of
+  612 added, 367 removed, 0 moved). r29 ran four whole sign-off runs on the
+  same database. The first (`--release`, commit c320dfd) failed the record
+  alone, so the record was written from 1.2 in a run of its own (commit
+  9b52a14). That run and two further `--release` runs at 9b52a14 failed the
+  rtl check alone, with 268 registers of the RTL left without a partner
+  after the check read the RTL again with optimization, and 489 or 490
+  registers reported different through them. The first run's rtl check had
+  proved all 13,724 registers on the same inputs. Raising the
+  configuration's patience from 4 to 8 did not change the result. Every
+  other check passed in every run (frozen, equiv, gatesim, routing, DRC,
+  LVS, slack, record 20 of 20 from the record run on). Standing in for the
+  rtl check: `make eco-check` (41,006 of 41,006 points of the patched
+  netlist proved against the resynthesis of the 1.2 RTL), sign-off's equiv
+  (final netlist against that resynthesis) and gate simulation of the
+  bench on both netlists, which pass in every run. The bench's twelve runs,
+  the 1.0 driver's interrupt service among them, the four-state reset
+  simulation, the scan shift simulation and every own target check pass;
+  the saturation run passes on 1.2's patched RTL.
+- Closed: the views of 1.2 (`make handoff HANDOFF_RELEASE=1.2`) and their
+  checks (r29), and the integration notes on 1.2 (section 11), which give
+  the changed chain inversion. They are not released while the sign-off
+  above is open.
+- Open: the record now holds 1.2's figures, so a sign-off of 1.0 from this
+  commit fails the record check on wire length (2.05% against the bar of
+  2%). 1.0 and 1.0.1 sign off from their tags, which hold 1.0's record.
+- Open: no second 1.2 build was routed, so the route's repeat rests on the
+  defined order of the steps (r25) and the steps before routing, which two
+  builds gave with equal sha256 (r29 record).
 - Open: weaknesses of the 1.2 checks (verification plan, section 9). The
   bench cannot see the mirror's request, so it sweeps 160 ns of offsets
   instead of observing the phases, at one clock ratio and phase, and only a
