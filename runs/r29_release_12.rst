@@ -10,7 +10,10 @@ ECO's whole sign-off under ``--release`` and ``make eco-own-targets``.
 That sign-off run failed the record check on wire length alone, so the
 record was written again from 1.2 in a run of its own and the release run
 was repeated twice. Those three runs failed the comparison with the RTL,
-which the first run had passed on the same inputs. The views followed.
+which the first run had passed on the same inputs. The views followed. A
+later session repeated the release run four times on the same database,
+and each run that judged failed the comparison with the RTL in the same
+way (one was ended by the out-of-memory killer).
 
 ECO build
 =========
@@ -128,7 +131,45 @@ patch against the resynthesis of the 1.2 RTL (``make eco-check``, 41,006 of
 resynthesis and the gate simulation of the bench on both netlists stand in
 for it, and pass in every run. Release 1.2 is not signed off.
 
-Every check but rtl and record passed in all four runs. The lock check
+The row was tried again in a later session, on the same database and RTL
+in the same clone, at a local commit (f0ca3fe) that holds 797f720 with
+``signoff/pending`` emptied: a row under which nothing fails fails its
+check, so a passing rtl check needs the row gone (with a probe row
+``hameln_rlt:design``, ``signoff run signoff/hameln_rlt.toml --only
+design`` failed the design check with "nothing fails under the pending
+row hameln_rlt:design: remove the row"). Each run was ``signoff run
+signoff/hameln_rlt_eco12.toml -j 8 --release`` into a folder of its own.
+The rtl check reads the RTL first as written (``read_slang-written``); the
+table gives the minutes from that reading to the second reading with
+optimization (``read_slang-optimised``), after which each failing run
+reported the same registers::
+
+    run  commit   patience  rtl check                               written reading  rtl check time
+    1    c320dfd  4         pass, 13,724 registers proved           no second        2643 s
+    2    c320dfd  4         fail, 490 registers (record run)        43 min           3478 s
+    3    9b52a14  8         fail, 490 registers                     39 min           3498 s
+    4    9b52a14  8         fail, 489 registers                     51 min           3667 s
+    5    f0ca3fe  8         fail, 490 registers                     59 min           4133 s
+    7    f0ca3fe  8         fail, 490 registers                     50 min           3570 s
+    8    f0ca3fe  8         fail, 490 registers                     45 min           3309 s
+RUN9ROW
+
+Run 5's rtl check ran with no other sign-off run on the host, and run 1's
+beside a CI run, so the host's load does not decide the verdict. Run 6 was
+started beside run 7 and was ended after 15 minutes by the kernel's
+out-of-memory killer, before it judged anything: one whole run held up to
+28.3 GB of the host's 47 GB (run 8), so two do not fit side by side. The
+proofs differ between runs on the same inputs. In run 5 the written
+reading's proofs wrote files of 19.0 KB after 24 minutes and 16.3 KB after
+30, and its last proof before the second reading held 510 points (490
+registers and 20 macro inputs, as many as that run then reported
+different), 26,144 gates of which were left unproved at a limit of 100
+conflicts. In run 8 a proof after 37 minutes held 13,189 points, and the
+second reading followed 8 minutes later. Every other check passed in
+every run, record 20 of 20 among them, with every figure as in the third
+run.
+
+Every check but rtl and record passed in every run that judged. The lock check
 compared the project with the locked limits, which stood beside the clone.
 Apart from the date line, the fourth run's SPEF files equal the third's.
 The figures are listed below beside those of 1.1.1 (r27)

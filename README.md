@@ -24,11 +24,12 @@ ECO on 1.1.1's layout) is built and judged but **not signed off**. Run r29,
 a clean clone of commit c320dfd with `RELEASE_ROOT` naming r27's build of
 1.1.1 (sha256 checked), built it with `make eco-build ECO_REL=1.2` in 72
 minutes, routing the changed nets among the regular 1.1.1 wiring, and every
-own target check passed. Four whole sign-off runs judged the same database.
-The first passed 29 checks and failed the record alone (wire length 2.1%
-over 1.0's record, which 1.2's figures now replace). The other three failed
-sign-off's comparison with the RTL alone, which the first had passed with
-every register proved. The check gave both verdicts on the same inputs,
+own target check passed. Eight whole sign-off runs judged the same
+database. The first passed 29 checks and failed the record alone (wire
+length 2.1% over 1.0's record, which 1.2's figures now replace). The other
+seven, the record run and six under `--release` (three of them in a later
+session), failed sign-off's comparison with the RTL alone, which the first
+had passed with every register proved. The check gave both verdicts on the same inputs,
 so it stands in `signoff/pending` as a `tool:` row, with the patch's
 equivalence against the resynthesis (`make eco-check`), sign-off's equiv
 and its gate simulation standing in. A release needs SIGNOFF PASS under
@@ -63,7 +64,7 @@ Each release is built from this repository:
 | Release | Command | Database |
 |---|---|---|
 | 1.0 and 1.0.1 | `make signoff`, then `make handoff HANDOFF_RELEASE=1.0` | The flow and its ECO stage, rebuilt byte for byte (r18 repeated r17, r21 repeated r18 on a new host). From this commit its sign-off fails the record check on wire length alone (703,833 um against 1.2's 718,590 um, 2.05% apart), and the tags `v1.0` and `v1.0.1` hold 1.0's record |
-| 1.1.1 (and 1.1's function) | `make signoff-eco`, then `make handoff` | The ECO of `eco/1.1/` on 1.0's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks); two builds repeat byte for byte (r25, r27) |
+| 1.1.1 (and 1.1's function) | `make signoff-eco`, then `make handoff` | The ECO of `eco/1.1/` on 1.0's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks); two builds repeat byte for byte (r25, r27). From this commit its sign-off fails the rtl check through 1.2's `tool:` row, and the tag `v1.1.1` holds none |
 | 1.2 (not signed off) | `make signoff-eco ECO_REL=1.2`, then `make handoff HANDOFF_RELEASE=1.2` | The ECO of `eco/1.1/` and then `eco/1.2/` on 1.1.1's database, which it builds first when absent (or that of `RELEASE_ROOT`, whose sha256 it checks), routed by the routing trial (r29) |
 
 Release 1.0.1 is tag `v1.0.1` (commit 5804c9f, run r20 on r18's database)
@@ -106,7 +107,7 @@ their check.
 | DRC | no error | none (the same 92 windows) | none (the same 92 windows); 340 of 459 windows over r19's fifteen draws, none | none (the same 92 windows) | none (the same 92 windows) | none (the same 92 windows) | sign-off drc |
 | Routing | no error | none | none | none | none | none | sign-off routing |
 | LVS | pass | pass | pass | pass | pass | pass | sign-off lvs |
-| Equivalence, RTL, gate simulation | pass | pass | pass | pass | pass | equiv and gatesim pass in four runs; rtl passed in the first and failed in three (`tool:` row) | sign-off equiv, rtl, gatesim |
+| Equivalence, RTL, gate simulation | pass | pass | pass | pass | pass | equiv and gatesim pass in eight runs; rtl passed in the first and failed in seven (`tool:` row) | sign-off equiv, rtl, gatesim |
 | Coverage | 90% lines and branches | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.1%, 99.2% | 99.2%, 99.2% | sign-off coverage |
 | Mutants | bars of the limits | 90% all, 85% control | 90% all, 85% control (further draws: 100% and 95%, 93% and 100%) | 90% all, 85% control | 90% all, 85% control | 90% all, 90% control | sign-off mutants |
 | Skew and insertion delay | ring within 25 ps of clk, macros within 50 ps | ring +7.1 ps SS, +3.8 ps FF | ring +7.1 ps SS, +3.8 ps FF | ring +8.3 ps SS, +4.5 ps FF | ring +7.6 ps SS, +4.0 ps FF | ring +8.6 ps SS, +4.5 ps FF | clock report on sign-off's SPEF |
@@ -412,13 +413,30 @@ ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
   after the check read the RTL again with optimization, and 489 or 490
   registers reported different through them. The first run's rtl check had
   proved all 13,724 registers on the same inputs. Raising the
-  configuration's patience from 4 to 8 did not change the result. Every
+  configuration's patience from 4 to 8 did not change the result. A later
+  session ran the release run again four times on the same database, at a
+  local commit (f0ca3fe) that holds 797f720 with `signoff/pending` emptied,
+  since a pending row under which nothing fails fails its check. The three
+  that judged failed the rtl check alone in the same way, one of them with
+  no other sign-off run on the host; the fourth was ended by the
+  out-of-memory killer beside another whole run (one run holds up to 28 GB
+  of the host's 47). In every failing run the check's proofs on the RTL as
+  written stopped after 39 to 59 minutes with points undecided, and it
+  then read the RTL again with optimization (runs/, r29 record). Every
   other check passed in every run (frozen, equiv, gatesim, routing, DRC,
   LVS, slack, record 20 of 20 from the record run on). Standing in for the
   rtl check: `make eco-check` (41,006 of 41,006 points of the patched
   netlist proved against the resynthesis of the 1.2 RTL), sign-off's equiv
   (final netlist against that resynthesis) and gate simulation of the
-  bench on both netlists, which pass in every run. The bench's twelve runs,
+  bench on both netlists, which pass in every run. The points that the
+  rtl check leaves undecided lie in `u_fit`, `u_hist_store`, `u_valley`
+  and two bits of the ring's output register, whose RTL 1.2 does not
+  change; the comparison of 1.2's resynthesis with 1.1's (`make
+  eco-changed`) proved 27,461 of its 27,641 points equal, the 180 others
+  and six new registers being the mirror's in `u_core_regs`, which the rtl
+  check proves in every run (no point of `u_core_regs` is in its list of
+  points not proved); and in r27 sign-off's equiv and rtl checks proved 1.1.1's
+  final netlist against 1.1's resynthesis and RTL. The bench's twelve runs,
   the 1.0 driver's interrupt service among them, the four-state reset
   simulation, the scan shift simulation and every own target check pass;
   the saturation run passes on 1.2's patched RTL.
@@ -428,7 +446,12 @@ ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
   above is open.
 - Open: the record now holds 1.2's figures, so a sign-off of 1.0 from this
   commit fails the record check on wire length (2.05% against the bar of
-  2%). 1.0 and 1.0.1 sign off from their tags, which hold 1.0's record.
+  2%). While the `tool:` row stands, a whole sign-off run of 1.0 or 1.1.1
+  from this commit also fails its rtl check through the row when that
+  check passes, because a pending row under which nothing fails fails its
+  check (seen with a probe row on the design check). 1.0, 1.0.1 and 1.1.1
+  sign off from their tags, which hold no row and 1.0's record. To judge
+  1.2 again, empty `signoff/pending` first.
 - Open: no second 1.2 build was routed, so the route's repeat rests on the
   defined order of the steps (r25) and the steps before routing, which two
   builds gave with equal sha256 (r29 record).
