@@ -11,7 +11,7 @@ That sign-off run failed the record check on wire length alone, so the
 record was written again from 1.2 in a run of its own and the release run
 was repeated twice. Those three runs failed the comparison with the RTL,
 which the first run had passed on the same inputs. The views followed. A
-later session repeated the release run four times on the same database,
+later session repeated the release run five times on the same database,
 and each run that judged failed the comparison with the RTL in the same
 way (one was ended by the out-of-memory killer).
 
@@ -152,7 +152,7 @@ reported the same registers::
     5    f0ca3fe  8         fail, 490 registers                     59 min           4133 s
     7    f0ca3fe  8         fail, 490 registers                     50 min           3570 s
     8    f0ca3fe  8         fail, 490 registers                     45 min           3309 s
-RUN9ROW
+    9    f0ca3fe  8         fail, 490 registers                     50 min           3581 s
 
 Run 5's rtl check ran with no other sign-off run on the host, and run 1's
 beside a CI run, so the host's load does not decide the verdict. Run 6 was
@@ -165,9 +165,19 @@ reading's proofs wrote files of 19.0 KB after 24 minutes and 16.3 KB after
 registers and 20 macro inputs, as many as that run then reported
 different), 26,144 gates of which were left unproved at a limit of 100
 conflicts. In run 8 a proof after 37 minutes held 13,189 points, and the
-second reading followed 8 minutes later. Every other check passed in
-every run, record 20 of 20 among them, with every figure as in the third
-run.
+second reading followed 8 minutes later. In runs 5, 7, 8 and 9 every
+other check passed, record 20 of 20 among them, with every figure as in
+the third run.
+
+In every failing run the points not proved lie in ``u_fit``,
+``u_hist_store``, ``u_valley`` and two bits of ``u_ring.ring_out_data``,
+whose RTL 1.2 does not change, and none in ``u_core_regs``. The
+comparison of 1.2's resynthesis with 1.1's (``make eco-changed``, in the
+build above) proved 27,461 of 27,641 points equal; the 180 that differ
+and the six new registers are the mirror's in ``u_core_regs``. With
+sign-off's equiv and rtl checks of r27, which proved 1.1.1's final netlist
+against 1.1's resynthesis and RTL, that stands in for the rtl check of
+1.2 beside ``make eco-check``, equiv and gatesim.
 
 Every check but rtl and record passed in every run that judged. The lock check
 compared the project with the locked limits, which stood beside the clone.

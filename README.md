@@ -27,7 +27,7 @@ minutes, routing the changed nets among the regular 1.1.1 wiring, and every
 own target check passed. Eight whole sign-off runs judged the same
 database. The first passed 29 checks and failed the record alone (wire
 length 2.1% over 1.0's record, which 1.2's figures now replace). The other
-seven, the record run and six under `--release` (three of them in a later
+seven, the record run and six under `--release` (four of them in a later
 session), failed sign-off's comparison with the RTL alone, which the first
 had passed with every register proved. The check gave both verdicts on the same inputs,
 so it stands in `signoff/pending` as a `tool:` row, with the patch's
@@ -414,11 +414,11 @@ ECO on release 1.1.1's database. Its files are in `eco/1.2/`, applied after
   registers reported different through them. The first run's rtl check had
   proved all 13,724 registers on the same inputs. Raising the
   configuration's patience from 4 to 8 did not change the result. A later
-  session ran the release run again four times on the same database, at a
+  session ran the release run again five times on the same database, at a
   local commit (f0ca3fe) that holds 797f720 with `signoff/pending` emptied,
-  since a pending row under which nothing fails fails its check. The three
+  since a pending row under which nothing fails fails its check. The four
   that judged failed the rtl check alone in the same way, one of them with
-  no other sign-off run on the host; the fourth was ended by the
+  no other sign-off run on the host; the fifth was ended by the
   out-of-memory killer beside another whole run (one run holds up to 28 GB
   of the host's 47). In every failing run the check's proofs on the RTL as
   written stopped after 39 to 59 minutes with points undecided, and it
