@@ -361,8 +361,8 @@ acknowledge are low, ``core_ready`` is high and 33 ``clk`` cycles have passed
 since the request fell.
 
 Release 1.2 is not yet signed off. Every sign-off check passed on its
-database, but the comparison with the RTL passed in one of four runs on the
-same inputs (run r29), so its views are not yet released.
+database, but the comparison with the RTL passed in one of eight runs on
+the same inputs (run r29), so its views are not yet released.
 
 The change was made as an ECO on the database of release 1.1.1. Ports,
 pins, pin order, outline and the placement and master of every 1.1.1 cell
