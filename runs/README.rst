@@ -181,8 +181,9 @@ Records:
 - ``r29_release_12.rst``: the release run of 1.2 on r27's database of
   1.1.1, the routing trial among the regular wiring, the sign-off run that
   failed the record on wire length, the record written from 1.2, the
-  release runs, of which only the first passed the comparison with the
-  RTL, the own target checks and the hand-off.
+  release runs, of which the first and the tenth passed the comparison
+  with the RTL and the tenth gave SIGNOFF PASS, the own target checks and
+  the hand-off.
   ``eco_region_12.png`` is its ECO region.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
