@@ -13,7 +13,7 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r18 by unit, with macros and keep-out" width="600">
 
-Release: **1.2**, tag `v1.2` (run r29), the status mirror
+Release: **1.2**, tag `v1.2` (commit a69d0ca, run r29), the status mirror
 held through a core reset, as a functional ECO on 1.1.1's layout. Run r29,
 a clean clone of commit c320dfd with `RELEASE_ROOT` naming r27's build of
 1.1.1 (sha256 checked), built it with `make eco-build ECO_REL=1.2` in 72
