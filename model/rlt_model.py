@@ -37,6 +37,7 @@ REG_COMMAND        = 0x03
 REG_IRQ_STATUS     = 0x04
 REG_IRQ_ENABLE     = 0x05
 REG_IRQ_ACK        = 0x06
+REG_IRQ_CORRECTED  = 0x07
 REG_MIN_SWEEPS     = 0x10
 REG_MAX_ITER       = 0x11
 REG_CONV_THRESHOLD = 0x12
@@ -49,6 +50,22 @@ REG_COUNTER        = 0x80
 COMMAND_COMMIT  = 1
 COMMAND_DISCARD = 2
 COMMAND_INJECT  = 3
+
+RESULT_NONE    = 0
+RESULT_DONE    = 1
+RESULT_REFUSED = 2
+
+# STATUS fields
+STATUS_CORE_READY      = 1 << 0
+STATUS_CONFIG_VALID    = 1 << 1
+STATUS_COMMIT_PENDING  = 1 << 2
+STATUS_COMMAND_PENDING = 1 << 3
+STATUS_RESULT_SHIFT    = 4
+
+# Phases of one status mirror transfer. In the first two the ring can still
+# take a copy of the holding register when a core reset begins.
+MIRROR_PHASES = ("requested", "seen", "acknowledged", "withdrawn", "waiting")
+MIRROR_COPY_PHASES = ("requested", "seen")
 
 # writable registers, with mask and reset value
 WRITABLE = {REG_IRQ_ENABLE: (0xF, 0),
@@ -90,6 +107,11 @@ COUNTER_NAMES = ["SAMPLES_ACCEPTED", "DISCARD_CONFIG", "DISCARD_RESET",
 
 # these also move when a fit runs
 FIT_COUNTERS = {ERR_CORRECTED, ERR_UNCORRECTABLE, FITS_DONE, FITS_FAILED}
+
+# IRQ_STATUS bits 0 to 2 and the counters that they follow, bit 3 is a
+# refused command
+IRQ_COUNTERS = [DISCARD_BUSY, ERR_UNCORRECTABLE, FITS_FAILED]
+IRQ_REFUSED  = 3
 
 # =============================================================================
 # Tables
@@ -364,14 +386,56 @@ class RltModel:
 
     def __init__(self, strict=True):
         self.strict = strict
+        self.core_up = True
         self.ring_reset()
-        self.core_reset()
+        self._clear_core()
 
     # -------------------------------------------------------------------------
     # Resets
     # -------------------------------------------------------------------------
 
-    def core_reset(self):
+    def core_reset(self, phase="waiting", executed=None):
+        """A core reset and the initialization after it."""
+        trace = self.core_reset_begin(phase, executed)
+        self.core_reset_end()
+        return trace
+
+    def core_reset_begin(self, phase="waiting", executed=None):
+        """rst_n falls in the given phase of a status mirror transfer.
+
+        executed tells whether the core had finished a command whose result
+        the ring has not yet reported, which the ports cannot show. Returns
+        the levels that irq takes until the core is down. The holding
+        register keeps the values that it was loaded with before the reset,
+        so a copy taken in the first phases holds counts from before it.
+        """
+        if phase not in MIRROR_PHASES:
+            raise ValueError("no mirror phase %r" % phase)
+        trace = [self.irq]
+        if phase in MIRROR_COPY_PHASES:
+            trace.append(self.irq)
+
+        if (self.commit_pending or self.command_in_flight) and executed is None:
+            self._timing("command pending across a core reset")
+        self.rerun = None
+        if (self.commit_pending or self.command_in_flight) and executed is False:
+            self.rerun = self.command_word
+
+        self._clear_core()
+        self.core_up = False
+        self.irq_acked = [0] * len(IRQ_COUNTERS)
+        trace.append(self.irq)
+        return trace
+
+    def core_reset_end(self):
+        """The memory initialization ends, and a command that the core had
+        not finished runs on the cleared core."""
+        self.core_up = True
+        if self.rerun is not None:
+            self._execute(self.rerun)
+            self.rerun = None
+
+    def _clear_core(self):
         self.slots = [Slot() for _ in range(SLOTS)]
         self.channel_open = [False] * CHANNELS
         self.snapshot = None
@@ -382,11 +446,20 @@ class RltModel:
         self.injection_channel = None
         self.partner_errors = 0
         self.fit_log = []
+        self.corrected_acked = 0
 
     def ring_reset(self):
         self.registers = {address: reset for address, (_, reset) in WRITABLE.items()}
         self.commit_pending = False
         self.command_in_flight = False
+        self.corrected_enable = 0
+        self.corrected_acked = 0
+        self.irq_acked = [0] * len(IRQ_COUNTERS)
+        self.refused = False
+        self.last_result = RESULT_NONE
+        self.result = RESULT_NONE
+        self.command_word = None
+        self.rerun = None
 
     # -------------------------------------------------------------------------
     # Ring
@@ -394,8 +467,20 @@ class RltModel:
 
     def ring_write(self, address, data):
         if address == REG_COMMAND:
+            if not self.core_up:
+                return "CORE_DOWN"
             return self._command(data)
         if address == REG_IRQ_ACK:
+            for bit, index in enumerate(IRQ_COUNTERS):
+                if (data >> bit) & 1:
+                    self.irq_acked[bit] = self._copy(index)
+            if (data >> IRQ_REFUSED) & 1:
+                self.refused = False
+            return "OK"
+        if address == REG_IRQ_CORRECTED:
+            self.corrected_enable = (data >> 1) & 1
+            if (data >> 2) & 1:
+                self.corrected_acked = self._copy(ERR_CORRECTED)
             return "OK"
         if address not in WRITABLE:
             return "BAD_ADDRESS"
@@ -406,18 +491,68 @@ class RltModel:
         return "OK"
 
     def ring_read(self, address):
+        """The register value, or "CORE_DOWN" for a counter while the core
+        is in reset or initializing."""
         if address in WRITABLE:
             return self.registers[address]
         if REG_COUNTER <= address < REG_COUNTER + len(COUNTER_NAMES):
+            if not self.core_up:
+                return "CORE_DOWN"
             return self.counter(address - REG_COUNTER)
         if address == REG_ID:
             return 0x524C5401
+        if address == REG_IRQ_CORRECTED:
+            pending = self._copy(ERR_CORRECTED) != self.corrected_acked
+            return self.corrected_enable << 1 | pending
+        if address == REG_STATUS:
+            return self.status()
+        if address == REG_IRQ_STATUS:
+            return self.irq_status()
         raise ValueError("register 0x%02X is not modelled for reads" % address)
+
+    def status(self):
+        value = self.last_result << STATUS_RESULT_SHIFT
+        if self.core_up:
+            value |= STATUS_CORE_READY
+            if self.snapshot is not None:
+                value |= STATUS_CONFIG_VALID
+        if self.commit_pending:
+            value |= STATUS_COMMIT_PENDING
+        if self.commit_pending or self.command_in_flight:
+            value |= STATUS_COMMAND_PENDING
+        return value
+
+    # The ring's copies of the counters read 0 while the core is down, and
+    # the acknowledged values are 0 then too.
+    def _copy(self, index):
+        return self.counter(index) if self.core_up else 0
+
+    def irq_status(self):
+        value = int(self.refused) << IRQ_REFUSED
+        for bit, index in enumerate(IRQ_COUNTERS):
+            if self._copy(index) != self.irq_acked[bit]:
+                value |= 1 << bit
+        return value
+
+    @property
+    def irq(self):
+        if self.irq_status() & self.registers[REG_IRQ_ENABLE]:
+            return True
+        return bool(self.corrected_enable) and self._copy(ERR_CORRECTED) != self.corrected_acked
 
     def _command(self, data):
         if self.commit_pending or self.command_in_flight:
             return "BUSY"
+        if data & 0xF not in (COMMAND_COMMIT, COMMAND_DISCARD, COMMAND_INJECT):
+            self.last_result = RESULT_DONE
+            return "OK"
+        self.command_word = data
+        self._execute(data)
+        return "OK"
+
+    def _execute(self, data):
         code = data & 0xF
+        self.result = RESULT_DONE
 
         if code == COMMAND_COMMIT:
             if self._fits_pending():
@@ -429,7 +564,8 @@ class RltModel:
             slot = self.slots[(data >> 4) & 0x1F]
             if slot.state == BUSY or slot.clearing:
                 self._timing("discard of a busy slot")
-            if slot.state == FILLING:
+                self.result = RESULT_REFUSED
+            elif slot.state == FILLING:
                 self._clear(slot)
                 slot.clearing = True
                 self._count(SLOTS_DISCARDED)
@@ -445,13 +581,16 @@ class RltModel:
             self.injection_channel = None
             self.command_in_flight = True
 
-        return "OK"
-
     def commit_wait(self):
+        if self.commit_pending:
+            self.last_result = self.result
         self.commit_pending = False
 
     def settle(self):
         """A long pause: commands are executed and queued clears written."""
+        if self.command_in_flight:
+            self.last_result = self.result
+            self.refused = self.refused or self.result == RESULT_REFUSED
         self.command_in_flight = False
         for slot in self.slots:
             slot.clearing = False

@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import rlt_model as rlt
 
-CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
+CASES = os.environ.get("RLT_CASES", os.path.join(os.path.dirname(HERE), "tests", "cases"))
 DEFAULT_MEANS = [(4 + 8 * k) * 1024 for k in range(rlt.COMPONENTS)]
 DEFAULT_NOMINAL = [(8 + 8 * k) * 4 for k in range(rlt.VALLEYS)]
 
@@ -322,6 +322,201 @@ class Errors(unittest.TestCase):
         self.assertEqual(model.fit_log[-1][2].iterations, 9)
         self.assertEqual(model.counters[rlt.ERR_CORRECTED], 1)
         self.assertEqual(rlt.decode_entry(model.table[0])["damaged"], 0)
+
+
+class CorrectedInterrupt(unittest.TestCase):
+
+    def correct(self, model, step):
+        # The bin word takes one flipped bit, which the update of its step
+        # corrects and counts.
+        model.slots[0].words[step] ^= 1 << 5
+        self.assertEqual(model.sample(0, step, 0, 100 * step), "accepted")
+
+    def test_pending_enable_acknowledge(self):
+        model = committed_model()
+        model.sample(0, 0, 0, 0)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0)
+        self.correct(model, 1)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b01)
+        self.assertEqual(model.ring_write(rlt.REG_IRQ_CORRECTED, 0b010), "OK")
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b11)
+        self.assertEqual(model.ring_write(rlt.REG_IRQ_CORRECTED, 0b110), "OK")
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b10)
+        self.correct(model, 2)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b11)
+
+        # other bits ignored, bit 1 cleared, no acknowledge
+        self.assertEqual(model.ring_write(rlt.REG_IRQ_CORRECTED, 0xFFFFFFF9), "OK")
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b01)
+        self.assertEqual(model.counter(rlt.ERR_CORRECTED), 2)
+        self.assertEqual(model.ring_write(0x08, 0b110), "BAD_ADDRESS")
+
+    def test_ring_reset(self):
+        model = committed_model()
+        model.sample(0, 0, 0, 0)
+        self.correct(model, 1)
+        model.ring_write(rlt.REG_IRQ_CORRECTED, 0b110)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b10)
+        model.ring_reset()
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b01)
+
+    def test_core_reset(self):
+        model = committed_model()
+        model.sample(0, 0, 0, 0)
+        self.correct(model, 1)
+        model.ring_write(rlt.REG_IRQ_CORRECTED, 0b110)
+        model.core_reset()
+        self.assertEqual(model.counter(rlt.ERR_CORRECTED), 0)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b10)
+
+    def test_saturation(self):
+        model = committed_model()
+        model.sample(0, 0, 0, 0)
+        model.counters[rlt.ERR_CORRECTED] = rlt.COUNTER_MAX - 1
+        self.correct(model, 1)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b01)
+        model.ring_write(rlt.REG_IRQ_CORRECTED, 0b110)
+        self.correct(model, 2)
+        self.assertEqual(model.counter(rlt.ERR_CORRECTED), rlt.COUNTER_MAX)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b10)
+
+        # seen again only after a core reset
+        model.core_reset()
+        model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_COMMIT)
+        model.commit_wait()
+        model.sample(0, 0, 0, 0)
+        model.sample(0, 0, 0, 0)
+        self.correct(model, 1)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b11)
+
+
+class MirrorAcrossCoreReset(unittest.TestCase):
+
+    CAUSES = {rlt.DISCARD_BUSY: 3, rlt.ERR_CORRECTED: 2, rlt.ERR_UNCORRECTABLE: 1,
+              rlt.FITS_FAILED: 4}
+
+    def armed_model(self, acknowledge=True):
+        model = committed_model()
+        for index, value in self.CAUSES.items():
+            model.counters[index] = value
+        model.ring_write(rlt.REG_IRQ_ENABLE, 0xF)
+        model.ring_write(rlt.REG_IRQ_CORRECTED, 0b010)
+        if acknowledge:
+            model.ring_write(rlt.REG_IRQ_ACK, 0xF)
+            model.ring_write(rlt.REG_IRQ_CORRECTED, 0b110)
+        return model
+
+    def assert_no_rise(self, levels):
+        for before, after in zip(levels, levels[1:]):
+            self.assertFalse(after and not before, levels)
+
+    def test_irq_never_rises(self):
+        for phase in rlt.MIRROR_PHASES:
+            with self.subTest(phase=phase):
+                model = self.armed_model()
+                self.assertFalse(model.irq)
+                levels = model.core_reset_begin(phase)
+                self.assertEqual(levels, [False] * len(levels))
+                self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), 0)
+                self.assertEqual(model.ring_read(rlt.REG_IRQ_CORRECTED), 0b10)
+                model.core_reset_end()
+                self.assertFalse(model.irq)
+                for index in range(len(rlt.COUNTER_NAMES)):
+                    self.assertEqual(model.ring_read(rlt.REG_COUNTER + index), 0)
+
+    def test_pending_causes_fall(self):
+        for phase in rlt.MIRROR_PHASES:
+            with self.subTest(phase=phase):
+                model = self.armed_model(acknowledge=False)
+                self.assertTrue(model.irq)
+                self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), 0b0111)
+                levels = model.core_reset(phase)
+                self.assert_no_rise(levels)
+                self.assertFalse(levels[-1])
+                self.assertFalse(model.irq)
+
+    def test_new_cause_after_reset(self):
+        model = self.armed_model()
+        model.core_reset("seen")
+        model.counters[rlt.FITS_FAILED] = 1
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), 0b0100)
+        self.assertTrue(model.irq)
+
+    def test_status_across_reset(self):
+        model = self.armed_model()
+        ready = rlt.STATUS_CORE_READY | rlt.STATUS_CONFIG_VALID
+        self.assertEqual(model.ring_read(rlt.REG_STATUS), ready | rlt.RESULT_DONE << 4)
+        model.core_reset_begin("acknowledged")
+        self.assertEqual(model.ring_read(rlt.REG_STATUS), rlt.RESULT_DONE << 4)
+        self.assertEqual(model.ring_read(rlt.REG_COUNTER + rlt.DISCARD_BUSY), "CORE_DOWN")
+        self.assertEqual(model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_COMMIT), "CORE_DOWN")
+        self.assertEqual(model.ring_write(rlt.REG_MAX_ITER, 7), "OK")
+        model.core_reset_end()
+        self.assertEqual(model.ring_read(rlt.REG_STATUS),
+                         rlt.STATUS_CORE_READY | rlt.RESULT_DONE << 4)
+        self.assertEqual(model.sample(0, 0, 0, 10), "discard_reset")
+        self.assertEqual(model.sample(0, 0, 0, 10), "discard_config")
+        model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_COMMIT)
+        model.commit_wait()
+        self.assertEqual(model.ring_read(rlt.REG_STATUS), ready | rlt.RESULT_DONE << 4)
+        self.assertEqual(model.config(rlt.REG_MAX_ITER), 7)
+
+    def test_pending_commit(self):
+        for executed, status in ((True, 0), (False, rlt.STATUS_CONFIG_VALID)):
+            with self.subTest(executed=executed):
+                model = rlt.RltModel()
+                model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_COMMIT)
+                pending = rlt.STATUS_COMMIT_PENDING | rlt.STATUS_COMMAND_PENDING
+                self.assertEqual(model.ring_read(rlt.REG_STATUS) & ~rlt.STATUS_CONFIG_VALID,
+                                 rlt.STATUS_CORE_READY | pending)
+                model.core_reset("withdrawn", executed=executed)
+                model.commit_wait()
+                self.assertEqual(model.ring_read(rlt.REG_STATUS),
+                                 rlt.STATUS_CORE_READY | status | rlt.RESULT_DONE << 4)
+
+    def test_pending_discard_result(self):
+        # The discard before it is refused, so an old result would show.
+        for executed, result in ((True, rlt.RESULT_REFUSED), (False, rlt.RESULT_DONE)):
+            with self.subTest(executed=executed):
+                model = committed_model()
+                model.strict = False
+                for step in range(rlt.BINS):
+                    model.sample(4, step, 0, step)
+                model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_DISCARD | 4 << 4)
+                model.settle()
+                self.assertEqual(model.ring_read(rlt.REG_STATUS) >> 4, rlt.RESULT_REFUSED)
+                model.ring_write(rlt.REG_IRQ_ACK, 0b1000)
+
+                model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_DISCARD | 4 << 4)
+                model.core_reset("requested", executed=executed)
+                self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), 0)
+                model.settle()
+                self.assertEqual(model.ring_read(rlt.REG_STATUS) >> 4, result)
+                refused = result == rlt.RESULT_REFUSED
+                self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), refused << 3)
+
+        model = committed_model()
+        model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_DISCARD | 4 << 4)
+        model.core_reset("seen", executed=True)
+        model.settle()
+        self.assertEqual(model.ring_read(rlt.REG_STATUS) >> 4, rlt.RESULT_DONE)
+
+    def test_pending_command_is_timing_dependent(self):
+        model = committed_model()
+        model.ring_write(rlt.REG_COMMAND, rlt.COMMAND_INJECT | 5 << 9)
+        with self.assertRaises(rlt.ScenarioError):
+            model.core_reset("waiting")
+        with self.assertRaises(ValueError):
+            committed_model().core_reset("idle")
+
+    def test_ring_reset(self):
+        model = self.armed_model()
+        model.ring_reset()
+        self.assertEqual(model.ring_read(rlt.REG_STATUS),
+                         rlt.STATUS_CORE_READY | rlt.STATUS_CONFIG_VALID)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_STATUS), 0b0111)
+        self.assertEqual(model.ring_read(rlt.REG_IRQ_ENABLE), 0)
+        self.assertFalse(model.irq)
 
 
 class CaseFiles(unittest.TestCase):
