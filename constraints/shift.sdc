@@ -38,8 +38,19 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop takes SI and every scan_out gate is open. The
+# value is held on those pins and not on the port, because a clock gate with
+# SE held at 1 passes no clock edge in the timer, which would leave every
+# register behind the lane and ingest gates untimed. The gates' SE pins stay
+# free, so their registers are clocked and their shift paths are timed.
+set shift_enable_pins {}
+foreach register [get_cells -hierarchical *] {
+    if {[string match SDFH* [get_property $register ref_name]]} {
+        lappend shift_enable_pins [get_pins -of_objects $register -filter "lib_pin_name == SE"]
+    }
+}
+set_case_analysis 1 $shift_enable_pins
+set_case_analysis 1 [get_pins scan_out_gate_*/B]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -56,8 +67,9 @@ source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Scan, stream and lookup, clk
-set test_in  [get_ports -filter "direction == input"  {scan_in* s_axis_* lookup_*}]
+# Scan, stream and lookup, clk. scan_en holds its value through the shift and
+# reaches the clock gates' SE pins.
+set test_in  [get_ports -filter "direction == input"  {scan_en scan_in* s_axis_* lookup_*}]
 set test_out [get_ports -filter "direction == output" {scan_out* s_axis_* lookup_*}]
 set_input_delay  {*}$outside -max 4000 $test_in
 set_input_delay  {*}$outside -min 0    $test_in
@@ -88,9 +100,8 @@ set_false_path -hold -from $async_resets
 # Ring to core capture
 # ----------------------------------------------------------------------------
 
-# The capture registers are found from the ring side, because the timer
-# stops clk at every clock gate whose SE is held at 1 and would miss the gated
-# registers.
+# The capture registers are the clk registers whose D pins ring_clk
+# registers reach.
 set ring_registers [all_registers -clock ring_clk]
 set ring_capture_pins {}
 foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock ring_clk -output_pins]] {
