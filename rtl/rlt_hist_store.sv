@@ -75,12 +75,15 @@ module rlt_hist_store #(
     logic [1:0]       read_bank;
     logic [7:0]       read_row;
     logic             read_word;
+    logic             read_fresh;
     logic [4:0]       read_slot;
     logic [23:0]      read_increment;
     logic             read_last;
 
     logic             raw_valid;
     logic [77:0]      raw_data;
+    logic             raw_orphan;
+    logic             raw_damage;
     logic [1:0]       raw_bank;
     logic [7:0]       raw_row;
     logic             raw_word;
@@ -119,24 +122,12 @@ module rlt_hist_store #(
     logic             hazard;
     logic             issue;
 
-    logic             clearing;
     logic             clear_begin;
-    logic             clear_end;
-    logic             clear_held;
-    logic             clear_report;
-    logic [4:0]       clear_slot;
-    logic [2:0]       clear_last;
-    logic [2:0]       clear_row  [BANKS];
-    logic [BANKS-1:0] clear_left;
-    logic [BANKS-1:0] clear_left_next;
-    logic [BANKS-1:0] clear_wait;
-    logic [BANKS-1:0] clear_go;
-    logic [2:0]       slot_rows  [32];
     logic             update_last;
+    logic [31:0]      slot_swept;
+    logic             head_fresh;
 
     logic             inject_armed;
-    logic             inject_write;
-    logic             inject_clear;
     logic [6:0]       inject_a;
     logic [6:0]       inject_b;
     logic             inject_pair;
@@ -185,8 +176,7 @@ module rlt_hist_store #(
     // ------------------------------------------------------------------------
 
     // Priority on a bank: initialization, fit read, row write of an update,
-    // read of an update, row write of a clear. A clear writes in the cycles
-    // that its bank has left, beside the updates of other slots.
+    // read of an update. A clear writes no row.
     assign fit_row   = {fit_rd_slot, fit_rd_bin[5:3]};
     assign head_bank = head_bin[1:0];
     assign head_row  = {head_slot, head_bin[5:3]};
@@ -214,19 +204,11 @@ module rlt_hist_store #(
                 bank_we[bank]    = 1'b1;
                 bank_addr[bank]  = write_row;
                 bank_wdata[bank] = {50'd0, write_data};
-            end else if (issue && head_bank == 2'(bank)) begin
-                bank_ce[bank]    = 1'b1;
+            end else begin
+                bank_ce[bank]    = issue && head_bank == 2'(bank);
                 bank_we[bank]    = 1'b0;
                 bank_addr[bank]  = head_row;
                 bank_wdata[bank] = 128'd0;
-            end else begin
-                bank_ce[bank]    = clear_go[bank];
-                bank_we[bank]    = clear_go[bank];
-                bank_addr[bank]  = {clear_slot, clear_row[bank]};
-                bank_wdata[bank] = 128'd0;
-                if (bank == 0 && inject_clear) begin
-                    bank_wdata[bank] = {50'd0, inject_mask};
-                end
             end
         end
     end
@@ -254,18 +236,16 @@ module rlt_hist_store #(
                  || (fix_valid   && fix_bank   == head_bank && fix_row   == head_row)
                  || (write_valid && write_bank == head_bank && write_row == head_row);
 
-    // An update of the slot that is being cleared waits for the clear, which
-    // belongs before it in the queue. Updates of other slots go on.
     assign issue = head_valid && !head_clear && !init
-                && !(clearing && head_slot == clear_slot)
                 && !fit_use[head_bank]
                 && !(write_valid && write_bank == head_bank)
                 && !hazard
                 && room;
 
-    // A clear begins as soon as it reaches the head. The updates of its slot
-    // that are still in the pipeline write before it on their bank.
-    assign clear_begin = head_valid && head_clear && !clearing && !clear_held && !init;
+    // A clear takes one cycle at the head. It waits only for a cycle in which
+    // no update is reported done, since both use the done report.
+    assign update_last = write_go && write_last;
+    assign clear_begin = head_valid && head_clear && !init && !update_last;
 
     // Command buffer
     //
@@ -331,6 +311,7 @@ module rlt_hist_store #(
             read_bank      <= head_bank;
             read_row       <= head_row;
             read_word      <= head_bin[2];
+            read_fresh     <= head_fresh;
             read_slot      <= head_slot;
             read_increment <= head_increment;
             read_last      <= head_last;
@@ -348,7 +329,7 @@ module rlt_hist_store #(
 
     always_ff @(posedge clk) begin
         if (read_valid) begin
-            raw_data      <= bank_rdata[read_bank][ROW_BITS-1:0];
+            raw_data      <= read_fresh ? 78'd0 : bank_rdata[read_bank][ROW_BITS-1:0];
             raw_bank      <= read_bank;
             raw_row       <= read_row;
             raw_word      <= read_word;
@@ -434,7 +415,7 @@ module rlt_hist_store #(
         end else begin
             write_data = {write_other, write_code};
         end
-        if (inject_write) begin
+        if (inject_take) begin
             write_data = write_data ^ inject_mask;
         end
     end
@@ -443,68 +424,30 @@ module rlt_hist_store #(
     // Clear
     // ------------------------------------------------------------------------
 
-    // A slot holds counts only in the rows that its updates have written
-    // since its last clear. A FILLING slot takes its steps in order, so these
-    // are rows 0 to the highest row written, in every bank: slot_rows keeps
-    // that row for each slot, and a clear writes rows 0 to slot_rows only.
-    // Row 0 is always written, so an armed injection finds it.
-    //
-    // The banks are cleared in parallel, one row per cycle on each bank that
-    // no fit read, update write or update read takes. A bank also waits while
-    // an update of the clear's slot is in the pipeline on it, so that the
-    // update writes its row before the clear does.
-    always_comb begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-            clear_wait[bank] = (read_valid  && read_bank  == 2'(bank) && read_row[7:3]  == clear_slot)
-                            || (raw_valid   && raw_bank   == 2'(bank) && raw_row[7:3]   == clear_slot)
-                            || (fix_valid   && fix_bank   == 2'(bank) && fix_row[7:3]   == clear_slot)
-                            || (write_valid && write_bank == 2'(bank));
-            clear_go[bank]   = clearing && clear_left[bank] && !clear_wait[bank]
-                            && !fit_use[bank] && !init
-                            && !(issue && head_bank == 2'(bank));
-            clear_left_next[bank] = clear_left[bank]
-                                 && !(clear_go[bank] && clear_row[bank] == clear_last);
-        end
-    end
-
-    assign clear_end = clearing && clear_left_next == '0;
+    // A clear writes no row. A FILLING slot takes its steps in order from
+    // step 0, so until it has taken step 63 after its last clear, an update
+    // of an even bin (bin[2] = 0) is the first write of its row, and reads
+    // the row as zero. The rows keep their old contents until then.
+    assign head_fresh = !slot_swept[head_slot] && !head_bin[2];
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            for (int slot = 0; slot < 32; slot++) begin
-                slot_rows[slot] <= 3'd0;
-            end
+            slot_swept <= '0;
         end else if (clear_begin) begin
-            slot_rows[head_slot] <= 3'd0;
-        end else if (issue && head_bin[5:3] > slot_rows[head_slot]) begin
-            slot_rows[head_slot] <= head_bin[5:3];
+            slot_swept[head_slot] <= 1'b0;
+        end else if (issue && head_bin == 6'd63) begin
+            slot_swept[head_slot] <= 1'b1;
         end
     end
 
+    // Updates of the slot that are still in the pipeline when its clear is
+    // taken belong to the cleared histogram. A double error that one of them
+    // reads is counted, but must not mark the slot damaged after the clear.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            clearing   <= 1'b0;
-            clear_left <= '0;
-        end else if (clear_begin) begin
-            clearing   <= 1'b1;
-            clear_left <= '1;
-        end else begin
-            clearing   <= clearing && !clear_end;
-            clear_left <= clear_left_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (clear_begin) begin
-            clear_slot <= head_slot;
-            clear_last <= slot_rows[head_slot];
-        end
-        for (int bank = 0; bank < BANKS; bank++) begin
-            if (clear_begin) begin
-                clear_row[bank] <= 3'd0;
-            end else if (clear_go[bank]) begin
-                clear_row[bank] <= clear_row[bank] + 3'd1;
-            end
+        if (read_valid) begin
+            raw_orphan <= clear_begin && read_row[7:3] == head_slot;
+        end else if (clear_begin && raw_row[7:3] == head_slot) begin
+            raw_orphan <= 1'b1;
         end
     end
 
@@ -512,9 +455,7 @@ module rlt_hist_store #(
     // Error injection
     // ------------------------------------------------------------------------
 
-    // An armed injection is taken by the next row write of an update, or by
-    // the first row of bank 0 in a clear, that of bins 0 and 4. When both
-    // write in one cycle, the update takes it.
+    // An armed injection is taken by the next row write of an update.
     always_comb begin
         for (int position = 0; position < ROW_BITS; position++) begin
             inject_mask[position] = inject_a == 7'(position)
@@ -522,9 +463,7 @@ module rlt_hist_store #(
         end
     end
 
-    assign inject_write = inject_armed && write_go;
-    assign inject_clear = inject_armed && !write_go && clear_go[0] && clear_row[0] == 3'd0;
-    assign inject_take  = inject_write || inject_clear;
+    assign inject_take = inject_armed && write_go;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -548,28 +487,25 @@ module rlt_hist_store #(
     // Reports to the histogram unit
     // ------------------------------------------------------------------------
 
-    // The end of an update and the end of a clear can meet in one cycle. The
-    // update is reported first and the clear is held for the next cycle
-    // without an update report; the next clear begins only once it is out.
-    assign update_last  = write_go && write_last;
-    assign clear_report = (clear_end || clear_held) && !update_last;
+    assign raw_damage = raw_move && raw_double[raw_word];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             done_valid   <= 1'b0;
             done_clear   <= 1'b0;
-            clear_held   <= 1'b0;
             damage_valid <= 1'b0;
+            cnt_err_uncorrectable_upd <= 1'b0;
         end else begin
-            done_valid   <= update_last || clear_report;
-            done_clear   <= clear_report;
-            clear_held   <= (clear_end || clear_held) && update_last;
-            damage_valid <= raw_move && raw_double[raw_word];
+            done_valid   <= update_last || clear_begin;
+            done_clear   <= clear_begin;
+            damage_valid <= raw_damage && !raw_orphan
+                         && !(clear_begin && raw_slot == head_slot);
+            cnt_err_uncorrectable_upd <= raw_damage;
         end
     end
 
     always_ff @(posedge clk) begin
-        done_slot   <= clear_report ? clear_slot : write_slot;
+        done_slot   <= clear_begin ? head_slot : write_slot;
         damage_slot <= raw_slot;
     end
 
@@ -584,7 +520,6 @@ module rlt_hist_store #(
         end
     end
 
-    assign cnt_err_uncorrectable_upd = damage_valid;
 
     // ------------------------------------------------------------------------
     // Fit read
