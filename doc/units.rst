@@ -103,7 +103,7 @@ slot_damaged[31:0]          hist, sched  Damage flag of each slot
 fit_start                   sched, hist  Pulse, slot fit_slot leaves due for fitting
 fit_slot[4:0]               sched        Slot of the fit, to hist and fit
 clear_start                 sched, hist  Pulse, queue the clear of fit_slot
-clear_done                  hist, sched  Pulse, that clear is written and the slot is idle
+clear_done                  hist, sched  Pulse, that clear is taken and the slot is idle
 discard_valid               regs, hist   Pulse, discard command for discard_slot
 discard_slot[4:0]           regs, hist   Slot to discard
 discard_done                hist, regs   Pulse, the command is executed, one cycle after
@@ -121,8 +121,8 @@ cnt_slot_discarded. The store gives cnt_err_corrected_upd and
 cnt_err_uncorrectable_upd, and takes the inject signals directly.
 
 The histogram unit hands updates and clears to the store in order, over the
-command interface below. The store answers each with a done pulse when its
-rows are written.
+command interface below. The store answers an update with a done pulse when
+its row is written, and a clear when it is taken.
 
 ==========================  ===========  ==========================================
 Signal                      From, to     Meaning
@@ -133,7 +133,7 @@ cmd_slot[4:0]               hist, store  Slot
 cmd_bin[5:0]                hist, store  Bin of an update
 cmd_increment[23:0]         hist, store  Increment of an update
 cmd_last                    hist, store  The update closes the slot's last sweep
-done_valid                  store, hist  Pulse, a command's rows are written
+done_valid                  store, hist  Pulse, a command has taken effect
 done_clear                  store, hist  With done_valid, it was a clear
 done_slot[4:0]              store, hist  With done_valid
 damage_valid                store, hist  Pulse, an update met a double error
@@ -141,9 +141,17 @@ damage_slot[4:0]            store, hist  Slot whose damage flag is set
 ==========================  ===========  ==========================================
 
 An update whose row is still being written waits until that write is done,
-so two updates of one row take effect in order. A clear waits until the
-update pipeline is empty and then writes the slot's eight rows in all four
-banks in parallel.
+so two updates of one row take effect in order. A clear writes no row. It
+takes one cycle at the head of the store, in any cycle without the done
+pulse of an update, and is answered in the next cycle. The store keeps one
+bit for each slot that is set when the slot's update of bin 63 is issued and
+cleared by the slot's clear. While it is clear, an update of an even bin
+(bin[2] = 0) is the first write of its row since the clear, because a
+FILLING slot takes its steps in order from step 0, and the update reads the
+row as zero. A due slot has taken step 63, so a fit reads only rows written
+since the clear. An update of the slot that is still in the pipeline when
+the clear is taken counts a double error that it reads, but gives no
+damage_valid.
 
 6 Fit read port
 ===============
@@ -236,8 +244,8 @@ One bit set                         Single error in a check bit, data kept
 Any other                           Double error, stored data returned
 ==================================  ==========================================
 
-An all-zero word is a valid code word, so the initialization and the clear
-write zeros.
+An all-zero word is a valid code word, so the initialization writes zeros
+and the first update of a row after a clear reads zeros.
 
 10 Status mirror
 ================
