@@ -16,12 +16,7 @@ lookup port. The host configures the engine through a register ring.
 
 Everything that a testbench needs to check the block from its ports is given
 here. The fixed-point arithmetic of the fit is given in the fit
-specification, and the internal structure in the design specification. The
-specification covers releases 1.0, 1.1 and 1.2. Release 1.1 adds the
-corrected-error interrupt of section 8. Release 1.2 changes no port and no
-register, so a driver of 1.0 or 1.1 sees the same block. It fixes what
-``irq``, the copies of core state and ``STATUS`` show across a core reset
-(sections 8, 9.1 and 10.4).
+specification, and the internal structure in the design specification.
 
 2 Parameters
 ============
@@ -141,10 +136,10 @@ bin 0. Step s > 0 adds count(s) - count(s-1) to bin s, where count(s-1) is
 the count of the previous accepted sample of the slot, and adds 0 when that
 difference is negative. A bin saturates at 2^32 - 1.
 
-A sweep is complete when step 63 has been accepted. When the number of
-complete sweeps of a FILLING slot reaches ``MIN_SWEEPS``, the slot becomes
-BUSY (due). The fit reads the histogram only after the last update of the
-slot has been written.
+A sweep is complete when step 63 has been accepted. At the end of each sweep,
+a FILLING slot whose complete sweeps are at least ``MIN_SWEEPS`` becomes BUSY
+(due). The fit reads the histogram only after the last update of the slot has
+been written.
 
 4.3 Fits
 --------
@@ -183,10 +178,11 @@ counted in ``ERR_UNCORRECTABLE`` and raises interrupt bit 1.
 * The damage flag is cleared with the slot.
 
 The error-injection command (section 9.2) flips one or two chosen bits of the
-next row write of the histogram store by an update or a clear. Bit positions
-0 to 38 are the word of an even row half (bins with bin[2] = 0) and 39 to 77
-the word of the odd half (bin[2] = 1). Within a word, bits 31:0 are the count
-and bits 38:32 the check bits.
+next row write of the histogram store. A clear writes no row, so an armed flip
+waits for the next row write of an update. Bit positions 0 to 38 are the word
+of an even row half (bins with bin[2] = 0) and 39 to 77 the word of the odd
+half (bin[2] = 1). Within a word, bits 31:0 are the count and bits 38:32 the
+check bits.
 
 5 Lookup port
 =============
@@ -196,14 +192,15 @@ and bits 38:32 the check bits.
 
 A request is accepted in a cycle in which ``lookup_req_valid`` and
 ``lookup_req_ready`` are both high. ``lookup_rsp_valid`` rises exactly four
-cycles after that cycle when the response side is ready: a request accepted
-in cycle n is answered in cycle n + 4. A response is held, with
+cycles after that cycle when the response side is ready: a request accepted in
+cycle n is answered in cycle n + 4. A response is held, with
 ``lookup_rsp_valid`` high and ``lookup_rsp_offsets`` stable, until a cycle in
-which ``lookup_rsp_ready`` is high. Responses leave in request order. At most
-four requests are outstanding, and ``lookup_req_ready`` is low while four
-are, so a stalled response side stops the request side without losing
-anything. ``lookup_req_ready`` is low during a core reset and the memory
-initialization.
+which ``lookup_rsp_ready`` is high. Behind a held response, the next one is
+valid in the cycle after the held one is taken, or in cycle n + 4 if that is
+later. Responses leave in request order. At most four requests are
+outstanding, and ``lookup_req_ready`` is low while four are, so a stalled
+response side stops the request side without losing anything.
+``lookup_req_ready`` is low during a core reset and the memory initialization.
 
 5.2 Table entry
 ---------------
@@ -229,12 +226,14 @@ in quarter bins, saturated to -128 and 127. A failed fit writes zero offsets.
 5.3 Lookups against table writes
 --------------------------------
 
-Lookups have priority over the writes of the fit engine. A pending write
-takes a cycle in which ``lookup_req_ready`` is low. It takes the cycle after
-one in which ``lookup_req_valid`` was low, and at the latest the 17th cycle
-after it became pending, so it never waits longer than 16 cycles. A lookup
-accepted before that cycle returns the old entry, and one accepted after it
-returns the new entry. This holds for every group, on any bank.
+Lookups have priority over the writes of the fit engine. A table write becomes
+pending in the cycle after its slot's clear is done, which the ports do not
+show. A pending write takes a cycle in which ``lookup_req_ready`` is low. It
+takes the cycle after one in which ``lookup_req_valid`` was low, and at the
+latest the 17th cycle after it became pending, so it never waits longer than
+16 cycles. A lookup accepted before that cycle returns the old entry, and one
+accepted after it returns the new entry. This holds for every group, on any
+bank.
 
 6 Register ring
 ===============
@@ -263,7 +262,9 @@ Every byte, in a frame or not, leaves the node on ``ring_out_*`` exactly ten
 cycles kept. The node executes a frame whose node byte equals
 ``RING_NODE_ID``, whose acknowledge bit is clear and whose operation is 1 or
 2. It sets the acknowledge bit and the status, and for a read it replaces the
-data bytes with the register value. It passes every other frame unchanged.
+data bytes with the register value. A frame answered other than OK keeps its
+data bytes. An executed frame keeps bits 3:0 of its control byte. The node
+passes every other frame unchanged.
 
 The status codes are listed below.
 
@@ -285,7 +286,8 @@ dropped, and ``irq`` is low. A frame that is cut by the reset becomes a run
 of the wrong length downstream, which no node executes. The node takes its
 input again from the fourth ``ring_clk`` rising edge after the first edge
 that samples ``ring_rst_n`` high: a byte presented in the cycle that ends at
-that edge is the first one taken.
+that edge is the first one taken. The cycles before the first byte taken
+count as idle.
 
 7 Configuration and commit
 ==========================
@@ -306,12 +308,12 @@ until the host commits again.
 ===========
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set, and in release 1.1 also while bits 0 and 1 of
-``IRQ_CORRECTED`` are both set. Bits 0 to 2 are pending while the counter
-that they follow differs from the value that the host last acknowledged by
-writing a 1 to that bit of ``IRQ_ACK``. Bit 3 is set by a refused command
-and cleared by writing a 1 to bit 3 of ``IRQ_ACK``. After either reset the
-acknowledged values are 0, so a non-zero counter shows as pending again.
+``IRQ_ENABLE`` are both set, and also while bits 0 and 1 of ``IRQ_CORRECTED``
+are both set. Bits 0 to 2 are pending while the counter that they follow
+differs from the value that the host last acknowledged by writing a 1 to that
+bit of ``IRQ_ACK``. Bit 3 is set by a refused command and cleared by writing a
+1 to bit 3 of ``IRQ_ACK``. After either reset the acknowledged values are 0,
+so a non-zero counter shows as pending again.
 
 =====  ======================  ============================================
 Bit    Name                    Follows
@@ -322,12 +324,12 @@ Bit    Name                    Follows
 3      command_refused         A discard command that was refused
 =====  ======================  ============================================
 
-Release 1.1 adds corrected single errors of the histogram store as a cause,
-so that firmware can schedule the scrubbing of a wearing block. The cause
-has a register of its own, ``IRQ_CORRECTED`` at 0x07, and every register of
-release 1.0 reads as before, ``ID`` and ``IRQ_STATUS`` included. Release
-1.0 answers BAD_ADDRESS at 0x07, which is how software finds the cause. The
-bits of ``IRQ_CORRECTED`` are given below.
+Corrected single errors of the histogram store are a cause too, so that
+firmware can schedule the scrubbing of a wearing block. The cause has a
+register of its own, ``IRQ_CORRECTED`` at 0x07, and is not part of
+``IRQ_STATUS`` or ``IRQ_ENABLE``. A block of release 1.0 answers BAD_ADDRESS
+at 0x07, which is how software finds whether the cause is present. The bits
+of ``IRQ_CORRECTED`` are given below.
 
 =====  ======  =====  ==================================================
 Bit    Access  Reset  Function
@@ -342,18 +344,15 @@ Bit    Access  Reset  Function
 
 Every write sets bit 1 from the written value, so an acknowledgement that
 keeps the cause enabled writes 0x6. Like the other acknowledged values, that
-of ``IRQ_CORRECTED`` is 0 after
-either reset. ``ERR_CORRECTED`` saturates at 0xFFFF, so once 0xFFFF has been
-acknowledged no further corrected error sets bit 0 until a core reset clears
-the counter.
+of ``IRQ_CORRECTED`` is 0 after either reset. ``ERR_CORRECTED`` saturates at
+0xFFFF, so once 0xFFFF has been acknowledged no further corrected error sets
+bit 0 until a core reset clears the counter.
 
-Changed in release 1.2: ``irq`` rises only for a cause that this section
-names, that is a counter that differs from its acknowledged value, a refused
-command, or a corrected error. A core reset alone never makes it rise, in
-whatever phase of a status mirror transfer it begins. It can make ``irq``
-fall, because the counters and the acknowledged values both return to 0
-(section 10.4). In releases 1.0 and 1.1 a core reset could raise ``irq`` for
-one or two ``ring_clk`` cycles with no cause.
+``irq`` rises only for a cause that this section names, that is a counter
+that differs from its acknowledged value, a refused command, or a corrected
+error. A core reset alone never makes it rise, in whatever phase of a status
+mirror transfer it begins. It can make ``irq`` fall, because the counters and
+the acknowledged values both return to 0 (section 10.4).
 
 9 Registers
 ===========
@@ -361,16 +360,15 @@ one or two ``ring_clk`` cycles with no cause.
 9.1 Register map
 ----------------
 
-Every register is 32 bits wide. Unused bits read 0 and are ignored on write.
-Registers marked core are copies of core state. They are refreshed at least
-every 16 ``ring_clk`` cycles, and a read of one while the core is in reset or
-initializing is answered CORE_DOWN. An address that is not listed is
-answered BAD_ADDRESS.
+Every register is 32 bits wide. Unused bits read 0 and are ignored on write. A
+write-only register reads 0. Registers marked core are copies of core state.
+They are refreshed at least every 16 ``ring_clk`` cycles, and a read of one
+while the core is in reset or initializing is answered CORE_DOWN. An address
+that is not listed is answered BAD_ADDRESS.
 
-Changed in release 1.2: every copy holds values that the core's counters
-and snapshot held together at one time, and no copy is older than the one
-before it. A copy taken after the ring has seen a core reset holds values
-from after that reset.
+Every copy holds values that the core's counters and snapshot held together at
+one time, and no copy is older than the one before it. A copy taken after the
+ring has seen a core reset holds values from after that reset.
 
 ==========  ===================  ======  ================  ==========================================
 Address     Name                 Access  Reset             Content
@@ -383,7 +381,7 @@ Address     Name                 Access  Reset             Content
 0x05        IRQ_ENABLE           RW      0                 Interrupt enables, bits 3:0
 0x06        IRQ_ACK              WO      --                Acknowledge, write 1 to a bit
 0x07        IRQ_CORRECTED        RW      0                 Corrected-error interrupt, bits 2:0
-                                                           (release 1.1, section 8)
+                                                           (section 8)
 0x10        MIN_SWEEPS           RW      1                 Bits 3:0, sweeps before a slot is due
                                                            (0 acts as 1)
 0x11        MAX_ITER             RW      16                Bits 4:0, iteration limit (0 acts as 1)
@@ -407,7 +405,8 @@ Addresses 0x10 to 0x5F are the configuration registers of section 7.
 
 A write to ``COMMAND`` starts the command in bits 3:0. One command is
 pending at a time. A write to ``COMMAND`` while one is pending is answered
-BUSY, and while the core is in reset or initializing CORE_DOWN.
+BUSY, and while the core is in reset or initializing CORE_DOWN. CORE_DOWN
+takes precedence over BUSY.
 
 =======  ====================  =====================================================================
 Code     Command               Fields and effect
@@ -417,13 +416,14 @@ Code     Command               Fields and effect
                                after every earlier sample of it has been written. An IDLE slot
                                is left as it is. A BUSY slot is refused.
 3        inject                Bits 15:9 bit A and bits 22:16 bit B, 0 to 77. Bit A of the next
-                               row write is flipped, and bit B too when bit 23 is set.
+                               row write is flipped, and bit B too when bit 23 is set (section
+                               4.4). When bit B equals bit A, that bit is flipped once. Done once
+                               armed.
 other    --                    Done at once, no effect
 =======  ====================  =====================================================================
 
-A discard cannot lose an update. The slot takes no sample from the moment
-the command is executed, and the clear is queued behind every update of the
-slot that was already accepted.
+A discard cannot lose an update. Every sample of the slot that closes at the
+stream port before the node executes the frame is written before the clear.
 
 9.3 Counters
 ------------
@@ -462,7 +462,9 @@ Bit    Name                    Meaning
 1      config_valid            The core holds a snapshot (core)
 2      commit_pending          A commit command is pending
 3      command_pending         Any command is pending
-5:4    last_result             Last command: 0 none, 1 done, 2 refused
+5:4    last_result             Result of the last command reported, held
+                               while a command is pending: 0 none, 1 done,
+                               2 refused
 =====  ======================  ==============================================
 
 10 Resets and initialization
@@ -521,19 +523,18 @@ phase of a transfer and the next transfer completes normally.
 10.4 Ring view of a core reset
 ------------------------------
 
-Changed in release 1.2. The ring sees a core reset through ``core_ready``,
-which falls at most four ``clk`` cycles after ``rst_n`` falls and reaches
-the ring through its own two-stage synchronizer, within three ``ring_clk``
-cycles. Until then the ring keeps its copies and may take one more, which
-holds values from before the reset, and it may report the result of a
-command that the core finished before the reset. From then until the
-initialization has ended, the core is down for the ring: the copies read 0
-and the acknowledged values of section 8 are 0. The first copy after the
-initialization holds counts from after the reset and ``config_valid`` 0.
-The table below gives what the ring shows while the core is down and after
-the initialization. It holds in every phase of a status mirror transfer, and
-with a ring reset overlapping the core reset, apart from the fields that the
-ring reset itself restores (section 10.2).
+The ring sees a core reset through ``core_ready``, which falls at most four
+``clk`` cycles after ``rst_n`` falls and reaches the ring through its own
+two-stage synchronizer, within three ``ring_clk`` cycles. Until then the ring
+keeps its copies and may take one more, which holds values from before the
+reset, and it may report the result of a command that the core finished before
+the reset. From then until the initialization has ended, the core is down for
+the ring: the copies read 0 and the acknowledged values of section 8 are 0.
+The first copy after the initialization holds counts from after the reset and
+``config_valid`` 0. The table below gives what the ring shows while the core
+is down and after the initialization. It holds in every phase of a status
+mirror transfer, and with a ring reset overlapping the core reset, apart from
+the fields that the ring reset itself restores (section 10.2).
 
 ======================  ==============================  ==============================
 Field                   Core down                       After the initialization
@@ -573,9 +574,9 @@ resource is given below.
 Case                                             Outcome
 ===============================================  ==============================================================
 Two updates to one histogram row                 Both take effect, in the order of their samples
-Fit read and update or clear on one bank         The fit read goes first. The update or clear waits. They never
-                                                 touch one row, since a slot being fitted takes no samples and
-                                                 is cleared only after its fit.
+Fit read and update on one bank                  The fit read goes first and the update waits. They never touch
+                                                 one row, since a slot being fitted takes no samples. A clear
+                                                 uses no bank (4.4).
 Discard command and an update of the slot        The update is written, then the clear (9.2)
 Lookup and table write on one entry or bank      As in section 5.3: old entry before the write's cycle, new after
 Two samples of one channel                       Counted in arrival order; the order between channels is free

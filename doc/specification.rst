@@ -86,10 +86,16 @@ Stage  Path                                               Estimate
 4      Copy to one register per lane                      wire across the lane band
 =====  =================================================  ===============================
 
-With bank = bin[1:0], a fit touches each bank once every 32/LANES cycles, so
-updates and clears use the remaining cycles of the bank. The updates are
-ordered per row and never meet a fit read on one row, because a slot being
-fitted takes no samples.
+With bank = bin[1:0], a fit touches each bank once every 32/LANES cycles, and
+the updates use the remaining cycles of the bank. The updates are ordered per
+row and never meet a fit read on one row, because a slot being fitted takes
+no samples.
+
+A clear writes no row. A FILLING slot takes its steps in order from step 0,
+so until it has taken step 63 after a clear, an update of an even bin
+(bin[2] = 0) is the first write of its row, and it reads the row as zero. A
+due slot has taken step 63, so a fit reads only rows written since the
+clear.
 
 3.2 Offset lookup
 -----------------
@@ -108,22 +114,29 @@ remaining 48 cycles hold the E-step drain and the M-step. The cycle table of
 the fit engine is part of the fit specification.
 
 The stream is accepted at one beat per cycle sustained when every sample read
-is at least four beats long. A sample then closes at most every four cycles,
-and each update needs one read and one write cycle of one bank out of four.
-The event queue covers the bursts when several channels close together.
+is at least four beats long. A sample then closes at most every four cycles
+and gives at most one update, which takes one cycle of the store's command
+head and one read and one write cycle of one of the four banks. A clear takes
+one cycle of the command head and no bank cycle. Every clear follows a
+discarded sample, a discard command or a fit, so at most one clear comes every
+four cycles, and the head is busy at most two cycles in four. The fit read
+takes at most one bank a cycle (all of them in turn at eight lanes), and an
+update waits at most for the fit read and for the earlier update on its bank.
+The store therefore empties the event queue faster than the samples fill it,
+and the queue covers the bursts when several channels close together.
 
 5 Clocks, resets and modes
 ==========================
 
 The block has two clocks and two modes. Their values are given below.
 
-============  ========  ==================  ===================  =====================
-Clock         Port      func                shift                Setup / hold margin
-============  ========  ==================  ===================  =====================
-clk           clk       1.0 ns              10 ns                30 ps / 8 ps
-ring_clk      ring_clk  10 ns, asynchronous 10 ns, in phase      300 ps / 8 ps
-                        to clk              with clk
-============  ========  ==================  ===================  =====================
+============  ========  ====================  ===================  =====================
+Clock         Port      func                  shift                Setup / hold margin
+============  ========  ====================  ===================  =====================
+clk           clk       1.0 ns                10 ns                30 ps / 8 ps
+ring_clk      ring_clk  10 ns, asynchronous   10 ns, in phase      300 ps / 8 ps
+                        to clk                with clk
+============  ========  ====================  ===================  =====================
 
 In shift mode the tester drives both clock ports from one 100 MHz scan
 clock, so the shift constraints time the two domains together. In func mode
