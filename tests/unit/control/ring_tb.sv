@@ -432,7 +432,7 @@ module ring_tb;
         int          previous;
         logic [7:0]  unlisted [10];
 
-        unlisted = '{8'h07, 8'h0F, 8'h14, 8'h17, 8'h27, 8'h3F, 8'h60, 8'h7F, 8'h8B, 8'hFF};
+        unlisted = '{8'h08, 8'h0F, 8'h14, 8'h17, 8'h27, 8'h3F, 8'h60, 8'h7F, 8'h8B, 8'hFF};
 
         // both resets at their minimum length
         repeat (2) @(negedge ring_clk);
@@ -512,6 +512,10 @@ module ring_tb;
         check_read(8'h00, 32'h524C_5401);
 
         // write and read back, unused bits ignored
+        check_read(8'h07, 32'd0);
+        ring_write(8'h07, 32'hFFFF_FFFF, OK);
+        check_read(8'h07, 32'h0000_0002);
+        ring_write(8'h07, 32'h0, OK);
         ring_write(8'h10, 32'hFFFF_FFF3, OK);
         ring_write(8'h11, 32'hFFFF_FFE5, OK);
         ring_write(8'h12, 32'hFFFF_1234, OK);
