@@ -91,12 +91,12 @@ No.    Failing case                                          Severity  Fix      
 =====  ====================================================  ========  ==================================================================  =====================================
 P1     With the new cause as bit 4 of IRQ_STATUS, which the  medium    The cause gets its own register, IRQ_CORRECTED at 0x07, which       A 1.0 driver's interrupt service
        enables do not mask, a 1.0 driver that acknowledges             1.0 answers BAD_ADDRESS, and no 1.0 register changes                with corrected errors present, in
-       bits 0 to 3 and reads until the status is 0 loops                                                                                   the bench of release 1.1
+       bits 0 to 3 and reads until the status is 0 loops                                                                                   test=errors
        forever. All ones written to IRQ_ENABLE give an
        interrupt that it never acknowledges, and a new ID
        breaks a driver that matches it.
 P2     ERR_CORRECTED saturates, so once 0xFFFF has been      medium    The interface specification states the limit (section 8)            The run +test=saturation
-       acknowledged the cause never becomes pending again                                                                                  (make eco-bench-saturation)
+       acknowledged the cause never becomes pending again                                                                                  (make bench-saturation)
        until a core reset.
 P3     Seventeen ring flops added to chain 5 ahead of the    high      clk flops move from chain 5's tail to the other chains' tails,      Floorplan check and scan shift
        lockup latch make it 1,683 against 1,666, and the               three chains of 1,669 and five of 1,668                             simulation on the ECO netlist,
@@ -117,33 +117,35 @@ P5     Routing only the changed nets has not come out        high      A trial o
 The plans of release 1.1.1, an ECO build that repeats, and of release 1.2,
 the status mirror held through a core reset, were reviewed against the
 interface specification and the mirror's RTL, sign-off configuration, ECO
-scripts and run records before either was built. Its findings are listed
-below.
+scripts and run records before either was built. Their ECO procedures and
+the checks that need them run at the commit of tag v1.2 (a69d0ca). The
+findings are listed below.
 
 =====  ====================================================  ========  ==================================================================  =====================================
 No.    Failing case                                          Severity  Fix                                                                 Test or run
 =====  ====================================================  ========  ==================================================================  =====================================
-Q1     With only the holding flops changed, mirror_req       high      The request is a changed register and rises in the cycle that       test=reset_sweep of the 1.2 bench
-       rises in the first cycle after a core reset, so a               loads the holding register, and both wait for core_ready            (reset lengths across the end of
-       round during initialization carries values from                                                                                     initialization), make
-       before the reset. The ring copies them with                                                                                         eco12-mirror-check,
-       core_ready_sync already high, irq rises on a                                                                                        eco12-bench-hold-bad
+Q1     With only the holding flops changed, mirror_req       high      The request is a changed register and rises in the cycle that       test=reset_sweep (reset lengths
+       rises in the first cycle after a core reset, so a               loads the holding register, and both wait for core_ready            across the end of initialization),
+       round during initialization carries values from                                                                                     make mirror-check, and
+       before the reset. The ring copies them with                                                                                         eco12-bench-hold-bad at tag v1.2
+       core_ready_sync already high, irq rises on a
        DISCARD_BUSY of 3, STATUS reads config_valid 1,
        and a refused discard reports the previous result.
-Q2     In a ring reset alone core_ready stays high. The      medium    The holding register and the request load no earlier than 33 clk    test=ring_reset under seeds 1 and
-       core drops its request on the ring's acknowledge,               cycles after the request falls, longer than the ring's              2 with the assertion MIRROR HOLD
-       the ring's reset clears the acknowledge, and the                synchronizer can show it, and the ring node's assertion holds the   in the ring node, make
-       core reloads while the ring's synchronized request              data while the ring, out of its own reset, can take a copy          eco12-mirror-check
+Q2     In a ring reset alone core_ready stays high. The      medium    The holding register and the request load no earlier than 33 clk    test=ring_reset under seeds 1 and 2
+       core drops its request on the ring's acknowledge,               cycles after the request falls, longer than the ring's              with the assertion MIRROR HOLD in the
+       the ring's reset clears the acknowledge, and the                synchronizer can show it, and the ring node's assertion holds the   ring node, make mirror-check
+       core reloads while the ring's synchronized request              data while the ring, out of its own reset, can take a copy
        is still high.
 Q3     A second patch in eco/ would be applied to the one    medium    Each release has its own folder in eco/ with its patch list,        Run r28: release 1.1.1's steps and
        copy that release 1.1's sign-off reads, so 1.1.1's              copy, sign-off configuration and flow variant, and 1.2 applies      finish from the commit that holds
        sign-off would check 1.2's RTL and bench against                1.1's list and then its own                                         1.2, equal to r27's (make
-       1.1's netlist.                                                                                                                      eco-repeat); eco-check-patches
-Q4     The GDS of two builds cannot be equal byte for        medium    The GDS is compared with the dates of its library and structure     The comparison tables of r25, r27
-       byte, because the stream writer sets the dates of               headers masked, the DEF and every database byte for byte            and r28 (make eco-repeat)
+       1.1's netlist.                                                                                                                      eco-repeat), and eco-check-patches,
+                                                                                                                                           both at tag v1.2
+Q4     The GDS of two builds cannot be equal byte for        medium    The GDS is compared with the dates of its library and structure     The comparison tables of r25, r27 and
+       byte, because the stream writer sets the dates of               headers masked, the DEF and every database byte for byte            r28 (make eco-repeat at tag v1.2)
        its headers (r17 and r18 differed there alone).
-Q5     A thirteenth bench run or a bench assertion on the    medium    The sweeps go into the reset sweep and the ring reset runs, and     make eco12-bench-bad: the
-       holding register fails sign-off's design check,                 the assertion into the ring node's RTL, which sees the mirror's     assertion and the bench's checks
-       which allows twelve runs and no reach into the                  inputs and its synchronized request                                 fail the three runs on 1.1's RTL
+Q5     A thirteenth bench run or a bench assertion on the    medium    The sweeps go into the reset sweep and the ring reset runs, and     make eco12-bench-bad at tag v1.2: the
+       holding register fails sign-off's design check,                 the assertion into the ring node's RTL, which sees the mirror's     assertion and the bench's checks fail
+       which allows twelve runs and no reach into the                  inputs and its synchronized request                                 the three runs on 1.1's RTL
        design.
 =====  ====================================================  ========  ==================================================================  =====================================

@@ -111,7 +111,8 @@ Ring reset                 ``ring_out_valid`` is low from the fifth ``ring_clk``
                            cycle after the assertion until ten cycles after the
                            first byte that the node takes again, and ``irq`` is
                            low until the release.
-Interrupt                  ``irq`` is low while ``IRQ_ENABLE`` is clear.
+Interrupt                  ``irq`` is low while ``IRQ_ENABLE`` and bit 1 of
+                           ``IRQ_CORRECTED`` are clear.
 =========================  =======================================================
 
 The first four cycles after a reset is asserted are not judged, because
@@ -141,8 +142,9 @@ after both resets.
 4 Runs
 ======
 
-The runs are listed below with their plusargs. The times were measured on
-the RTL with Verilator 5.046, each run alone on one core. All twelve take
+The runs are listed below with their plusargs. ``make bench`` builds the
+testbench on ``rtl/`` and runs all twelve. The times were measured on the
+RTL with Verilator 5.046, each run alone on one core. All twelve take
 about 3.9 s of CPU time together.
 
 ==============================================================================  =========  ======  ========================================
@@ -352,8 +354,8 @@ timing checks.
 
 The twelve runs do not reach the saturation of the 16-bit counters, of a
 32-bit bin or of a 24-bit sample count, which would take tens of thousands
-of samples or a sample of 65,536 beats. The saturation run of release 1.1
-(section 8.1) brings ``ERR_CORRECTED`` and ``SAMPLES_ACCEPTED`` to 0xFFFF.
+of samples or a sample of 65,536 beats. The saturation run of section 8.1
+brings ``ERR_CORRECTED`` and ``SAMPLES_ACCEPTED`` to 0xFFFF.
 The other counters, a bin and a sample count are never driven to their
 limits. The testbench runs at the default parameters
 only, so LANES of 2 and 8 are not simulated. An error injected into the
@@ -431,21 +433,17 @@ line 163                inverted                            hands the entry over
                                                             write their entries earlier, and every check passes.
 ======================  ==================================  ==========================================================
 
-8 Release 1.1
-=============
+8 Corrected-error interrupt
+===========================
 
-Release 1.1 adds ``IRQ_CORRECTED`` (Hameln-RLT Interface Specification,
-section 8). Its RTL, model and testbench changes are patches that
-``make eco-src`` applies to a copy, and ``make eco-bench`` runs the twelve
-runs of section 4 on the copy. The new checks sit in existing runs, as
-listed below, and in the saturation run of section 8.1. Every check of
-release 1.0 stays, except that ``+test=rules`` takes 0x08 as its unlisted
-address. In every run the expected value of a counter saturates at 0xFFFF,
-and a counter check compares all 32 bits of the register, so a counter that
+``IRQ_CORRECTED`` (Hameln-RLT Interface Specification, section 8) is checked
+in the runs of section 4 listed below and in the saturation run of section
+8.1. In every run the expected value of a counter saturates at 0xFFFF, and
+a counter check compares all 32 bits of the register, so a counter that
 wraps cannot pass on its low bits.
 
 ====================  ==========================================================
-Run                   New checks
+Run                   Checks
 ====================  ==========================================================
 ``+test=errors``      Each injected single error raises ``ERR_CORRECTED`` by one
                       and sets bit 0 within the 16-cycle refresh bound. ``irq``
@@ -461,7 +459,8 @@ Run                   New checks
 ``+test=core_reset``  A core reset clears the counter and bit 0, and keeps
                       bit 1.
 ``+test=rules``       0x07 reads 0 after reset, bits other than 1 read back 0,
-                      and the register is independent of ``IRQ_ENABLE``.
+                      and the register is independent of ``IRQ_ENABLE``. 0x08
+                      is read as an unlisted address.
 ====================  ==========================================================
 
 8.1 Saturation run
@@ -470,9 +469,9 @@ Run                   New checks
 65,535 corrected errors take about 15.5 ms of simulated time, more than the
 40 s that the runs of ``design.json`` may take together, so the errors run
 stops at 4,096. Saturation has a run of its own, ``+test=saturation``,
-which is not in that list. ``make eco-bench-saturation`` runs it on the
-build of ``make eco-bench`` and passes only on the line BENCH PASS. The run
-is stopped after 900 s, and a time-out fails it.
+which is not in that list. ``make bench-saturation`` builds the testbench
+on ``rtl/`` in a folder of its own, runs it and passes only on the line
+BENCH PASS. The run is stopped after 900 s, and a time-out fails it.
 
 The errors are injected as in the deep count of the errors run, 64 single
 errors in each sweep, all read by the fit. Every sweep is checked as there,
@@ -499,9 +498,8 @@ Step   Stimulus                                Checks
 =====  ======================================  ====================================================
 
 The figures below were measured in this run with Verilator 5.046, on a
-machine shared with other work. The run takes one core. The build, with two
-compiler jobs, is the one of ``make eco-bench``, so it is paid once for both
-targets.
+machine shared with other work. The run takes one core, and the build two
+compiler jobs.
 
 ==================================  ==============
 Figure                              Measured
@@ -509,29 +507,26 @@ Figure                              Measured
 Simulated time                      15.51 ms
 Wall time of the run                52.4 s
 Simulation speed                    296 us/s
-Build of the bench, once            706 s
+Build of the bench                  706 s
 ==================================  ==============
 
-``make eco-bench-saturation-bad`` applies
-``tests/cases/eco_saturation_bad/counter_wrap.patch`` to a copy of its own,
-in which every core counter wraps from 0xFFFF to 0, builds it and runs the
+``make bench-saturation-bad`` applies
+``tests/cases/saturation_bad/counter_wrap.patch`` to a copy of ``rtl/``, in
+which every core counter then wraps from 0xFFFF to 0, builds it and runs the
 saturation run. It passes only when the run fails, and its first failure is
 ``counter 6 is 1 (status 0), expected 65535`` at step 3.
 
-9 Release 1.2
-=============
+9 Status mirror across resets
+=============================
 
-Release 1.2 holds the holding register of the status mirror, and the
-request that loads it, while the ring node can take a copy. ``irq`` then
-rises only for a cause of section 8 of the Hameln-RLT Interface
-Specification, a core reset alone in any phase of a mirror transfer never
-raises it, and every copy holds values that the core's counters held. The
-RTL, model and testbench changes are patches in ``eco/1.2/``, applied after
-those of release 1.1, and ``make eco-bench ECO_REL=1.2`` runs the twelve
-runs of section 4 on the copy. ``design.json`` already holds the twelve runs that sign-off allows, so
-the new cases sit in ``+test=reset_sweep`` and in both ``+test=ring_reset``
-runs, after their existing cases. Every check of releases 1.0 and 1.1
-stays.
+The holding register of the status mirror, and the request that loads it,
+are held while the ring node can take a copy. ``irq`` then rises only for a
+cause of section 8 of the Hameln-RLT Interface Specification, a core reset
+alone in any phase of a mirror transfer never raises it, and every copy
+holds values that the core's counters held. ``design.json`` holds the
+twelve runs that sign-off allows, so the mirror cases of this section sit
+in ``+test=reset_sweep`` and in both ``+test=ring_reset`` runs, after their
+other cases.
 
 9.1 Armed causes
 ----------------
@@ -638,29 +633,39 @@ that is not zero then shows on ``irq``.
 9.4 Mirror hold assertion
 -------------------------
 
-``eco/1.2/assert.patch`` adds an assertion to ``rlt_ring``, outside
-synthesis. At every ``ring_clk`` edge at which the node is out of its own
-reset (``rst_stage1`` low), ``mirror_req_sync`` is high and ``mirror_ack``
-is low, ``mirror_counters``, ``mirror_config_valid`` and ``mirror_result``
-must equal their values at the edge before. These are the edges at which
-the node takes a copy of the counters, ``config_valid`` or a command's
-result. The edges with ``core_ready_sync`` low are included, because the
-result is taken there too. On a change the simulation stops with an
-``%Error`` line that holds MIRROR HOLD and a non-zero exit, and the run
-fails. The flops are random before the first ring reset, so the check
-starts at the first edge that sees it. ``+verilator+error+limit+N`` makes
-it non-fatal.
+``rlt_ring`` holds an assertion outside synthesis. At every ``ring_clk``
+edge at which the node is out of its own reset (``rst_stage1`` low),
+``mirror_req_sync`` is high and ``mirror_ack`` is low, ``mirror_counters``,
+``mirror_config_valid`` and ``mirror_result`` must equal their values at
+the edge before. These are the edges at which the node takes a copy of the
+counters, ``config_valid`` or a command's result. The edges with
+``core_ready_sync`` low are included, because the result is taken there
+too. On a change the simulation stops with an ``%Error`` line that holds
+MIRROR HOLD and a non-zero exit, and the run fails. The flops are random
+before the first ring reset, so the check starts at the first edge that
+sees it. ``+verilator+error+limit+N`` makes it non-fatal.
 
-9.5 Check against the RTL of release 1.1
-----------------------------------------
+9.5 Checks against the RTL of release 1.1
+-----------------------------------------
 
-``make eco12-bench-bad`` builds a copy with the patches of release 1.1 and
-only ``assert.patch`` and ``tb.patch`` of release 1.2, so its status mirror
-is that of release 1.1. It runs the reset sweep and both ring reset runs
-twice, first as listed and then with the assertion made non-fatal. It passes
-only when each run first stops on MIRROR HOLD, and, with the assertion
-non-fatal, fails first on one of the checks of section 9.3. The first
-failures measured are listed below.
+``make mirror-check`` runs the directed check of the mirror
+(``tests/mirror/``) on ``rlt_core_reset``, ``rlt_core_regs`` and
+``rlt_ring`` of ``rtl/``. Its seven runs move the ``ring_clk`` phase
+against ``clk``, two of them with a synchronizer whose first stage can take
+one more cycle to resolve, and each run must end in MIRROR PASS.
+``make mirror-check-bad`` runs the same check on a copy of ``rtl/`` with
+``eco/1.2/rtl.patch`` reversed and the assertion of section 9.4 removed,
+which leaves the units of release 1.1. It passes only when all seven runs
+end in MIRROR FAIL with an error count.
+
+The testbench itself is checked against the RTL of release 1.1 by three
+targets that run at the commit of tag v1.2 (a69d0ca).
+``make eco12-bench-bad`` builds the RTL of release 1.1 with the assertion
+of section 9.4 and the testbench of release 1.2. It runs the reset sweep
+and both ring reset runs twice, first as listed and then with the assertion
+made non-fatal. It passes only when each run first stops on MIRROR HOLD,
+and, with the assertion non-fatal, fails first on one of the checks of
+section 9.3. The first failures measured are listed below.
 
 =============================  ===================================  ===================================================
 Run                            Assertion (first error)              Testbench, assertion non-fatal (first BENCH FAIL)
@@ -678,12 +683,11 @@ every run above the counters went to zero and ``config_valid`` from 1 to 0,
 which is the load of the cleared core while the node could still copy it.
 
 The RTL of release 1.1 raises ``irq`` before any read can see a wrong copy,
-so two further targets show the reads on their own. Each applies a case
-patch from ``tests/cases/eco12_mirror_bad/`` to a copy of its own with the
-patches of release 1.1 and the assertion and testbench of release 1.2, and
-runs the reset sweep with ``+irq_unchecked``,
-which leaves ``irq`` unjudged across the resets, and with the assertion
-non-fatal. The cases are listed below.
+so the two other targets show the reads on their own. Each builds the same
+sources with a case patch from ``tests/cases/eco12_mirror_bad/`` and runs
+the reset sweep with ``+irq_unchecked``, which leaves ``irq`` unjudged
+across the resets, and with the assertion non-fatal. The cases are listed
+below.
 
 =========================  =======================  ======================================  ==================================
 Target                     Case patch               Fault                                   Must fail on
@@ -707,30 +711,31 @@ after the reset) and counter 7 reading 1.
 9.6 Design review coverage
 --------------------------
 
-The findings of the review of release 1.2 that the testbench owes are
-covered as below.
+The findings of the Hameln-RLT Design Review, section 5, that the testbench
+owes are covered as below.
 
 =======  ================================================================  =============================
 Finding  Test                                                              Run or target
 =======  ================================================================  =============================
 Q1       Core resets whose release, and so the end of the initialization,  reset_sweep, ring_reset 1 and
-         moves through 160 ns, and a second reset around the end of the    2, eco12-bench-hold-bad
-         first initialization, with ``irq``, ``STATUS``, the copies and
+         moves through 160 ns, and a second reset around the end of the    2, eco12-bench-hold-bad at
+         first initialization, with ``irq``, ``STATUS``, the copies and    tag v1.2
          the discard's result checked
 Q2       Ring resets overlapping a core reset with the assertion in place  ring_reset 1 and 2
-Q5       No new run and no bench probe. Both the assertion and the         eco12-bench-bad
+Q5       No new run and no bench probe. Both the assertion and the         eco12-bench-bad at tag v1.2
          testbench fail on the RTL of release 1.1
 =======  ================================================================  =============================
 
 9.7 Figures
 -----------
 
-The figures below were measured with Verilator 5.046, each run alone on
-one core of a machine shared with other work, against the twelve runs of
-release 1.1 measured in the same way.
+The mirror cases lengthen three runs as below. The figures were measured
+with Verilator 5.046, each run alone on one core of a machine shared with
+other work, on the sources of releases 1.1 and 1.2, of which only 1.2 has
+the mirror cases.
 
 ==============================  ==================  ==================  ======================
-Run                             Release 1.1         Release 1.2         New cases
+Run                             Release 1.1         Release 1.2         Mirror cases
 ==============================  ==================  ==================  ======================
 ``+test=reset_sweep +seed=1``   1.38 ms, 4.2 s      3.85 ms, 11.2 s     480 resets, 4,660 reads
 ``+test=ring_reset +seed=1``    0.07 ms, 0.3 s      0.91 ms, 3.2 s      160 resets, 960 reads
@@ -740,12 +745,12 @@ All twelve runs                 10.8 s              23.9 s
 
 The twelve runs stay within the 40 s that sign-off allows them together. A
 build of the bench takes about 11 minutes with two compiler jobs, and each
-of the three targets of section 9.5 builds a copy of its own.
+target of section 9.5 that runs the testbench builds a copy of its own.
 
 9.8 Limits
 ----------
 
-The new cases have the limits below.
+The mirror cases have the limits below.
 
 - The testbench sees the mirror only through the ports. A transfer is
   covered by a span of offsets, not by phases observed, and a copy that the
@@ -781,6 +786,6 @@ The new cases have the limits below.
   discard is pending, and the ``STATUS`` read after a ring reset have not
   been seen to fail on a bad input by a target.
 - The assertion runs on the RTL alone, since synthesis leaves it out.
-  Sign-off's gate simulation ran the twelve runs, the new cases among them,
-  on the resynthesized and the ECO netlists of release 1.2 without it, and
-  passed (run r29).
+  Sign-off's gate simulation ran the twelve runs, the mirror cases among
+  them, on the resynthesized and the ECO netlists of release 1.2 without
+  it, and passed (run r29).
