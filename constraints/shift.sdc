@@ -38,11 +38,11 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI and every scan_out gate is open. The
-# value is held on those pins and not on the port, because a clock gate with
-# SE held at 1 passes no clock edge in the timer, which would leave every
-# register behind the lane and ingest gates untimed. The gates' SE pins stay
-# free, so their registers are clocked and their shift paths are timed.
+# Shift mode: every scan flop takes SI. The value is held on the flops' SE
+# pins and not on the port, because a clock gate with SE held at 1 passes no
+# clock edge in the timer, which would leave every register behind the lane
+# and ingest gates untimed. The gates' SE pins and the scan_out gates stay on
+# the free port, so their registers are clocked and their paths are timed.
 set shift_enable_pins {}
 foreach register [get_cells -hierarchical *] {
     if {[string match SDFH* [get_property $register ref_name]]} {
@@ -50,7 +50,6 @@ foreach register [get_cells -hierarchical *] {
     }
 }
 set_case_analysis 1 $shift_enable_pins
-set_case_analysis 1 [get_pins scan_out_gate_*/B]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -156,6 +156,56 @@ check-floorplan-bad:
 signoff-early:
 	cd $(FLOW_ROOT) && signoff run signoff/hameln_rlt.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
+# The flow times func alone, so the shift constraints are checked in a
+# session of their own on the placed database (SHIFT_CHECK_DB may name a
+# later stage). The bad case is the shift SDC that held scan_en at the port,
+# which must fail on the registers behind the clock gates.
+CHECK_MAKE      := $(subst NUM_CORES=6,NUM_CORES=4,$(FLOW_MAKE)) \
+                   PLATFORM_DIR=$(FLOW_PLATFORM) LOG_DIR=$(FLOW_LOGS)
+CHECK_SCRIPT    := $(FLOW_ROOT)/flow/scripts/check_constraints_db.tcl
+SHIFT_CHECK_DB  ?= $(FLOW_RESULTS)/3_place.odb
+SHIFT_BAD_SDC   := $(FLOW_ROOT)/tests/cases/shift_bad/shift.sdc
+SHIFT_BAD_LOG   := $(FLOW_LOGS)/3_check_shift_bad.log
+SHIFT_BAD_FAIL  := registers without a clock edge
+
+.PHONY: check-constraints-shift check-constraints-shift-bad check-constraints-shift-gate
+check-constraints-shift: $(FLOW_PLATFORM).stamp
+	@test -f $(SHIFT_CHECK_DB) || { echo "check-constraints-shift: $(SHIFT_CHECK_DB) is missing"; exit 1; }
+	CHECK_DATABASE=$(SHIFT_CHECK_DB) CHECK_SDC_FILE=$(FLOW_ROOT)/constraints/shift.sdc \
+	    $(CHECK_MAKE) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=3_check_shift
+
+check-constraints-shift-bad: $(FLOW_PLATFORM).stamp
+	@test -f $(SHIFT_CHECK_DB) || { echo "check-constraints-shift-bad: $(SHIFT_CHECK_DB) is missing"; exit 1; }
+	rm -f $(SHIFT_BAD_LOG)
+	if CHECK_DATABASE=$(SHIFT_CHECK_DB) CHECK_SDC_FILE=$(SHIFT_BAD_SDC) \
+	    $(CHECK_MAKE) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=3_check_shift_bad > /dev/null; then \
+	    echo "check-constraints-shift-bad: scan_en held at the port passed"; exit 1; \
+	fi
+	grep '^Warning: There are' $(SHIFT_BAD_LOG) || true
+	grep -q 'FLW-0942' $(SHIFT_BAD_LOG) && grep -q '$(SHIFT_BAD_FAIL)' $(SHIFT_BAD_LOG) \
+	    || { echo "check-constraints-shift-bad: failed for another reason (see $(SHIFT_BAD_LOG))"; exit 1; }
+	@echo "check-constraints-shift-bad: failed on unclocked registers as it must"
+
+# The same check on three scan flops, two behind a clock gate, with the
+# kit's own Liberty and no database. SE held on the flops must pass, and
+# scan_en held at the port must fail on the two gated flops.
+SHIFT_GATE      := $(FLOW_ROOT)/tests/cases/shift_gate
+SHIFT_GATE_LOGS := $(FLOW_ROOT)/build/flow/shift_gate
+SHIFT_GATE_RUN  := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -threads 1 $(SHIFT_GATE)/check.tcl
+
+check-constraints-shift-gate:
+	mkdir -p $(SHIFT_GATE_LOGS)
+	rm -f $(SHIFT_GATE_LOGS)/shift.log $(SHIFT_GATE_LOGS)/shift_bad.log
+	CHECK_SDC_FILE=$(SHIFT_GATE)/shift.sdc $(SHIFT_GATE_RUN) > $(SHIFT_GATE_LOGS)/shift.log 2>&1 \
+	    || { cat $(SHIFT_GATE_LOGS)/shift.log; echo "check-constraints-shift-gate: SE held on the flops failed"; exit 1; }
+	grep 'FLW-0943' $(SHIFT_GATE_LOGS)/shift.log
+	if CHECK_SDC_FILE=$(SHIFT_GATE)/shift_bad.sdc $(SHIFT_GATE_RUN) > $(SHIFT_GATE_LOGS)/shift_bad.log 2>&1; then \
+	    echo "check-constraints-shift-gate: scan_en held at the port passed"; exit 1; \
+	fi
+	grep -q 'There are 2 registers without a clock edge' $(SHIFT_GATE_LOGS)/shift_bad.log \
+	    || { cat $(SHIFT_GATE_LOGS)/shift_bad.log; echo "check-constraints-shift-gate: failed for another reason"; exit 1; }
+	@echo "check-constraints-shift-gate: SE held on the flops passed, scan_en held at the port failed as it must"
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
