@@ -12,15 +12,14 @@ include flow/size.mk
 include flow/read_path.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
+include tests/mirror/mirror.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 include flow/picture.mk
 include scripts/drc_draws.mk
-include eco/eco.mk
-include eco/eco_flow.mk
 
-.PHONY: all test model cases cases-check unit lint bench signoff-function own-targets \
-        early floorplan-check signoff model-check
+.PHONY: all test model cases cases-check unit lint bench bench-saturation bench-saturation-bad \
+        signoff-function own-targets early floorplan-check signoff model-check
 
 all: test
 
@@ -57,6 +56,36 @@ unit:
 bench:
 	bash tb/run.sh
 
+# The saturation run takes about a minute, so it stays out of the run list
+# in design.json.
+SATURATION_RUN  := BENCH_RUNS=+test=saturation BENCH_TIMEOUT=900
+SATURATION_BAD  := build/bench_saturation_bad
+SATURATION_CASE := tests/cases/saturation_bad/counter_wrap.patch
+SATURATION_FAIL := saturation: counter 6 is 1 (status 0), expected 65535
+
+bench-saturation:
+	$(SATURATION_RUN) BENCH_OUT=build/bench_saturation bash tb/run.sh
+
+# The case lets every core counter wrap, so the run must fail first on
+# ERR_CORRECTED, which then reads 1 where it must hold 0xFFFF. The copy of
+# rtl/ takes the case and has a build of its own.
+bench-saturation-bad:
+	rm -rf $(SATURATION_BAD)
+	mkdir -p $(SATURATION_BAD)
+	cp -r rtl $(SATURATION_BAD)/rtl
+	patch -d $(SATURATION_BAD) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
+	    -i $(CURDIR)/$(SATURATION_CASE)
+	sed 's#"rtl/#"$(SATURATION_BAD)/rtl/#' design.json > $(SATURATION_BAD)/design.json
+	@if $(SATURATION_RUN) BENCH_DESIGN=$(SATURATION_BAD)/design.json BENCH_OUT=$(SATURATION_BAD) \
+	    bash tb/run.sh > $(SATURATION_BAD)/bench.log 2>&1; then \
+	    cat $(SATURATION_BAD)/bench.log; \
+	    echo "bench-saturation-bad: the saturation run passed with wrapping counters"; exit 1; \
+	fi
+	@cat $(SATURATION_BAD)/bench.log
+	@grep -m 1 'BENCH FAIL' $(SATURATION_BAD)/run.test=saturation.log | grep -q '$(SATURATION_FAIL)$$' \
+	    || { echo "bench-saturation-bad: failed for another reason"; exit 1; }
+	@echo "bench-saturation-bad: the saturation run failed on wrapping counters as it must"
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -87,25 +116,23 @@ own-targets:
 # The test command of the README, run by CI
 # ----------------------------------------------------------------------------
 
-# The function checks and the flow run side by side, each in order. Their
-# build folders are disjoint.
-TEST_FUNCTION := model cases-check lint unit reset-sim reset-sim-bad signoff-function \
-                 eco-check-patches eco-check-patches-bad eco-base-bad eco-repeat-bad eco-model eco-bench \
-                 eco-bench-saturation
-TEST_FLOW     := flow-place check-floorplan check-floorplan-bad signoff-early
-TEST_ECO12    := eco-check-patches eco-model eco-bench eco12-mirror-check eco12-mirror-check-bad
+# The function checks, the saturation runs and the flow run side by side,
+# each in order. Their build folders are disjoint.
+TEST_FUNCTION   := model cases-check lint unit reset-sim reset-sim-bad mirror-check mirror-check-bad \
+                   signoff-function
+TEST_SATURATION := bench-saturation bench-saturation-bad
+TEST_FLOW       := check-constraints-shift-gate flow-place check-floorplan check-floorplan-bad \
+                   check-constraints-shift check-constraints-shift-bad signoff-early
 
-.PHONY: test-function test-flow test-eco12
+.PHONY: test-function test-saturation test-flow
 test:
-	$(MAKE) --no-print-directory -j3 test-function test-flow test-eco12
+	$(MAKE) --no-print-directory -j3 test-function test-saturation test-flow
 
 test-function:
 	$(MAKE) --no-print-directory -j1 $(TEST_FUNCTION)
 
+test-saturation:
+	$(MAKE) --no-print-directory -j1 $(TEST_SATURATION)
+
 test-flow:
 	$(MAKE) --no-print-directory -j1 $(TEST_FLOW)
-
-# Release 1.2's patches, model tests, testbench and mirror check on its own
-# copy in build/eco/1.2, apart from 1.1's in the function checks
-test-eco12:
-	$(MAKE) --no-print-directory -j1 $(TEST_ECO12) ECO_REL=1.2

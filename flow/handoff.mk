@@ -11,34 +11,15 @@ HANDOFF_CASES   := $(HANDOFF_ROOT)/tests/cases
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/handoff
 
 # Inputs are named relative to the repository, as the manifest gives them.
-# HANDOFF_RELEASE picks the database: 1.2 is the ECO of make signoff-eco
-# ECO_REL=1.2, 1.1.1 that of make signoff-eco, 1.0 the database of make
-# signoff. The kit has one set of RC values, so sign-off's three corner
-# files hold one extraction. 1.1.1 and 1.2 deliver it as one file, and
-# 1.0.1's views keep the three files as released.
-HANDOFF_RELEASE ?= 1.1.1
+# The views are those of make signoff's database. The kit has one set of RC
+# values, so sign-off's three corner files hold one extraction, which is
+# delivered as one SPEF file.
 HANDOFF_CORNERS := SS TT FF
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco12
-HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco12
-HANDOFF_DESIGN  := build/eco/1.2/src/design.json
-HANDOFF_MAKE    := make signoff-eco ECO_REL=1.2
-HANDOFF_SPEF_VIEWS := hameln_rlt.spef=SS
-else ifeq ($(HANDOFF_RELEASE),1.1.1)
-HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco11
-HANDOFF_SIGNOFF := build/signoff/hameln_rlt_eco
-HANDOFF_DESIGN  := build/eco/1.1/src/design.json
-HANDOFF_MAKE    := make signoff-eco
-HANDOFF_SPEF_VIEWS := hameln_rlt.spef=SS
-else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ECO     := build/flow/results/asap7/hameln_rlt/eco
 HANDOFF_SIGNOFF := build/signoff/hameln_rlt
 HANDOFF_DESIGN  := design.json
 HANDOFF_MAKE    := make signoff
-HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),hameln_rlt.$(corner).spef=$(corner))
-else
-$(error HANDOFF_RELEASE must be 1.0, 1.1.1 or 1.2)
-endif
+HANDOFF_SPEF_VIEWS := hameln_rlt.spef=SS
 HANDOFF_ODB     := $(HANDOFF_ECO)/6_final.odb
 HANDOFF_GDS     := $(HANDOFF_ECO)/6_final.gds
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef)
@@ -81,7 +62,11 @@ handoff: handoff-inputs $(if $(filter yes,$(HANDOFF_LIBERTY)),handoff-liberty)
 
 # The inputs are tested here rather than named as prerequisites, because the
 # ECO stage has a rule for 6_final.gds, which must never run from here.
+# Views of earlier releases are built at their tags, so HANDOFF_RELEASE is
+# refused rather than ignored.
 handoff-inputs:
+	@test -z "$(HANDOFF_RELEASE)" \
+	    || { echo "handoff: build the views of release $(HANDOFF_RELEASE) at its tag"; exit 1; }
 	@cd $(HANDOFF_ROOT) && for file in $(HANDOFF_INPUTS); do \
 	    [ -s $$file ] || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
 	done

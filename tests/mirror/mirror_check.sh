@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mirror_check.sh : status mirror check on a patched RTL folder
+# mirror_check.sh : status mirror check on an RTL folder
 # ============================================================================
 
 set -u
