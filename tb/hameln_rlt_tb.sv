@@ -243,6 +243,8 @@ module hameln_rlt_tb;
   longint       closed_at_reset [16];
 
   bit           stream_pause       = 1'b0;
+  bit           stream_in_order    = 1'b0;
+  int           order_channels [$];
   int           stream_gap_percent = 0;
   longint       samples_queued     = 0;
   longint       samples_closed     = 0;
@@ -344,6 +346,24 @@ module hameln_rlt_tb;
     return stream_queue[channel].size() > 0 && cycle >= lane_release[channel];
   endfunction
 
+  function automatic bit stream_has_beat();
+    for (int channel = 0; channel < 16; channel++)
+      if (channel_can_send(channel))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // In order, samples are sent whole, on the channels that order_channels
+  // lists in turn.
+  function automatic int next_in_order(int candidates [16], int number);
+    for (int i = 0; i < number; i++)
+      if (lane_open[candidates[i]])
+        return candidates[i];
+    if (order_channels.size() == 0)
+      return candidates[0];
+    return order_channels.pop_front();
+  endfunction
+
   always @(negedge clk) begin : stream_driver
     int          candidates [16];
     int          number;
@@ -364,7 +384,8 @@ module hameln_rlt_tb;
         s_axis_tvalid = 1'b0;
         s_axis_tlast  = 1'b0;
       end else begin
-        channel = candidates[random_range(0, number - 1)];
+        channel = stream_in_order ? next_in_order(candidates, number)
+                                  : candidates[random_range(0, number - 1)];
         if (!lane_open[channel]) begin
           lane_sample[channel] = stream_queue[channel].pop_front();
           lane_open[channel]   = 1'b1;
@@ -401,7 +422,7 @@ module hameln_rlt_tb;
     held_data    = s_axis_tdata;
     held_user    = s_axis_tuser;
     held_last    = s_axis_tlast;
-    if (stall_window && s_axis_tvalid && !s_axis_tready)
+    if (stall_window && !s_axis_tready && (s_axis_tvalid || stream_has_beat()))
       stall_cycles++;
     if (stream_taken && !stream_ready_last)
       stream_rise_accept.push_back(cycle);
@@ -1671,6 +1692,193 @@ module hameln_rlt_tb;
   // Run: workload
   // ==========================================================================
 
+  localparam int DISCARD_SLOTS = 30;
+
+  // The samples of the order discards are planned first and queued from one
+  // place, in loops whose bounds are arguments. Verilator unrolls a loop of
+  // constant bounds and inlines a task at each call, which would copy
+  // queue_sample hundreds of times into the bench.
+  sample_t break_plan [$];
+
+  function automatic void plan_sample(int slot, int step, int beats, int count, bit timed = 1'b0);
+    sample_t sample;
+    sample.slot    = 5'(slot);
+    sample.step    = 6'(step);
+    sample.channel = 4'(slot % 16);
+    sample.beats   = 9'(beats);
+    sample.count   = 24'(count);
+    sample.timed   = timed;
+    break_plan.push_back(sample);
+  endfunction
+
+  function automatic void queue_plan();
+    foreach (break_plan[i]) begin
+      queue_sample(int'(break_plan[i].slot), int'(break_plan[i].step), int'(break_plan[i].channel),
+                   int'(break_plan[i].beats), int'(break_plan[i].count), break_plan[i].timed);
+      order_channels.push_back(int'(break_plan[i].channel));
+    end
+    break_plan.delete();
+  endfunction
+
+  function automatic void plan_steps(int slot, int first, int last);
+    for (int step = first; step <= last; step++)
+      plan_sample(slot, step, 4, random_range(0, 1024));
+    count(SAMPLES_ACCEPTED, last - first + 1);
+  endfunction
+
+  // Slots 0 to 29 in turn, slot s on channel s mod 16, each take step 0 and
+  // then a step out of order, so that 4-beat samples sent back to back clear
+  // a slot every 8 cycles.
+  function automatic void plan_order_breaks(int number);
+    for (int index = 0; index < number; index++) begin
+      plan_sample(index % DISCARD_SLOTS, 0, 4, random_range(0, 1024));
+      plan_sample(index % DISCARD_SLOTS, random_range(2, 63), 4, random_range(0, 1024));
+    end
+    count(SAMPLES_ACCEPTED, number);
+    count(DISCARD_ORDER, number);
+  endfunction
+
+  // Steps 0, 1 and 7 on each slot in turn, a clear every 12 cycles, with
+  // slot 31 after slot 29 when it is included. The last sample may be timed.
+  function automatic void plan_late_breaks(int number, bit with_last_slot, bit timed);
+    int slots;
+    int slot;
+    slots = with_last_slot ? DISCARD_SLOTS + 1 : DISCARD_SLOTS;
+    for (int index = 0; index < number; index++) begin
+      slot = index % slots < DISCARD_SLOTS ? index % slots : 31;
+      plan_sample(slot, 0, 4, random_range(0, 512));
+      plan_sample(slot, 1, 4, random_range(512, 1024));
+      plan_sample(slot, 7, 4, random_range(0, 1024), timed && index == number - 1);
+    end
+    count(SAMPLES_ACCEPTED, 2 * number);
+    count(DISCARD_ORDER, number);
+  endfunction
+
+  // Order discards while a fit runs. Slot 30 takes the sweep of case
+  // iteration_b under that case's snapshot, so the entry of its fit is the
+  // model's. Before the sweep it is filled to row 5 and broken, so that a
+  // count left behind by that clear would change the entry. Slot 31 is left
+  // filling and discarded by the command while the breaks run.
+  task automatic run_order_discards();
+    int          sweep [$];
+    logic [63:0] op;
+    logic [63:0] entry;
+    int          status;
+    int          case_slot;
+    longint      stalls;
+    longint      first_break;
+    longint      start;
+
+    both_resets();
+    load_case("iteration_b");
+    for (int i = 0; i < case_op_count; i++) begin
+      op = case_ops[i];
+      if (op[63:60] == 4'd0)
+        sweep.push_back(i);
+      else if (sweep.size() == 0 && op[63:60] == 4'd9) begin
+        reg_write(int'(op[39:32]), op[31:0], status);
+        if (status != ST_OK)
+          fail($sformatf("case iteration_b op %0d: write of %08h to register %02h answered status %0d",
+                         i, op[31:0], op[39:32], status));
+      end else if (sweep.size() == 0 && op[63:60] == 4'd10)
+        wait_status(32'h4, 32'h0, "commit taken");
+    end
+    while (sweep.size() > 64)
+      void'(sweep.pop_front());
+    case_slot = -1;
+    if (sweep.size() == 64) begin
+      case_slot = int'(case_ops[sweep[0]][4:0]);
+      foreach (sweep[step])
+        if (int'(case_ops[sweep[step]][10:5]) != step || int'(case_ops[sweep[step]][4:0]) != case_slot)
+          case_slot = -1;
+    end
+    if (case_slot < 0) begin
+      fail("case iteration_b does not end in one sweep of one slot");
+      return;
+    end
+    entry = '0;
+    for (int i = 0; i < case_entry_count; i++)
+      if (int'(case_entries[i][73:64]) == case_slot)
+        entry = case_entries[i][63:0];
+    if (entry == '0)
+      fail("case iteration_b has no entry for its slot");
+
+    // Half of the random lookups poll group 30, so the first one that
+    // returns the entry shows when the fit has ended.
+    lookup_rate  = 25;
+    lookup_hot.delete();
+    lookup_hot.push_back(30);
+    table_change(30, entry);
+    watch_group  = 30;
+    watch_value  = entry;
+    watch_first  = -1;
+    stalls       = stall_cycles;
+    stall_window = 1'b1;
+    prime_channels();
+    stream_in_order = 1'b1;
+
+    // partial fills of slots 30 and 31, slot 30 broken at step 47
+    plan_steps(30, 0, 45);
+    plan_sample(30, 47, 4, random_range(0, 1024));
+    count(DISCARD_ORDER);
+    plan_steps(31, 0, 20);
+
+    foreach (sweep[step]) begin
+      op = case_ops[sweep[step]];
+      plan_sample(30, step, int'(op[22:15]) + 1, int'(op[46:23]));
+    end
+    count(SAMPLES_ACCEPTED, 64);
+    queue_plan();
+
+    // breaks while the fit runs
+    first_break = samples_queued;
+    plan_order_breaks(3 * DISCARD_SLOTS);
+    plan_late_breaks(2 * DISCARD_SLOTS, 1'b0, 1'b1);
+    queue_plan();
+
+    while (samples_closed < first_break)
+      @(negedge clk);
+    command(CMD_DISCARD | (31 << 4));
+    wait_command_done();
+    count(SLOTS_DISCARDED);
+
+    // More breaks until the entry is written, then one round more, so that
+    // the clear after the fit meets them too.
+    start = cycle;
+    while (cycle - start < 40000) begin
+      if (samples_queued - samples_closed < 45) begin
+        plan_late_breaks(DISCARD_SLOTS + 1, 1'b1, 1'b0);
+        queue_plan();
+        if (watch_first >= 0)
+          break;
+      end
+      @(negedge clk);
+    end
+    stream_drain();
+    stream_in_order = 1'b0;
+    stall_window    = 1'b0;
+    watch_group     = -1;
+    lookup_rate     = 0;
+    lookup_hot.delete();
+
+    stalls = stall_cycles - stalls;
+    note($sformatf("order discards: %0d stall cycles, fit entry at cycle %0d, breaks with the fit up to %0d",
+                   stalls, watch_first, timed_close_cycle));
+    if (stalls != 0)
+      fail($sformatf("%0d stall cycles with order discards every 8 cycles", stalls));
+    if (watch_first < 0)
+      fail("fit of slot 30 never wrote its entry");
+    else if (watch_first <= timed_close_cycle)
+      fail($sformatf("fit of slot 30 ended in cycle %0d, before the breaks meant to run beside it (%0d)",
+                     watch_first, timed_close_cycle));
+    else if (last_close_cycle <= watch_first)
+      fail("no order break after the fit of slot 30");
+
+    wait_fits(1);
+    expect_entry(30, entry);
+    check_counters();
+  endtask
+
   task automatic run_workload();
     logic [31:0] capability;
     longint      span_a;
@@ -1717,6 +1925,8 @@ module hameln_rlt_tb;
     budget = lanes > 0 ? 512 / lanes + 48 : 0;
     if (difference > longint'(budget * (iterations_b - iterations_a)))
       fail($sformatf("iteration takes %0.2f cycles, budget %0d", real'(difference) / (iterations_b - iterations_a), budget));
+
+    run_order_discards();
 
     $display("FIGURE stream_stall_cycles %0d", stall_cycles);
     if (difference % (iterations_b - iterations_a) == 0)

@@ -11,7 +11,7 @@ set -u
 # replaces the list of runs (one a line) and BENCH_TIMEOUT limits each run
 # to that many seconds.
 here=$(cd "$(dirname "$0")" && pwd)
-cd "${BENCH_ROOT:-$here/..}"
+cd "${BENCH_ROOT:-$here/..}" || exit 1
 design_file=${BENCH_DESIGN:-design.json}
 
 out=${BENCH_OUT:-build/bench}
