@@ -6,7 +6,10 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/unit_store"
+
+# STORE_RTL runs the testbench on another copy of the store, in UNIT_BUILD.
+store="${STORE_RTL:-$root/rtl/rlt_hist_store.sv}"
+build="${UNIT_BUILD:-$root/build/unit_store}"
 mkdir -p "$build"
 
 verilator --binary --timing --assert -j 2 \
@@ -18,7 +21,7 @@ verilator --binary --timing --assert -j 2 \
     "$root/rtl/rlt_sram_256x128.sv" \
     "$root/rtl/rlt_secded_enc.sv" \
     "$root/rtl/rlt_secded_dec.sv" \
-    "$root/rtl/rlt_hist_store.sv" \
+    "$store" \
     "$root/tests/unit/store/rlt_hist_store_tb.sv" \
     > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 
