@@ -144,36 +144,38 @@ after both resets.
 
 The runs are listed below with their plusargs. ``make bench`` builds the
 testbench on ``rtl/`` and runs all twelve. The times were measured on the
-RTL with Verilator 5.046, each run alone on one core. All twelve take
-about 3.9 s of CPU time together.
+RTL with Verilator 5.046, from one build, with six runs side by side on a
+machine shared with other work. All twelve take about 21 s of CPU time
+together.
 
 ==============================================================================  =========  ======  ========================================
 Plusargs                                                                        Simulated  CPU     Content
 ==============================================================================  =========  ======  ========================================
-``+test=workload``                                                              101 us     0.2 s   Workload case with 25% random lookups,
-                                                                                                   then the cases iteration_a and
-                                                                                                   iteration_b timed
-``+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config``  188 us     0.6 s   The model's other cases, with random
+``+test=workload``                                                              113 us     0.4 s   Workload case with 25% random lookups,
+                                                                                                   the cases iteration_a and iteration_b
+                                                                                                   timed, then order discards beside a
+                                                                                                   fit (section 4.1)
+``+test=replay +cases=interleave,refill,order,discard,multisweep,fail,config``  187 us     0.6 s   The model's other cases, with random
                                                                                                    stream gaps, lookups and response
                                                                                                    backpressure
-``+test=core_reset +seed=1``, 2 and 3                                           41 us      0.1 s   Core reset alone mid-sweep and
+``+test=core_reset +seed=1``, 2 and 3                                           51 us      0.2 s   Core reset alone mid-sweep and
                                                                                                    mid-traffic, in a stream pause mid-page,
                                                                                                    a long one with a commit pending, and
                                                                                                    both resets cutting a frame
-``+test=ring_reset +seed=1`` and 2                                              62 us      0.1 s   Ring reset during a fit, with a commit
+``+test=ring_reset +seed=1`` and 2                                              0.92 ms    2.6 s   Ring reset during a fit, with a commit
                                                                                                    pending, cutting frames, and across a
                                                                                                    pending interrupt
-``+test=reset_sweep +seed=1``                                                   1.4 ms     2.3 s   Each reset against every offset of a
+``+test=reset_sweep +seed=1``                                                   3.86 ms    10.8 s  Each reset against every offset of a
                                                                                                    commit and a discard
-``+test=errors``                                                                138 us     0.4 s   Errors case, directed single and double
+``+test=errors``                                                                1.12 ms    3.1 s   Errors case, directed single and double
                                                                                                    errors on fit and update reads, and a
                                                                                                    single error at every row bit read by
                                                                                                    an update
-``+test=lookup``                                                                26 us      0.1 s   Latency, backpressure, table writes
+``+test=lookup``                                                                25 us      0.1 s   Latency, backpressure, table writes
                                                                                                    against continuous and sparse lookups,
                                                                                                    starvation limit, step 0 during the
                                                                                                    valley search
-``+test=rules``                                                                 196 us     0.4 s   Register map, frames of wrong length,
+``+test=rules``                                                                 198 us     0.6 s   Register map, frames of wrong length,
                                                                                                    commands, every slot filled, refilled,
                                                                                                    broken and discarded, sample rules,
                                                                                                    discards, clears back to back,
@@ -186,14 +188,65 @@ Plusargs                                                                        
 ------------
 
 The workload case sends 16 channels of full sweeps of 4-beat samples back to
-back, with fits running and lookups alongside. Its figures are printed as
+back, with fits running and lookups alongside. The cases iteration_a and
+iteration_b follow, each after both resets, and time the fit iteration.
+
+The run ends with order discards under the snapshot of iteration_b, with
+25% random lookups, half of them on group 30. Samples are sent whole, one
+after the other, and all but the sweep of step 2 are 4 beats long, so a
+break in every sample clears a slot every 4 cycles. The steps are listed
 below.
+
+=====  ==========================================================================
+Step   Samples
+=====  ==========================================================================
+1      Slots 30, 31 and 16 to 29 filled in step order, each to a last step of 56
+       to 62, so that every slot holds counts in row 7. Each slot is then sent
+       a step that it has already taken, 16 breaks back to back.
+2      Slot 30 filled to step 45 and broken at step 47, slot 31 filled to step
+       20, and slot 30 given the last sweep of iteration_b, whose fit runs 12
+       iterations.
+3      While the fit runs, 90 breaks on slots 0 to 29 (step 0, then a step out of
+       order), a clear every 8 cycles, then 60 breaks of steps 0, 1 and 7, a
+       clear every 12 cycles. The discard command of slot 31 is sent when the
+       sweep of step 2 has closed.
+4      Rounds of 31 breaks of steps 0, 1 and 7 on slots 0 to 29 and 31, until a
+       lookup returns the entry of slot 30, and one round more, so that the
+       clear after the fit meets them.
+=====  ==========================================================================
+
+No cycle of the steps may stall the stream. The stall cycles from the first
+break of step 1 to the start of step 3 are reported apart from the others.
+The fit of slot 30 must end after the last of the 60 breaks of step 3, a
+break must follow it, and its entry must equal the model's, which holds only
+if neither clear of slot 30 in steps 1 and 2 left a count behind. All eleven
+counters are then compared with the model. Step 1 adds about 4,000 cycles
+to the run, which takes 113,233 cycles in all.
+
+The run was also made on copies of ``rtl/`` that hold the store of an
+earlier commit, with the results below.
+
+=====================  ===============================  ============  ============  ==================================
+Store                  Clear                            Stalls,       Stalls,       Other failures
+                                                        steps 1, 2    steps 3, 4
+=====================  ===============================  ============  ============  ==================================
+``rtl/``               One cycle at the head, no row    0             0             None, BENCH PASS
+                       written
+bf398a1                Rows 0 to the highest row        12            0             None
+                       written, beside the updates
+9b85350 (release 1.2)  All 8 rows of the slot, on an    20            939           Two samples met a slot still being
+                       empty pipeline                                               cleared (``DISCARD_BUSY`` 2), so
+                                                                                    counters 0 and 4 are one short
+=====================  ===============================  ============  ============  ==================================
+
+Its figures are printed as below.
 
 ==================================  ==========================================================
 Figure                              Measurement
 ==================================  ==========================================================
-``FIGURE stream_stall_cycles``      Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
-                                    during the workload case, which must be 0
+``FIGURE stream_stall_cycles``      Cycles with ``s_axis_tready`` low while a beat waits to be
+                                    sent, during the workload case and the order discards,
+                                    which must be 0
 ``FIGURE iteration_cycles``         (t12 - t4) / 8, where t is the time from the accepted
                                     step-63 beat of the slot to the first lookup that returns
                                     the new entry, polled with back-to-back requests
@@ -789,3 +842,71 @@ The mirror cases have the limits below.
   Sign-off's gate simulation ran the twelve runs, the mirror cases among
   them, on the resynthesized and the ECO netlists of release 1.2 without
   it, and passed (run r29).
+
+10 Unit tests
+=============
+
+``make unit`` runs the unit testbenches below under Verilator, each from its
+own ``run.sh``, which fails when its run does not end in a pass line.
+
+=======================  =============================  ===================================================
+Test                     Units                          Content
+=======================  =============================  ===================================================
+``tests/unit/store``     ``rlt_hist_store``             Cycle-exact model of the command buffer, the update
+                                                        stages, the clear and the reports, with fit reads
+                                                        checked against a copy of the banks. Prints
+                                                        ``FIT_READ_LATENCY``
+``tests/unit/hist``      ``rlt_ingest``, ``rlt_hist``,  Random and lockstep streams on 16 channels with step
+                         ``rlt_hist_store``             errors, discards, two sweeps per fit and core
+                                                        resets, against a model of the sample rules
+``tests/unit/fit``       ``rlt_div``, ``rlt_valley``,   Vectors of the fit reference model, at LANES of 4,
+                         ``rlt_fit``, ``rlt_fit_lane``  2 and 8
+``tests/unit/control``   ``rlt_offset_table``,          Lookups against table writes, fit scheduling
+                         ``rlt_sched``, ``rlt_ring``,   against stand-ins, ring frames, registers and
+                         ``rlt_core_regs``              resets
+=======================  =============================  ===================================================
+
+The store test follows every command through the command buffer and the
+read, raw, fix and write stages of an update, and judges every cycle:
+``cmd_ready``, each bank access and row write with its data, and the cycle
+of ``done_valid``, ``damage_valid`` and both error pulses, with the slot of
+the first two. A clear must be taken in the first cycle at the head without
+the done pulse of an update, be answered in the next cycle and write no row.
+The bit of each slot is set when its update of bin 63 is issued and cleared
+by its clear, and while it is clear, an update of an even bin must read its
+row as zero. An update still in the read or raw stage when the clear of its
+slot is taken must count a double error that it reads, without
+``damage_valid``. An armed injection must land on the next update row
+write, also when a clear comes first.
+
+Directed cases reach each of these rules, and the test fails if one is not
+reached. Slot 10 is swept twice and then refilled to rows 1, 0 and 7 after
+clears, and its counts are compared bin by bin with the increments since
+the last clear. Clears run beside the updates of other slots and behind
+updates of their own slot. A clear meets the done pulse of an update. A
+double error is read by an update cleared in its read stage, as it leaves
+the raw stage and while held there by a fit read. Injections are armed
+before, in and after the cycle of a clear.
+
+The test passed under seeds 1 to 3. It fails on the stores of bf398a1 and
+of release 1.2 (9b85350) from the fill on, since both read every row from
+its bank, and on the row writes and done reports of every clear. It was
+also run on copies of the store with one fault each, and every fault failed
+as below.
+
+============================================  ==========================================================
+Fault                                         Failing checks, phase of the first failure
+============================================  ==========================================================
+Slot bit not cleared by a clear               Update write, histogram, fit read and memory, from the
+                                              first update after a clear
+Slot bit never set                            Update write, fit read and memory from the fill,
+                                              histogram in the refill
+Zero read removed                             Update write, fit read and memory from the fill,
+                                              histogram in the refill
+Damage of cleared updates not suppressed      Damage report alone, 27 times, in the cases of double
+                                              errors read by cleared updates
+Clear taken beside an update's done pulse     Done report alone, 64 times, where a clear meets an
+                                              update's done pulse
+Injection never taken                         Update write, error counts, damage report and fit read,
+                                              from the injection phase
+============================================  ==========================================================

@@ -1754,11 +1754,40 @@ module hameln_rlt_tb;
     count(DISCARD_ORDER, number);
   endfunction
 
+  // Slots 30, 31 and 16 to 29 filled in step order, each to a last step of
+  // 56 to 62, then each given a step it has taken, back to back, so that
+  // 4-beat samples clear a slot filled to row 7 every 4 cycles. Slots 30 and
+  // 31 break first, since they fill again right after the burst.
+  function automatic void plan_filled_breaks(int number);
+    int slots [16];
+    int last  [16];
+    int steps;
+    int accepted;
+    steps    = 0;
+    accepted = 0;
+    for (int index = 0; index < number; index++) begin
+      slots[index] = index < 2 ? 30 + index : 14 + index;
+      last[index]  = random_range(56, 62);
+      accepted    += last[index] + 1;
+      if (last[index] >= steps)
+        steps = last[index] + 1;
+    end
+    for (int step = 0; step < steps; step++)
+      for (int index = 0; index < number; index++)
+        if (step <= last[index])
+          plan_sample(slots[index], step, 4, random_range(0, 1024));
+    for (int index = 0; index < number; index++)
+      plan_sample(slots[index], random_range(0, last[index]), 4, random_range(0, 1024));
+    count(SAMPLES_ACCEPTED, accepted);
+    count(DISCARD_ORDER, number);
+  endfunction
+
   // Order discards while a fit runs. Slot 30 takes the sweep of case
   // iteration_b under that case's snapshot, so the entry of its fit is the
-  // model's. Before the sweep it is filled to row 5 and broken, so that a
-  // count left behind by that clear would change the entry. Slot 31 is left
-  // filling and discarded by the command while the breaks run.
+  // model's. Before the sweep it is filled to row 7 and broken in the burst,
+  // then filled to row 5 and broken, so that a count left behind by either
+  // clear would change the entry. Slot 31 is left filling and discarded by
+  // the command while the breaks run.
   task automatic run_order_discards();
     int          sweep [$];
     logic [63:0] op;
@@ -1766,6 +1795,8 @@ module hameln_rlt_tb;
     int          status;
     int          case_slot;
     longint      stalls;
+    longint      burst_stalls;
+    longint      burst_first;
     longint      first_break;
     longint      start;
 
@@ -1817,6 +1848,11 @@ module hameln_rlt_tb;
     prime_channels();
     stream_in_order = 1'b1;
 
+    // burst of breaks on filled slots
+    plan_filled_breaks(16);
+    queue_plan();
+    burst_first = samples_queued - 16;
+
     // partial fills of slots 30 and 31, slot 30 broken at step 47
     plan_steps(30, 0, 45);
     plan_sample(30, 47, 4, random_range(0, 1024));
@@ -1836,8 +1872,13 @@ module hameln_rlt_tb;
     plan_late_breaks(2 * DISCARD_SLOTS, 1'b0, 1'b1);
     queue_plan();
 
+    // Stalls from the first break of the burst to the breaks beside the fit
+    while (samples_closed < burst_first)
+      @(negedge clk);
+    burst_stalls = stall_cycles;
     while (samples_closed < first_break)
       @(negedge clk);
+    burst_stalls = stall_cycles - burst_stalls;
     command(CMD_DISCARD | (31 << 4));
     wait_command_done();
     count(SLOTS_DISCARDED);
@@ -1862,10 +1903,13 @@ module hameln_rlt_tb;
     lookup_hot.delete();
 
     stalls = stall_cycles - stalls;
-    note($sformatf("order discards: %0d stall cycles, fit entry at cycle %0d, breaks with the fit up to %0d",
-                   stalls, watch_first, timed_close_cycle));
-    if (stalls != 0)
-      fail($sformatf("%0d stall cycles with order discards every 8 cycles", stalls));
+    note($sformatf("order discards: %0d stall cycles (%0d from the burst), fit entry at cycle %0d, breaks with the fit up to %0d",
+                   stalls, burst_stalls, watch_first, timed_close_cycle));
+    if (burst_stalls != 0)
+      fail($sformatf("%0d stall cycles from a burst of order discards every 4 cycles on slots filled to row 7",
+                     burst_stalls));
+    if (stalls != burst_stalls)
+      fail($sformatf("%0d stall cycles with order discards every 8 cycles", stalls - burst_stalls));
     if (watch_first < 0)
       fail("fit of slot 30 never wrote its entry");
     else if (watch_first <= timed_close_cycle)
