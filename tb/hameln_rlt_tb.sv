@@ -3257,7 +3257,7 @@ module hameln_rlt_tb;
     // ring, about 0.24 us of simulated time per counted error, so the 65,535
     // errors of saturation take some 15.5 ms, more than the 40 s that the
     // listed runs together may take. +test=saturation reaches it, run by
-    // make eco-bench-saturation apart from the list.
+    // make bench-saturation apart from the list.
     note($sformatf("%0d corrected errors met by fit reads", DEPTH_SWEEPS * 64));
     acknowledged_pair_sweeps(11, single, DEPTH_SWEEPS);
     expect_corrected(1'b0, 1'b1, $sformatf("acknowledged at %0d corrected errors", counter_expect[ERR_CORRECTED]));

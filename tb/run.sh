@@ -5,7 +5,7 @@
 
 set -u
 
-# BENCH_ROOT, BENCH_DESIGN and BENCH_OUT run a patched copy of the design
+# BENCH_ROOT, BENCH_DESIGN and BENCH_OUT run another copy of the design
 # from the repository root. The models are the ones beside this script.
 # BENCH_OBJ lets another output folder use the same build, BENCH_RUNS
 # replaces the list of runs (one a line) and BENCH_TIMEOUT limits each run
