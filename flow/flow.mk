@@ -75,12 +75,14 @@ flow-finish: flow-route
 # ECO
 # ----------------------------------------------------------------------------
 
-# Two repair passes on the routed base database with extracted parasitics,
+# Three repair passes on the routed base database with extracted parasitics,
 # written as the routed stage of the eco variant, which then runs the stock
 # final stages. Extraction runs in a session of its own before each pass.
 # The first pass routes the repaired block again in a session of its own on
-# twelve threads, as the base flow's detailed route, and the second routes
-# only the nets that it changed, holding every other net as it was.
+# twelve threads, as the base flow's detailed route, and the later ones route
+# only the nets that they changed, holding every other net as it was. The
+# third repairs hold on the shift constraints, whose paths between clk and
+# ring_clk func does not time.
 # ECO_BASE may name another routed result (5_route.odb and 5_route.sdc), and
 # ECO_VARIANT another variant to write.
 ECO_BASE    ?= $(FLOW_RESULTS)
@@ -97,7 +99,8 @@ flow-eco: flow-finish
 
 flow-eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_timing.done
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/constraints/func.sdc
+$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/constraints/func.sdc \
+        $(FLOW_ROOT)/constraints/shift.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
@@ -110,6 +113,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 	ECO_ROUTE_MODE=held ECO_ROUTE_ROUNDS=1 ECO_SETUP_MOVES=vt_swap ECO_STEM=5_5_eco \
 	    $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_eco_in.odb
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
+	ECO_ROUTE_MODE=held ECO_ROUTE_ROUNDS=1 ECO_REPAIRS=hold ECO_SDC_FILE=$(FLOW_ROOT)/constraints/shift.sdc \
+	    ECO_STEM=5_6_eco $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 	$(ECO_MAKE) do-finish
 	$(ECO_MAKE) do-gds
 

@@ -113,9 +113,15 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# The last pass repairs hold alone on the shift constraints (ECO_REPAIRS
+# hold, ECO_SDC_FILE), where the ring trim would read other clock means.
+set repairs [eco_env ECO_REPAIRS "clock design setup hold"]
+
 # Ring trim and port buffers
-source [file join [file dirname [info script]] eco_clock.tcl]
-source [file join [file dirname [info script]] port_buffers.tcl]
+if {"clock" in $repairs} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+    source [file join [file dirname [info script]] port_buffers.tcl]
+}
 
 # On r12 with sign-off's own SPEF, port paths read up to 16.6 ps better for
 # setup and 12.8 ps worse for hold here than at sign-off (their mean-arrival
@@ -128,7 +134,9 @@ set hold_margin  [eco_env ECO_HOLD_MARGIN 5]
 set slew_margin  [eco_env ECO_SLEW_MARGIN 5]
 set cap_margin   [eco_env ECO_CAP_MARGIN 5]
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if {"design" in $repairs} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
 # The second pass swaps threshold voltages alone for setup, because a swap
 # keeps the wiring of the routed block (ECO_SETUP_MOVES vt_swap).
 set setup_moves [eco_env ECO_SETUP_MOVES ""]
@@ -136,8 +144,12 @@ set setup_options {}
 if {$setup_moves ne ""} {
     set setup_options [list -sequence $setup_moves -skip_pin_swap -skip_last_gasp]
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_options
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_options
+}
+if {"hold" in $repairs} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Changed cells and nets

@@ -6,6 +6,12 @@
 # arrivals, so every stage after the tree reads the project file again.
 source [file join [file dirname [info script]] keep_sdc.tcl]
 set ::clock_tree_built 1
+
+# A pass of the ECO stage on another mode reads that mode's file as written.
+if {[info exists ::env(ECO_SDC_FILE)]} {
+    read_sdc $::env(ECO_SDC_FILE)
+    return
+}
 read_sdc $::env(FLOW_SDC_FILE)
 
 # Scan enable stays free in the flow, so shift paths keep their hold repair.
