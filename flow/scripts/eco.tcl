@@ -4,7 +4,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_def.tcl]
-load_design 5_route_in.odb 5_route_in.sdc
+# A pass on another mode loads that mode's constraints alone, since a second
+# SDC read on top of the first keeps the first one's case values and false
+# paths.
+set sdc_file 5_route_in.sdc
+if {[info exists ::env(ECO_SDC_FILE)]} {
+    set sdc_file 5_route_in_mode.sdc
+    file copy -force $::env(ECO_SDC_FILE) $::env(RESULTS_DIR)/$sdc_file
+}
+load_design 5_route_in.odb $sdc_file
 source [file join [file dirname [info script]] read_constraints.tcl]
 source [file join [file dirname [info script]] eco_rc.tcl]
 set_propagated_clock [all_clocks]
