@@ -38,11 +38,11 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI. The value is held on the flops' SE
-# pins and not on the port, because a clock gate with SE held at 1 passes no
-# clock edge in the timer, which would leave every register behind the lane
-# and ingest gates untimed. The gates' SE pins and the scan_out gates stay on
-# the free port, so their registers are clocked and their paths are timed.
+# Shift mode: every scan flop takes SI and every scan_out gate is open. The
+# value is held on those pins and not on the port, because a clock gate with
+# SE held at 1 passes no clock edge in the timer, which would leave every
+# register behind the lane and ingest gates untimed. The gates' SE pins stay
+# free, so their registers are clocked and their shift paths are timed.
 set shift_enable_pins {}
 foreach register [get_cells -hierarchical *] {
     if {[string match SDFH* [get_property $register ref_name]]} {
@@ -50,6 +50,13 @@ foreach register [get_cells -hierarchical *] {
     }
 }
 set_case_analysis 1 $shift_enable_pins
+
+# The scan_out gates are added when the chains are stitched, before the tree.
+# Until then scan_out is tied low and there is no gate to hold.
+set scan_out_enables [get_pins -quiet scan_out_gate_*/B]
+if {[llength $scan_out_enables] > 0} {
+    set_case_analysis 1 $scan_out_enables
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

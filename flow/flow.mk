@@ -81,8 +81,8 @@ flow-finish: flow-route
 # The first pass routes the repaired block again in a session of its own on
 # twelve threads, as the base flow's detailed route, and the later ones route
 # only the nets that they changed, holding every other net as it was. The
-# third repairs hold on the shift constraints, whose paths between clk and
-# ring_clk func does not time.
+# third buffers scan_en at its pin and repairs hold on the shift constraints,
+# whose paths between clk and ring_clk func does not time.
 # ECO_BASE may name another routed result (5_route.odb and 5_route.sdc), and
 # ECO_VARIANT another variant to write.
 ECO_BASE    ?= $(FLOW_RESULTS)
@@ -91,7 +91,8 @@ ECO_RESULTS := $(FLOW_ROOT)/build/flow/results/asap7/hameln_rlt/$(ECO_VARIANT)
 ECO_MAKE    := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(FLOW_MAKE))
 ECO_ROUTE_MAKE := $(subst NUM_CORES=6,NUM_CORES=12,$(ECO_MAKE))
 ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_def.tcl eco_rc.tcl eco_extract.tcl \
-                   eco_route.tcl eco_reroute.tcl eco_clock.tcl port_buffers.tcl read_constraints.tcl)
+                   eco_route.tcl eco_reroute.tcl eco_clock.tcl port_buffers.tcl input_buffers.tcl \
+                   read_constraints.tcl)
 
 .PHONY: flow-eco flow-eco-views
 flow-eco: flow-finish
@@ -116,7 +117,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb $(ECO_SCRIPTS) $(FLOW_ROOT)/
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_eco_in.odb
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	ECO_ROUTE_MODE=held ECO_ROUTE_ROUNDS=1 ECO_REPAIRS=hold ECO_SDC_FILE=$(FLOW_ROOT)/constraints/shift.sdc \
+	ECO_ROUTE_MODE=held ECO_ROUTE_ROUNDS=1 ECO_REPAIRS='inputs hold' ECO_SDC_FILE=$(FLOW_ROOT)/constraints/shift.sdc \
 	    ECO_STEM=5_6_eco $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 	$(ECO_MAKE) do-finish
 	$(ECO_MAKE) do-gds

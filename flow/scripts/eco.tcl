@@ -121,14 +121,18 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# The last pass repairs hold alone on the shift constraints (ECO_REPAIRS
-# hold, ECO_SDC_FILE), where the ring trim would read other clock means.
+# The last pass buffers the inputs and repairs hold on the shift constraints
+# (ECO_REPAIRS inputs hold, ECO_SDC_FILE), where the ring trim would read
+# other clock means.
 set repairs [eco_env ECO_REPAIRS "clock design setup hold"]
 
 # Ring trim and port buffers
 if {"clock" in $repairs} {
     source [file join [file dirname [info script]] eco_clock.tcl]
     source [file join [file dirname [info script]] port_buffers.tcl]
+}
+if {"inputs" in $repairs} {
+    source [file join [file dirname [info script]] input_buffers.tcl]
 }
 
 # On r12 with sign-off's own SPEF, port paths read up to 16.6 ps better for
