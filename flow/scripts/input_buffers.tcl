@@ -29,17 +29,20 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    set port_net [odb::dbNet_create $block "input_buffer_net_$added"]
-    $bterm disconnect
-    $bterm connect $port_net
+    set load_net [odb::dbNet_create $block "input_buffer_net_$added"]
+    set loads [$net getITerms]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
     set buffer [odb::dbInst_create $block $master "input_buffer_$added"]
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    lappend ::eco_touched_nets [$port_net getName] [$net getName]
-    utl::info FLW 978 "input_buffers: [$bterm getName] buffered ahead of [llength [$net getITerms]] loads"
+    lappend ::eco_touched_nets [$net getName] [$load_net getName]
+    utl::info FLW 978 "input_buffers: [$bterm getName] buffered ahead of [llength $loads] loads"
     incr added
 }
 utl::info FLW 979 "input_buffers: $added input ports buffered"
