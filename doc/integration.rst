@@ -4,19 +4,18 @@ Hameln-RLT Integration Notes
 
 ``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
 eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz) and two modes (func and shift). The views of release 1.2 are
-built by ``make handoff HANDOFF_RELEASE=1.2`` from the ECO's routed
-database after ``make signoff-eco ECO_REL=1.2``, those of release 1.1.1 by
-``make handoff`` after ``make signoff-eco``, and those of releases 1.0 and
-1.0.1 by ``make handoff HANDOFF_RELEASE=1.0`` after ``make signoff``. Each
-set is listed in ``build/handoff/MANIFEST.json`` with the database, commit
-and run it comes from and a checksum each. The views of release 1.0.1 come
-from run r20 on the database of release 1.0 (run r18), those of release 1.1
-from run r24, those of release 1.1.1, which replace them, from run r27, and
-those of release 1.2, which replace them, from run r29. Figures in these notes come from the
-sign-off runs of 1.0 (r17, r18 and r20, which gave the same figures) unless
-another run is named. Section 9 lists what release 1.1 changes, section 10
-what release 1.1.1 changes and section 11 what release 1.2 changes.
+100 MHz) and two modes (func and shift). Release 1.3 is a new layout (run
+r30), built by the flow and its ECO stage from the sources, which hold the
+function of releases 1.1 and 1.2. Its views are built by ``make handoff``
+after ``make signoff`` and listed in ``build/handoff/MANIFEST.json`` with
+the database, commit and run that they come from and a checksum each. The
+views of an earlier release are built at its tag (v1.0, v1.0.1, v1.1,
+v1.1.1 or v1.2), and ``make handoff`` stops when ``HANDOFF_RELEASE`` is
+set.
+
+Every figure names its run. Figures of earlier runs (r14 to r24) were
+measured on the layouts that came before 1.3, and r30 has not measured them
+again. Sections 9 to 12 give what each release changed.
 
 1 Views
 =======
@@ -42,9 +41,7 @@ netlists' ports with the RTL's, and each timing model's port slacks with
 flat timing of the block. The kit gives one set of RC values, so the block
 has one extraction, and every library corner (SS, TT and FF) reads the same
 SPEF file. Before it copies the file, ``make handoff`` compares sign-off's
-three corner files and stops unless they are equal. The views of releases
-1.0.1 and 1.1 keep the three files, ``spef/hameln_rlt.CORNER.spef``, that
-they were released with, which differ in name only.
+three corner files and stops unless they are equal.
 
 The same target reads the layout view against the DEF that the flow wrote
 beside the final database and against the abstract. The view must hold one
@@ -64,7 +61,7 @@ compared with the DEF.
 
 Signal pins stand on three edges, on M4 at the west and east edges and on
 M5 at the south edge, as listed below. Positions are pin centres along the
-edge from the die origin.
+edge from the die origin, as placed in r18.
 
 ==========================  ======  =====  ======  ===================
 Ports                       Edge    Layer  Pins    Position um
@@ -91,7 +88,9 @@ Ports                       Edge    Layer  Pins    Position um
 
 The pin placer orders the pins within each region, so the order of a bus
 is taken from the abstract and not from its index. No pin stands on the
-north edge.
+north edge. r30 placed the pins again within the same edges and regions,
+and many of them stand elsewhere than in r18 (``irq`` and ``ring_rst_n``
+among them), so the positions of release 1.3 are taken from its abstract.
 
 3 Supply
 ========
@@ -104,8 +103,8 @@ specification, section 6). The abstract obstructs M1 to M7 over the whole
 die and M8 except its straps, which stand in the abstract as obstructions
 of their own.
 
-The static IR drop of r17 is 1.82% (12.8 mV) per rail on the workload's
-power of 66.3 mW, with the straps fed at their top ends. It rests on
+The static IR drop of r17 was 1.82% (12.8 mV) per rail on the workload's
+power of 66.3 mW, with the straps fed at their top ends. It rested on
 1.5 mW counted for each of the eight macros, whose views give no power. A
 drop in the chip top's grid comes on top of it.
 
@@ -113,17 +112,17 @@ drop in the chip top's grid comes on top of it.
 ===================
 
 Both clocks enter at the south edge. The insertion delay from each clock
-pin to the mean of its registers is listed below (sign-off, r17 for 1.0
-and r24 for 1.1).
+pin to the mean of its registers at sign-off is listed below for the
+layouts of 1.0 (r17) and 1.1 (r24).
 
-========  =========  ============  ============  ============
-Clock     Release    SS (ps)       TT (ps)       FF (ps)
-========  =========  ============  ============  ============
-clk       1.0        370.1         271.1         216.0
-clk       1.1        369.8         270.9         215.7
-ring_clk  1.0        377.7         278.6         220.2
-ring_clk  1.1        378.5         279.2         220.6
-========  =========  ============  ============  ============
+========  ==========  ============  ============  ============
+Clock     Run         SS (ps)       TT (ps)       FF (ps)
+========  ==========  ============  ============  ============
+clk       r17 (1.0)   370.1         271.1         216.0
+clk       r24 (1.1)   369.8         270.9         215.7
+ring_clk  r17 (1.0)   377.7         278.6         220.2
+ring_clk  r24 (1.1)   378.5         279.2         220.6
+========  ==========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
 in phase at the pins, because shift paths and the lockup latch cross
@@ -143,35 +142,56 @@ and wires from above or through the keep-out's edge at the chip top.
 
 The flow holds the 768 histogram count registers (``u_hist.prev_count``)
 beside the keep-out through global placement. In runs r16 to r18, the
-routed layouts with that placement, the hottest 20 x 20 um window of
-standard-cell power density is x 79.728 to 99.728 um, y 94.080 to 114.080 um, directly
-on the keep-out's north edge (1.216 mW, 304 W/cm2 on the workload). The
-hottest window with macros lies 126.2 um away on an offset bank. In r14,
-without that placement, the standard-cell window lay 52.0 um north of the
-keep-out.
+routed layouts of 1.0 with that placement, the hottest 20 x 20 um window of
+standard-cell power density was x 79.728 to 99.728 um, y 94.080 to
+114.080 um, directly on the keep-out's north edge (1.216 mW, 304 W/cm2 on
+the workload). The hottest window with macros lay 126.2 um away on an
+offset bank. In r14, without that placement, the standard-cell window lay
+52.0 um north of the keep-out.
 
 6 Scan and constraints
 ======================
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz in
-shift mode, with ``scan_en`` high. In release 1.1 chains 0 to 2 hold 1,669
-flops and the others 1,668 (1.0: chains 0 and 1 hold 1,667 and the others
-1,666). The ring_clk flops (1,007 in 1.1, 990 in 1.0) stand at the head of
-chain 5 and pass to its clk flops through the lockup latch
-``scan_lockup_5`` (``DLLx1``), clocked by ring_clk.
-``scan/hameln_rlt.scan.json`` gives the order of every chain. ASAP7's scan
-flops have only an inverted output, so chains 0 to 2 invert the pattern in
-1.1 and the others do not (1.0: chains 0 and 1).
+shift mode, with ``scan_en`` high. The chains of release 1.3 (r30) are
+listed below. ``scan/hameln_rlt.scan.json`` gives the order of every chain.
+ASAP7's scan flops have only an inverted output, so a chain of odd length
+inverts the pattern.
+
+========  ======  ===============================================  ==============
+Chains    Flops   Content                                          Pattern
+========  ======  ===============================================  ==============
+0 to 5    1,671   clk flops                                        Inverted
+6         1,670   1,007 ring_clk flops, the lockup latch           Not inverted
+                  ``scan_lockup_6``, then clk flops
+7         1,670   clk flops                                        Not inverted
+========  ======  ===============================================  ==============
+
+The lockup latch (``DLLx1``) is clocked by ring_clk and passes the last
+ring_clk flop's data to the first clk flop of chain 6. Test patterns of
+earlier releases do not apply to 1.3, because the chains are stitched anew
+on its placement.
 
 In func ``scan_en`` must be held low. ``scan_in`` is then not read, and
 each ``scan_out`` is gated to 0 by ``scan_en``.
 
+In shift the constraints hold ``scan_en``'s value of 1 on the SE pins of
+the scan flops and on the enable pins of the ``scan_out`` gates, and not on
+the port. The SE pins of the clock gates stay free, so that the registers
+behind them keep a clock edge in the timer and their shift paths are timed
+(r30: 3,430 flops behind the lane gate of ``u_fit`` and 669 behind the gate
+of ``u_ingest``). A top must therefore time ``scan_en`` in shift against
+the budget below, and hold it high through the shift, as the constraints
+assume.
+
 The port budgets are those of the physical specification, section 8.2.
 Every input and output is budgeted from the mean clock arrival at the
-registers, driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The
-``s_axis_*`` ports have 400 ps and the ``lookup_*`` ports 500 ps of each
-clk cycle outside the block in func, the ring ports 4.5 ns of each
-``ring_clk`` cycle, and every port 4.0 ns of the shift cycle.
+registers, driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. In func
+the ``s_axis_*`` ports have 400 ps and the ``lookup_*`` ports 500 ps of
+each clk cycle outside the block. The ring ports have 4.5 ns of each
+``ring_clk`` cycle in both modes. In shift the scan ports, ``scan_en``
+among them, and the stream and lookup ports have 4.0 ns of the shift
+cycle.
 
 7 Timing models
 ===============
@@ -226,9 +246,10 @@ shift SS   -2.6 to 0.0     0.0 to +2.0
 shift FF   -1.2 to 0.0     0.0 to +1.1
 =========  ==============  ==============
 
-The models of release 1.0 read up to 32.8 ps better for setup and 82.8 ps
-better for hold at SS (``s_axis_tready``), and ``make handoff-check-bad``
-shows that the check fails on them.
+The model writer's own arcs, which the models of release 1.0 carried, read
+up to 32.8 ps better for setup and 82.8 ps better for hold at SS on r18
+(``s_axis_tready``), and ``make handoff-check-bad`` must fail the check on
+them.
 
 8 Histogram bank map and read path
 ==================================
@@ -254,9 +275,9 @@ count is copied for the four lanes. The worst slacks of each stage from
 the sign-off timing of r18 (func, one corner per session, the same as
 r17's) are listed below in ps. The record ``runs/read_path_slack.rst``
 gives each path's start and end points. On release 1.1 (r23,
-``runs/read_path_slack_11.rst``) every stage reads within 8.0 ps of
-these figures, the largest change being the offset banks' pins at SS
-(302.8 ps setup).
+``runs/read_path_slack_11.rst``) every stage read within 8.0 ps of these
+figures, the largest change being the offset banks' pins at SS (302.8 ps
+setup). The stage slacks were not measured on r30.
 
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold
@@ -282,68 +303,27 @@ Bank select and capture           454.4      57.3     620.5      22.0
 Response register and queue       44.3       44.6     212.2      18.3
 ================================  =========  =======  =========  =======
 
-The response stage, fed from the ``lookup_rsp_ready`` port, has the least
-setup slack of the reads. The block's worst setup path lies in the fit
-(+20.9 ps). The hold slack of the histogram macro pins at FF (5.7 ps) is
-the closest to the block's worst hold of 5.1 ps.
+In r18 the response stage, fed from the ``lookup_rsp_ready`` port, had the
+least setup slack of the reads, and the block's worst setup path lay in the
+fit (+20.9 ps). The hold slack of the histogram macro pins at FF (5.7 ps)
+was the closest to the block's worst hold of 5.1 ps.
 
 9 Release 1.1
 =============
 
-Release 1.1 adds the corrected-error interrupt, a cause of ``irq`` that is
+Release 1.1 added the corrected-error interrupt, a cause of ``irq`` that is
 pending while the ring's copy of ``ERR_CORRECTED`` differs from the value
 last acknowledged. It has its own register, ``IRQ_CORRECTED`` at 0x07,
 which 1.0 answers BAD_ADDRESS (interface specification, sections 8 and 9).
-No 1.0 register changes, so a 1.0 driver sees the same block, and a driver
+No 1.0 register changed, so a 1.0 driver sees the same block, and a driver
 finds the cause by reading 0x07.
-
-The change was made as an ECO on the database of release 1.0. Ports, pins,
-pin order, outline and the placement and master of every 1.0 cell are
-those of 1.0, and the clock tree differs only by the 17 new flops on
-ring_clk leaves, as sign-off's frozen check shows against the 1.0
-database. The patch adds 691 cells (656 of the new logic and 17 scan flops
-among them, and 35 buffers on long scan connections) in free sites near
-the ring node on the south edge, and removes 185 gates of the old logic.
-The block was routed again as a whole, so the wiring of 70,044 nets
-differs from 1.0, and the parasitics and timing models of 1.0 do not
-apply to 1.1. The differences a top level sees are listed below (r24).
-
-=============================  =============  =============
-Figure                         1.0            1.1
-=============================  =============  =============
-Setup slack, SS func           +20.9 ps       +20.5 ps
-Hold slack, FF                 +5.1 ps        +5.5 ps
-Power on the workload          66.3 mW        66.3 mW
-Static IR drop                 1.82%          1.82%
-Scan flops                     13,330         13,347
-Chains that invert             0 and 1        0 to 2
-=============================  =============  =============
 
 10 Release 1.1.1
 ================
 
-Release 1.1.1 has the function, netlist patch, placement and scan chains of
-release 1.1 and replaces its views. The ECO build of 1.1 did not repeat
-its database, because it swept dead gates in an order that changed from one
-process to the next, and the routers then met the nets in another order.
-1.1.1 is built in a defined order, so the same commit gives the same
-database, DEF and GDS on any host, and a later ECO can start from the
-database that integration holds. The views of 1.1 and 1.1.1 differ only
-through the route. The figures of the release run are listed below.
-
-=============================  =============  =============
-Figure                         1.1 (r24)      1.1.1 (r27)
-=============================  =============  =============
-Setup slack, SS func           +20.5 ps       +19.9 ps
-Hold slack, FF                 +5.5 ps        +5.4 ps
-Power on the workload          66.3 mW        66.3 mW
-Static IR drop                 1.82%          1.82%
-Nets routed again from 1.0     70,044         70,020
-Parasitics                     Three files    One file
-=============================  =============  =============
-
-The views of 1.1.1 carry the block's one extraction as one file,
-``spef/hameln_rlt.spef``, which every library corner reads (section 1).
+Release 1.1.1 has the function of release 1.1. It replaced the views of
+1.1 with a build that repeats on any host, and it changed nothing that a
+driver or a top level sees.
 
 11 Release 1.2
 ==============
@@ -353,46 +333,23 @@ that loads it, while the ring node can take a copy. During a core reset
 ``irq`` then rises only for a cause of section 8 of the Hameln-RLT
 Interface Specification, and every copy that the ring takes holds values
 that the core's counters held (sections 8, 9.1 and 10.4 there). No register
-changes, so a driver of 1.0, 1.1 or 1.1.1 sees the same block. The
+changed, so a driver of 1.0, 1.1 or 1.1.1 sees the same block. The
 ``qualified`` crossing of the mirror in the sign-off configuration is held
 from the request until its acknowledge, also across a core or ring reset,
 because the register loads only while the request and its synchronized
 acknowledge are low, ``core_ready`` is high and 33 ``clk`` cycles have passed
 since the request fell.
 
-Release 1.2 is signed off: a whole sign-off run under ``--release`` on its
-database gave SIGNOFF PASS (run r29). Sign-off's comparison with the RTL
-passed in two of the nine runs on the same inputs and failed undecided in
-the others, while every other check passed in each.
+12 Release 1.3
+==============
 
-The change was made as an ECO on the database of release 1.1.1. Ports,
-pins, pin order, outline and the placement and master of every 1.1.1 cell
-are those of 1.1.1, and the clock tree differs only by the 6 new flops on
-five clk leaves beside ``u_core_regs``, as sign-off's frozen check shows
-against the 1.1.1 database. The patch adds 612 cells (602 gates, 6 scan
-flops and 4 buffers on two long scan connections) and removes 367 gates of
-the old logic. Only the changed nets, and the nets whose M1 or M2 wiring
-crossed a new cell, were routed again (1,931 listed), and 2,350 nets differ
-from 1.1.1 at sign-off, so the parasitics and timing models of 1.1.1 do
-not apply to 1.2. The figures of r29 are listed below.
-
-=============================  ==============  ==============
-Figure                         1.1.1 (r27)     1.2 (r29)
-=============================  ==============  ==============
-Setup slack, SS func           +19.9 ps        +19.8 ps
-Hold slack, FF                 +5.4 ps         +5.6 ps
-Power on the workload          66.35 mW        66.36 mW
-Static IR drop                 1.82%           1.82%
-Wire length                    712,104 um      718,590 um
-Nets routed again              70,020 (1.0)    2,350 (1.1.1)
-Scan flops                     13,347          13,353
-Chains that invert             0 to 2          1 to 7
-=============================  ==============  ==============
-
-Each new flop was spliced into a chain between two clk flops, so that no
-1.1.1 flop changes its chain or its place in it. Chain 0 now holds 1,670
-flops and every other chain 1,669. ASAP7's scan flops have only an inverted
-output, so one more flop changes whether a chain inverts the pattern.
-Chains 0 and 3 to 7 took a flop each, so chain 0 no longer inverts and
-chains 3 to 7 now do. Test patterns of 1.1.1 do not apply to 1.2, and
-``scan/hameln_rlt.scan.json`` gives the new order of every chain.
+Release 1.3 is a new layout built by the flow from the sources, which hold
+the function of 1.1 and 1.2. Its histogram store clears a slot in one cycle
+and writes no bank row for the clear, so an armed error injection waits for
+the next row write of an update (interface specification, section 4.4). No
+port or register changed. Placement, pin positions, clock trees, scan
+chains, parasitics and timing models are all new, so no view of 1.2
+applies to 1.3. The flow's final timing of r30, which times each corner
+and mode as sign-off does (physical specification, section 15.1), read
+setup +21.6 ps at SS and hold +5.2 ps at FF in func, and hold +8.5 ps at SS
+and +5.2 ps at FF in shift.

@@ -47,39 +47,48 @@ Detailed route         (stock)                     M2 to M7, antenna repair
 Fill and final         ``read_constraints.tcl``    Filler cells, extraction, reports, GDS
 ECO                    ``eco_extract.tcl``         Extraction with sign-off's via resistances
                        ``eco.tcl``                 Ring trim, port buffers, repair on the extraction
+                       ``input_buffers.tcl``       Third pass, a buffer at the ``scan_en`` pin
                        ``eco_reroute.tcl``         First pass, the whole block routed again
-                       ``eco_route.tcl``           Second pass, changed nets routed, every other
-                                                   net held
+                       ``eco_route.tcl``           Second and third passes, changed nets routed,
+                                                   every other net held
 =====================  ==========================  ==================================================
 
-The make targets of ``flow/flow.mk`` are listed below. Every stage runs with
-six threads, and ``FLOW_CPUS`` pins them to a CPU list.
+The make targets of ``flow/flow.mk`` are listed below. Detailed routing, the
+base variant's final stages and the ECO stage's whole-block route run on
+twelve threads and every other stage on six. ``FLOW_CPUS`` pins them to a
+CPU list.
 
-==========================  ====================================================
-Target                      Work
-==========================  ====================================================
-``flow-platform``           Run-time platform copy
-``flow-synth``              Synthesis
-``flow-floorplan``          Floorplan, macros, taps and power grid
-``flow-global-place``       Through global placement, the CI stop
-``flow-place``              Through detailed placement
-``flow-cts``                Through the clock tree and its repair
-``flow-grt``                Through global routing and its repair
-``flow-route``              Through detailed routing and filler cells
-``flow-finish``             Extraction, final reports and GDS
-``flow-eco``                ECO stage on the routed database, as variant eco,
-                            to GDS (the database that sign-off reads)
-``flow-synth-lanes2``       Synthesis alone at ``LANES = 2`` (run r13)
-``flow-layout-picture``     Picture of the final GDS (``runs/layout_r16.png``)
-``layout-pictures``         Placed cells by unit and signal routing of the final
-                            database (``runs/layout.png``, ``runs/layout_routed.png``)
-``flow-clean-STAGE``        Removes the results of synth, floorplan or place
-``flow-congestion``         Global route of a copy, track use at the keep-out
-``flow-picture``            Placement picture
-``check-floorplan``         Floorplan check of section 10
-``check-floorplan-bad``     The same check on a bad database, which must fail
-``signoff-early``           ``signoff run --early`` on the placed database
-==========================  ====================================================
+==================================  ====================================================
+Target                              Work
+==================================  ====================================================
+``flow-platform``                   Run-time platform copy
+``flow-synth``                      Synthesis
+``flow-floorplan``                  Floorplan, macros, taps and power grid
+``flow-global-place``               Through global placement, the CI stop
+``flow-place``                      Through detailed placement
+``flow-cts``                        Through the clock tree and its repair
+``flow-grt``                        Through global routing and its repair
+``flow-route``                      Through detailed routing and filler cells
+``flow-finish``                     Extraction, final reports and GDS
+``flow-eco``                        ECO stage on the routed database, as variant eco,
+                                    to GDS and final timing (the database that
+                                    sign-off reads)
+``flow-synth-lanes2``               Synthesis alone at ``LANES = 2`` (run r13)
+``flow-layout-picture``             Picture of the final GDS (``runs/layout_r16.png``)
+``layout-pictures``                 Placed cells by unit and signal routing of the final
+                                    database (``runs/layout.png``, ``runs/layout_routed.png``)
+``flow-clean-STAGE``                Removes the results of synth, floorplan or place
+``flow-congestion``                 Global route of a copy, track use at the keep-out
+``flow-picture``                    Placement picture
+``check-floorplan``                 Floorplan check of section 12
+``check-floorplan-bad``             The same check on a bad database, which must fail
+``check-constraints-shift``         Shift constraint check on the placed database
+                                    (section 8.3)
+``check-constraints-shift-bad``     The same check on shift constraints that hold
+                                    ``scan_en`` at the port, which must fail
+``check-constraints-shift-gate``    The same check on three scan flops and a clock gate
+``signoff-early``                   ``signoff run --early`` on the placed database
+==================================  ====================================================
 
 2 Corners and cells
 ===================
@@ -157,8 +166,8 @@ the clamp into the update queue in one cycle, 24 to 27 levels with -23 to
 +5 ps of slack at placement depending on the placement. The table entry of
 the next event's slot is now read a cycle ahead, with every update of that
 entry in between forwarded, and the ports behave as before. Synthesis of the
-frozen RTL gives 128,574 cells and 23,630 um2 with the macros. From now on
-the outline is fixed, and an RTL change needs a reason from a report, a
+frozen RTL gave 128,574 cells and 23,630 um2 with the macros (r10). From then
+on the outline is fixed, and an RTL change needs a reason from a report, a
 review finding or a failing test.
 
 4 Keep-out
@@ -283,17 +292,19 @@ Ports                               Edge    Region
 --------------------
 
 The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-in ps and fF. The flow times mode func. Both files are read by sign-off in
-their own sessions.
+in ps and fF. The flow times func. The shift constraints are checked on the
+placed database in a session of their own (section 8.3), and the third pass
+of the ECO stage repairs hold on them (section 15). Sign-off reads each file
+in its own session.
 
-==========  ======  ===========  ============  ==================  =========================
-Mode        Clock   Period ps    Setup / hold  Relation            ``scan_en``
-==========  ======  ===========  ============  ==================  =========================
-func        clk     1000         30 / 8        Asynchronous        0
-func        ring    10000        300 / 8
-shift       clk     10000        30 / 8        One tester clock,   1
-shift       ring    10000        300 / 8       in phase
-==========  ======  ===========  ============  ==================  =========================
+==========  ========  ===========  ============  ==================  ======================================
+Mode        Clock     Period ps    Setup / hold  Relation            ``scan_en``
+==========  ========  ===========  ============  ==================  ======================================
+func        clk       1000         30 / 8        Asynchronous        0 at the port
+func        ring_clk  10000        300 / 8
+shift       clk       10000        30 / 8        One tester clock,   1 at the scan flops' SE pins and the
+shift       ring_clk  10000        300 / 8       in phase            ``scan_out`` gates' B pins
+==========  ========  ===========  ============  ==================  ======================================
 
 Both modes derate cells and nets by 0.95 early and 1.05 late. The SRAM
 Liberty has only a typical view, so the two SRAM cells are derated by 0.90 and
@@ -319,11 +330,13 @@ Ports                                   Mode    Clock       Max ps
 
 The scan ports carry no data in func, because ``scan_en`` holds every SI
 deselected. ``scan_in`` is held at 0 by case analysis there, and ``scan_out``
-is gated by ``scan_en``, so both take no budget in func. The first sign-off
-run (r10) failed the external delay of 0 that they had before, since the
-limits give scan ports a budget in shift only. The flow itself releases
-``scan_in`` with no external delay, so the hold paths into the chain heads
-are repaired.
+is gated by ``scan_en``, so both take no budget in func. The sign-off limits
+give scan ports a budget in shift only, and the external delay of 0 that
+they once had in func failed the first sign-off run (r10). In shift
+``scan_en`` is not held at its port (section 8.3), so it takes the 4.0 ns
+budget of the test inputs like ``scan_in``. The flow releases ``scan_in``
+with no external delay, so the hold paths into the chain heads are
+repaired.
 
 8.3 Exceptions
 --------------
@@ -342,22 +355,51 @@ shift  ``set_false_path -hold`` from ring_clk to the   The scan flop keeps a hol
        D pins of clk registers fed by ring_clk         ``scan_en`` selects SI. The SI paths stay timed.
 shift  ``set_false_path -hold`` from clk to the D      The same, for the ring registers that capture
        pins of ring_clk scan flops                     the status mirror and the handshake levels.
-both   ``set_case_analysis`` on ``scan_en``            0 in func, 1 in shift.
+func   ``set_case_analysis 0`` on the ``scan_en``      Scan flops take D, clock gates their enable.
+       port
 func   ``set_case_analysis 0`` on ``scan_in``          SI is deselected, so the inputs carry no data.
+shift  ``set_case_analysis 1`` on the SE pins of       Every scan flop takes SI. The clock gates' SE
+       every scan flop                                 pins stay free (see below).
+shift  ``set_case_analysis 1`` on the B pins of the    ``scan_en`` is steady through the shift, so its
+       ``scan_out`` gates, once they exist             path to ``scan_out`` is not a shift path.
 =====  ==============================================  ================================================
 
-The shift-mode hold exception finds its pins by query: every endpoint in the
-fanout of a ring_clk register output whose library pin is D and whose
-register is not clocked by ring_clk. It therefore follows the scan flops and
-their names. The query starts from the ring registers, because the timer
-passes no clock through a clock gate whose SE is held at 1.
+The shift value of ``scan_en`` is held on the pins and not on the port,
+because a clock gate with SE held at 1 passes no clock edge in the timer.
+Held at the port, it would leave the registers behind the lane gate of
+``u_fit`` and the gate of ``u_ingest`` without a clock edge in shift, and so
+untimed (3,430 and 669 flops in r30). With the gates' SE pins free, those
+registers are clocked and their shift paths are timed. The ``scan_out``
+gates are made when the chains are stitched (section 10). Before that the
+query finds no pin and ``scan_out`` is tied low, so the same file reads at
+every stage. Left free, the gates made ``scan_en`` to ``scan_out`` a path
+of 2.6 ns through the ``scan_en`` buffer tree in r30, which the shift does
+not have.
 
-The first whole sign-off run (r10) found the second direction missing: 177
-endpoints at FF, all of them D pins of ring registers fed by
-``u_core_regs`` (the status mirror, ``mirror_req``, ``cmd_ack`` and
-``mirror_config_valid``), missed hold in shift by up to 17 ps. That exception
-names the D pins of every ring_clk scan flop and cuts hold only from clk, so
-the lockup latches and SI pins stay timed.
+The shift-mode hold exception from ring_clk finds its pins by query: every
+endpoint in the fanout of a ring_clk register output whose library pin is D
+and whose register is not clocked by ring_clk. It therefore follows the scan
+flops and their names. The exception from clk names the D pins of every
+ring_clk scan flop and cuts hold only from clk, so the lockup latches and SI
+pins stay timed. Without it, the first whole sign-off run (r10) found 177 D
+pins of ring registers fed by ``u_core_regs`` (the status mirror,
+``mirror_req``, ``cmd_ack`` and ``mirror_config_valid``) short of hold in
+shift at FF by up to 17 ps.
+
+The flow times func alone, so ``make check-constraints-shift`` reads the
+shift constraints in a session of its own on the placed database, with both
+corners loaded as in the flow. The check (``check_constraints.tcl``) fails
+on any warning while the file is read, on any finding of ``check_setup``,
+and on any register whose output has no arrival, that is, one that no clock
+edge reaches. ``check_setup`` alone does not report such a register, because
+its clock pin lies on a clock network. The same check runs on the functional
+constraints before global placement. Two cases test the check. ``make
+check-constraints-shift-bad`` reads shift constraints that hold ``scan_en``
+at the port (``tests/cases/shift_bad``, 4,099 registers without a clock
+edge in r30). ``make check-constraints-shift-gate`` reads three scan flops,
+two of them behind a clock gate, where the value held on the flops must
+pass and the value held at the port must fail. ``make test`` runs the gate
+case, and the check and its bad case after placement.
 
 The flow writes each stage's SDC as a copy of the project file, because
 OpenSTA's ``write_sdc`` drops the derates and the case analysis.
@@ -367,9 +409,9 @@ OpenSTA's ``write_sdc`` drops the derates and the case analysis.
 
 The stock ABC script maps for area. It gave ripple carries of about 30 MAJ
 cells in the accumulators of the lanes and in the histogram queue, and the
-placed setup slack was -337 ps. The ``ABC_AREA`` script maps for delay and
-gave +23 ps, for 3% more synthesized area. The runs and their figures are in
-``runs/``.
+placed setup slack was -337 ps (r01). The ``ABC_AREA`` script maps for delay
+and gave +23 ps (r02), for 3% more synthesized area. The runs and their
+figures are in ``runs/``.
 
 Yosys reads every unpacked array as a memory. Its memory passes widened small
 arrays, so a flop named ``u_core_regs.counter[1][0]`` held a bit of
@@ -383,22 +425,52 @@ Placement uses a target density of 0.62, timing-driven and routability-driven
 global placement, and a setup repair of every violating endpoint before
 legalization, which the stock flow leaves to the clock tree stage.
 
+Run r30 built release 1.3 from synthesis, with the RTL of releases 1.1 and
+1.2 and the one-cycle histogram clear. Its synthesis and placement are
+compared with those of 1.0 in the table below. The outline is unchanged, and
+placement used 57% of the core with 136,040 instances.
+
+===============================  ================================  ================================
+Figure                           1.0                               1.3 (r30)
+===============================  ================================  ================================
+Synthesized cells                128,338 (r12)                     131,204
+Area with the macros             23,584 um2 (r12)                  23,851 um2
+Flops                            13,330 (r12)                      13,366
+SLVT share, final database       9,264 of 133,241 logic cells,     8,425 of 138,873 logic cells,
+                                 7.0% (r18)                        6.1%
+===============================  ================================  ================================
+
+The flow's own figures of r30 by stage are listed below, with setup at SS,
+hold at FF and ideal clocks at placement. The final report of the base
+variant reads the flow's own extraction, and the ECO stage starts from that
+database (section 15).
+
+==========================  ========  =======  ===============================================
+Stage                       Setup ps  Hold ps  Routing
+==========================  ========  =======  ===============================================
+Detailed placement          -7.6      +0.4
+Clock tree, repaired        +9.0      +9.9
+Global route, repaired      +7.8      +9.6     964,860 um, no overflow
+Detailed route                                 754,068 um, 0 violations, 39 min at 42.0 GB
+                                               on twelve threads
+Final report of the base    -19.2     -0.4
+==========================  ========  =======  ===============================================
+
 10 Scan chains
 ==============
 
 Every flip-flop is swapped for its scan twin (SDFH) after the floorplan, with
 SE on ``scan_en`` and SI looped to the flop's own QN. ``scan_stitch.tcl``
-stitches the chains before the clock tree, from the placed positions. The
-13,330 scan flops of r12 form eight chains of 1,666 or 1,667 flops. Each chain
-covers one vertical strip of the core, up the strip's west half and down its
-east half, so both of its ends lie near the scan pins on the south edge.
-Within a strip, the flops of one clock branch (the ungated registers, the
-ingest gate, the lane gate) stay together, because shift paths between
+stitches the chains before the clock tree, from the placed positions. Each
+chain covers one vertical strip of the core, up the strip's west half and
+down its east half, so both of its ends lie near the scan pins on the south
+edge. Within a strip, the flops of one clock branch (the ungated registers,
+the ingest gate, the lane gate) stay together, because shift paths between
 branches carry their difference in latency.
 
-The 990 ring_clk flops stand at the head of the chain whose strip holds
-their centre (chain 5 in r12), in the same order, and pass to the clk flops
-through one lockup latch (``DLLx1``, instance ``scan_lockup_5``). The latch is
+The ring_clk flops stand at the head of the chain whose strip holds their
+centre, in the same order, and pass to the clk flops through one lockup
+latch (``DLLx1``, instance ``scan_lockup_N`` of chain N). The latch is
 clocked by ring_clk and is open while ring_clk is low, so the first clk flop
 takes the ring data half a shift cycle after it left. A chain never ends on
 a synchronizer's first stage. The tie cells that held ``scan_out`` low in
@@ -407,12 +479,29 @@ the RTL are removed. Each chain starts in a ``BUFx2`` and ends in an
 driven from the pin, the last flop does not drive the wire to the south edge
 itself, and ``scan_out`` stays low in func.
 
+The 13,366 scan flops of r30, 12,359 on clk and 1,007 on ring_clk, form the
+eight chains listed below. ASAP7's scan flops have only an inverted output
+(QN), so a chain of odd length inverts the pattern. The scan shift
+simulation of r30's final netlist shifted every chain through (SCAN PASS).
+
+========  ======  =============================================  ==============
+Chains    Flops   Clocks                                         Pattern
+========  ======  =============================================  ==============
+0 to 5    1,671   clk                                            Inverted
+6         1,670   1,007 ring_clk flops at the head, then clk     Not inverted
+                  through ``scan_lockup_6``
+7         1,670   clk                                            Not inverted
+========  ======  =============================================  ==============
+
 ``scan_en`` reaches every scan flop and clock gate. It is held
 constant by case analysis until the clock tree, so repair passes it by.
 ``grt_pre.tcl`` repairs the design on placement parasitics before global
 routing with ``scan_en`` free, which gives it a buffer tree (about 1,000
 buffers). Left to the repair on global routes, the net was rebuffered one
 repeater at a time and the stage had not ended after 40 minutes (run r08).
+The flow buffers its input ports while ``scan_en`` is still held, so the
+port itself gets its ``BUFx2`` in the third pass of the ECO stage
+(section 15).
 
 11 Clock trees
 ==============
@@ -440,7 +529,22 @@ the shift paths and the lockup latch cross between them (review finding
 R10). The constraints are then read again, so that port budgets count from
 the built tree's mean arrival, and setup and hold are repaired with margins
 of 10 ps each at SS and FF. ``scan_en`` is left free in the flow, so the
-shift paths take part in the hold repair.
+shift paths take part in the hold repair, apart from those between clk and
+ring_clk, which func does not time (section 15).
+
+The branch means of r30 after the balance are listed below, as
+``cts_post.tcl`` reports them on placement estimates. The target is that of
+the latest clk branch, the ungated registers, at 427.0 ps. The ingest branch
+took one delay buffer and the ring tree nine.
+
+=================================  ==============  ===========  =============
+Branch                             Root            Mean ps      From target
+=================================  ==============  ===========  =============
+clk, ungated registers             ``clk_regs``    427.0        0.0
+clk, lane gate (``u_fit``)         Gate output     426.7        -0.3
+clk, ingest gate (``u_ingest``)    Gate output     436.9        +9.9
+ring_clk                           Port            421.0        -6.0
+=================================  ==============  ===========  =============
 
 The balance works on placement estimates, which put both trees later than
 sign-off's extraction and the clk tree by more. The register means of r12
@@ -456,12 +560,12 @@ Sign-off extraction         416.6         454.2         +37.6
 
 The placement estimate is 45.0 ps late on the long clk tree and 20.7 ps
 late on the short ring tree, and the cause of the difference between the
-two was not traced further. The ring chain is therefore trimmed in the ECO stage on the extracted layout
-(``eco_clock.tcl``, section 15). The stage removes the number of chain
-stages, the first aside, that brings the two means closest at both corners,
-from each stage's own delay (26.6 ps late and 13.6 ps early on r12). It only
-removes stages, so a ring tree that comes out early is left as it is and
-shows in the clock report.
+two was not traced further. The ring chain is therefore trimmed in the ECO
+stage on the extracted layout (``eco_clock.tcl``, section 15). The stage
+removes the number of chain stages, the first aside, that brings the two
+means closest at both corners, from each stage's own delay (26.6 ps late and
+13.6 ps early on r12). It only removes stages, so a ring tree that comes out
+early is left as it is and shows in the clock report.
 
 12 Checks
 =========
@@ -474,11 +578,16 @@ Condition                           Stage                    Check
 SDC name that matches nothing       Global placement         Any warning while the SDC is read
 Unconstrained endpoint, missing     Global placement         ``check_setup -verbose`` not empty
 port delay, unclocked register
+Register that no clock edge         Global placement         A register output without an arrival
+reaches
 Macro outside the core, off grid,   Macro placement          ``macros.tcl``
 overlapping or in the keep-out
 Supply pin on no net, open grid     Power grid, placement    ``check_supply.tcl``
 Illegal cell placement              Detailed placement       ``check_placement``
 ==================================  =======================  =========================================
+
+The shift constraints are held to the first three conditions by ``make
+check-constraints-shift`` (section 8.3).
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings of
 ``flow/config.mk`` to the floorplan targets. It reads ``3_place.odb`` and
@@ -585,8 +694,21 @@ the capacitance gap was not measured on its own.
 
 The ECO stage takes the routed database of the base variant and writes the
 routed database of the eco variant, from which the stock final stages make
-the views that sign-off reads. It runs two repair passes, each on an
-extraction of the database that it starts from.
+the views that sign-off reads. It runs three repair passes, each on an
+extraction of the database that it starts from. The passes are listed
+below.
+
+====  ===============================  ======================================  ======================================
+Pass  Constraints                      Repairs                                 Routing
+====  ===============================  ======================================  ======================================
+1     func, ``scan_en`` and            Ring trim, port buffers, slew, load,    Whole block routed again
+      ``scan_in`` free                 setup and hold
+2     The same                         The same, with threshold voltage        Changed nets, every other net held
+                                       swaps alone for setup
+3     shift alone                      Buffer at the ``scan_en`` pin, hold     Changed nets, every other net held
+====  ===============================  ======================================  ======================================
+
+The steps of a pass are as follows.
 
 #. ``eco_extract.tcl`` sets the via resistances that sign-off uses (17.2,
    11.8, 8.2 and 6.3 ohm for V1 to V3, V4 and V5, V6 and V7, V8 and V9),
@@ -594,14 +716,15 @@ extraction of the database that it starts from.
    equals that of sign-off apart from the date line. Extraction rewrites
    the wires and drops the router's patches, so it runs in a session of its
    own.
-#. ``eco.tcl`` reads that SPEF at both corners. ``eco_clock.tcl`` trims the
-   ring delay chain (section 11), ``port_buffers.tcl`` puts a ``BUFx2``
-   behind every output port that a gate drives (the ``scan_out`` gates),
-   and ``repair_design`` and ``repair_timing`` repair slew, load, setup and
-   hold with the margins of section 14. Unchanged cells are locked while
-   the changed ones are legalized. A cell whose master changed to one of
-   the same size, pin shapes and routing obstructions in the same place (a
-   threshold voltage swap) keeps its wiring.
+#. ``eco.tcl`` reads that SPEF at both corners and repairs with the margins
+   of section 14. In the first two passes ``eco_clock.tcl`` trims the ring
+   delay chain (section 11), ``port_buffers.tcl`` puts a ``BUFx2`` behind
+   every output port that a gate drives (the ``scan_out`` gates), and
+   ``repair_design`` and ``repair_timing`` repair slew, load, setup and
+   hold. Unchanged cells are locked while the changed ones are legalized. A
+   cell whose master changed to one of the same size, pin shapes and
+   routing obstructions in the same place (a threshold voltage swap) keeps
+   its wiring.
 #. In the first pass (``ECO_ROUTE_MODE`` reroute) the global router routes
    the changed nets from its incremental state, and ``eco_reroute.tcl``
    clears every signal wire and routes the whole block again from the
@@ -617,6 +740,48 @@ extraction of the database that it starts from.
    has wiring other than its input. Markers left after the round are kept
    with a warning (FLW-0967), so that sign-off's routing and DRC checks
    report them.
+#. The third pass (``ECO_SDC_FILE`` shift.sdc, ``ECO_REPAIRS`` inputs hold)
+   loads the shift constraints alone, because a second SDC read on top of
+   the functional one keeps func's case value on ``scan_en`` and its false
+   hold paths between the clocks, and the pass then sees no miss.
+   ``input_buffers.tcl`` puts a ``BUFx2`` at the pin of every input port
+   whose net reaches anything but a buffer, ahead of all its loads, and the
+   port keeps its net. The flow buffers its inputs while the functional
+   constraints hold ``scan_en`` at 0, so that port is the one left without
+   a buffer (section 10). Sign-off wants a buffer at every port that
+   switches, and the shift constraints no longer hold it constant
+   (section 8.3). Hold is then repaired on the shift constraints, and the
+   changed nets are routed as in the second pass.
+
+The third pass exists because func times no path between clk and ring_clk
+(section 8.3), so the flow and the first two passes repair no shift path
+between them. In r30 placement put a ring_clk flop at the head of chain 6.
+``scan_in[6]``, whose budget counts from the clk register mean, reached its
+SI 10.7 ps short of hold at SS in shift after the first two passes, because
+the ring_clk leaves there arrive 66 ps after that mean.
+
+The passes of r30 are listed below.
+
+====  ================================================  ===========================================
+Pass  Changes                                           Routing
+====  ================================================  ===========================================
+1     8 cells resized, 20 hold buffers                  Whole block, 0 violations
+2     14 threshold voltage swaps                        Every net's wiring kept
+3     ``BUFx2`` at ``scan_en``, one hold buffer on      4 nets routed, every other net held
+      ``scan_in[6]``
+====  ================================================  ===========================================
+
+The final wire length of r30 is 754,143 um, 75 um more than the base
+route. The final timing of r30 (section 15.1) is listed below in ps.
+
+======  ======  ========  ========
+Corner  Mode    Setup     Hold
+======  ======  ========  ========
+SS      func    +21.6     +25.1
+SS      shift   +921.7    +8.5
+FF      func    +213.0    +5.2
+FF      shift   +959.7    +5.2
+======  ======  ========  ========
 
 The first pass routes the whole block because the detailed router meets
 every rule only among regular wiring. A route of the changed nets alone,
@@ -680,140 +845,48 @@ repair aims at it.
 15.2 Functional ECO of release 1.1
 ----------------------------------
 
-Release 1.1 is built from the final database of 1.0 by the make targets of
-``eco/``, in the order below. Every 1.0 cell keeps its place and master.
+Releases 1.1, 1.1.1 and 1.2 were functional ECOs on the layout of 1.0,
+built by the procedures in ``eco/``. Those procedures are not part of the
+build of 1.3 and run at tag v1.2 (commit a69d0ca).
 
-==========================  ========================================================
-Target                      Work
-==========================  ========================================================
-``eco-synth``               The patched RTL synthesized with the 1.0 settings
-``eco-patch``               Fan-in cones of the changed registers copied into the
-                            1.0 database, dead gates swept (656 added, 185 removed)
-``eco-check``               Patched netlist proved equal to the resynthesis
-``eco-place``               New cells in free sites by the ring node, chains
-                            balanced again, new flops on the nearest ring_clk leaves
-``eco-repair``              Buffers on the long scan connections of the balance
-``eco-reroute``             Changed nets routed globally, the whole block routed
-                            again by ``eco_reroute.tcl``
-``eco-final``               Fill, final report and GDS as variant eco11
-==========================  ========================================================
-
-The changed nets alone could not be routed to a clean layout. Among held
-special wiring the router does not see corner spacing against held wires,
-and its checker does not either (section 15), so a session that ended with
-zero router markers left 458 corner-spacing markers at sign-off (r23,
-attempt 3). The stock router among the regular 1.0 wiring stops once it
-rips up a 1.0 net whose pins it has no access points for (DRT-1231, r22).
-The ECO is therefore routed as 1.0's ECO stage routes its first pass. The
-global router routes only nets without wiring, so the wiring and guides
-of the 1,204 changed nets are dropped before it runs, and every other net
-keeps its 1.0 guides. The detailed router then clears every signal wire
-and routes the block on twelve threads. In r23 it reached zero violations
-after six iterations (54 minutes, 42.0 GB), and sign-off read +9.7 ps
-setup at SS and +5.8 ps hold at FF against +20.9 and +5.1 ps for 1.0. In
-the release run r24, from a clean checkout, it took nine iterations, and
-sign-off read +20.5 ps and +5.5 ps. The two builds differ because the
-sweep of the patch does not remove gates in a fixed order (README).
-No repair follows the route, since a repair would change 1.0 cells.
+Release 1.1 was built from the final database of 1.0. The patched RTL was
+synthesized with the 1.0 settings, the fan-in cones of the changed
+registers were copied into the 1.0 database and proved equal to the
+resynthesis, and the new cells were placed in free sites by the ring node,
+with the new flops on the nearest ring_clk leaves. Every 1.0 cell kept its
+place and master, and 691 cells were added and 185 removed. The changed
+nets alone could not be routed to a clean layout. Among held special wiring
+the router missed corner spacing (section 15), and among the regular 1.0
+wiring it stopped on a 1.0 net without access points (DRT-1231, r22). The
+block was therefore routed again as a whole, as in the first pass of
+section 15, and no repair followed, since a repair would have changed 1.0
+cells. Sign-off of the release run r24 read setup +20.5 ps at SS and hold
++5.5 ps at FF.
 
 15.3 Repeatable ECO build of release 1.1.1
 ------------------------------------------
 
-Release 1.1.1 has the function, patch and counts of 1.1 (691 cells added,
-185 removed, 0 moved), built so that the same commit gives the same
-database on any host. Each step handles nets and cells in a defined order.
-The dead gates of the patch are swept by net and cell name, the anchor of
-the placement is averaged over cells taken by name, and the placement tries
-the start sites of a hole in site order. Object ids in the database follow
-the order of creation and deletion, so an order that changes from one
-process to the next (a Python set of names, which follows the string hash)
-changes the ids and, through them, the order in which the routers meet the
-nets. The hash seed is not fixed, so that a dependence on it would show.
-The whole-block route runs on twelve threads, a count fixed in the make
-file, since the router repeats its result only at one thread count.
-
-Two builds are compared by ``make eco-repeat``, which hashes the
-resynthesized netlist, every step's database, the final DEF and the GDS of
-two checkouts. The changed-register list is hashed without its comment
-lines, which name the netlists by path and give the run time, and the GDS
-with the twelve date words of its library and structure headers as zeros.
-
-Each ECO release has a folder in ``eco/`` with its patches and its
-settings (``release.mk``): the patch lists that it applies in order, the
-patches that synthesis reads, its synthesis and flow variants, its sign-off
-configuration and its base database with that database's sha256. ``ECO_REL``
-picks the release, and its copy and ECO build go to ``build/eco/ECO_REL/``,
-so a later release leaves 1.1.1's build and sign-off as they are.
-
-r25 on one host and r27 on another, from 1.0's database rebuilt there,
-wrote the same patched, placed, repaired, routed and final databases, and
-the route met the same markers in each of its six iterations. r28, in the
-working checkout at a commit that holds release 1.2, repeated every step
-before routing and the finish of r27's routed database, with the same
-final DEF and GDS apart from the dates in its headers.
+Release 1.1.1 has the function, patch and counts of 1.1, built so that the
+same commit gives the same database on any host. Object ids in the
+database follow the order of creation and deletion, and the routers meet
+the nets in the order of their ids, so each step handles nets and cells in
+an order fixed by their names. The whole-block route runs on a fixed
+twelve threads, since the router repeats its result only at one thread
+count. r25 and r27 wrote the same databases on two hosts, and sign-off of
+r27 read setup +19.9 ps at SS and hold +5.4 ps at FF.
 
 15.4 Functional ECO of release 1.2
 ----------------------------------
 
-Release 1.2 is built from the final database of release 1.1.1 by the same
-make targets with ``ECO_REL=1.2``. The settings that differ between the
-releases stand in ``eco/<release>/release.mk`` and are listed below.
-
-==========================  ======================================  ======================================
-Setting                     1.1 and 1.1.1                           1.2
-==========================  ======================================  ======================================
-Base database               1.0 (variant eco)                       1.1.1 (variant eco11)
-Prefix of new cells, nets   ``eco11_``                              ``eco12_``
-New cells placed beside     ``u_ring``                              ``u_core_regs``
-Clock of the new flops      ring_clk                                clk
-New flops in the chains     Ahead of chain 5's lockup latch,        Spliced between two clk flops
-                            chain 5's tail moved to the others
-Route                       Whole-block route (``eco-reroute``)     Routing trial (``eco-route-trial``)
-Variant                     eco11                                   eco12
-==========================  ======================================  ======================================
-
-The new flops of 1.2 join the leaves of the clk tree that serve
-``u_core_regs``, each below the largest load of those leaves in 1.1.1. A
-leaf counts only when its net reaches the clk port through buffers and
-inverters alone, so no new flop is clocked behind a clock gate. Each new
-flop is placed in a chain between two clk flops, or between a clk flop and
-the ``scan_out`` gate, of a chain that is short of the balanced length (the
-first chains one flop longer, as the scan shift simulation expects). Of
-those assignments the one that adds the least wire is taken, so no flop of
-1.1.1 changes its chain or its place in it, and ``place.py`` stops if a
-chain has lost the order of its flops.
-
-The routing trial routes the changed nets with the stock router among the
-regular 1.1.1 wiring, with the nets whose M1 or M2 wiring crosses a new
-cell released as in 1.1's third attempt. When the router stops on DRT-1231,
-the nets of the pins that it names are released too and the session runs
-again from the repaired database, up to six times. Sign-off judges the
-result, and ``REL_ROUTE=reroute`` takes the whole-block route of 1.1
-instead.
-
-In run r29 the first session routed the 1,931 listed nets (1,172 with
-changed pins and 759 released) without DRT-1231. The router's markers fell
-from 3,235 after the first iteration to 0 after the fifth, in 37 minutes on
-eight threads with a peak of 41.7 GB, and sign-off's routing, DRC and LVS
-passed on the result. ``eco/wiring_diff.py`` compared every signal net's
-wiring with 1.1.1's, shape by shape. The table below gives its counts.
-
-=============================================  =====
-Nets                                           Count
-=============================================  =====
-New, of the new cells                          612
-Listed and routed with other wiring            1,279
-Listed and routed with the same wiring         40
-Not listed, with other wiring                  84
-Removed with the swept gates                   367
-=============================================  =====
-
-The router leaves held nets alone in its first three iterations and later
-rips up any net at a marker, which is how held nets came to be routed
-again. Sign-off reports 2,350 nets routed again, 8 more than the 2,342
-new, changed and removed nets above. The difference was not traced. The wire
-length grew by 6,486 um (0.9%) over 1.1.1's, against 8,271 um for 1.1's
-whole-block route over 1.0's.
+Release 1.2 was built from the final database of 1.1.1 by the same
+procedure with its own settings. Its six new flops joined the clk leaves
+that serve ``u_core_regs``, and each was spliced between two clk flops of a
+chain short of the balanced length, so no 1.1.1 flop changed its chain or
+its place in it. The changed nets, with the nets whose M1 or M2 wiring
+crossed a new cell (1,931 nets in all), were routed among the regular 1.1.1
+wiring. At sign-off 2,350 nets differed from 1.1.1, 612 cells were added
+and 367 removed, and the release run r29 read setup +19.8 ps at SS and hold
++5.6 ps at FF.
 
 16 Hottest logic
 ================
@@ -983,8 +1056,8 @@ of them sets the worst setup path of r16 (-0.7 ps at SS, from
 routing session met shorts and spacing markers at the keep-out's north-west
 corner, where the region is densest (r16 record in runs/).
 
-Run r17 took r16's routed base database through the two-pass ECO stage of
-section 15. Its hottest standard-cell window is the same (1.216 mW,
-304.1 W/cm2, 0 um from the keep-out), setup at SS is +20.9 ps with the M-step
-product of the fit as the worst path again, and the routing, DRC and LVS
-checks of sign-off pass.
+Run r17 took r16's routed base database through the ECO stage of
+section 15, which then had two passes. Its hottest standard-cell window is
+the same (1.216 mW, 304.1 W/cm2, 0 um from the keep-out), setup at SS is
++20.9 ps with the M-step product of the fit as the worst path again, and
+the routing, DRC and LVS checks of sign-off pass.
