@@ -486,6 +486,53 @@ line 163                inverted                            hands the entry over
                                                             write their entries earlier, and every check passes.
 ======================  ==================================  ==========================================================
 
+Two survivors of a later draw are caught by checks added since. The first
+is the condition of the slot table's reset in ``rlt_hist`` (line 198) stuck
+at 0, so that a core reset leaves the state and sweep count of a slot as
+they were. With the reset lost on all 32 slots, ``+test=core_reset``,
+``+test=ring_reset`` and ``+test=reset_sweep`` already fail. With the reset
+lost on one slot alone, those runs failed only for slots 2, 3 and 22, which
+an earlier core reset meets filling or busy. ``+test=core_reset`` now ends with
+a core reset while every slot is filling, each at a random step from 0 to
+62, and one slot is due with a fit of 31 iterations in progress. Step 0 of
+every slot must then be accepted, and all eleven counters are compared. The
+section adds 6 to 7 us to each of its three runs.
+
+The second is bit 13 of lane 0's delayed density in ``rlt_fit_lane``
+(line 365) stuck at 0. It can change an entry only where component 0 or 4
+has a density of 8192 or more (Hameln-RLT Fit Specification, section 9.1).
+The states of every earlier case have about equal shares, and those
+densities stayed at 6,907 or below. The case fail now ends with a mostly
+erased page, 40% of its cells in state 0 with a standard deviation of one
+bin, fitted in 8 iterations without a threshold. From the second iteration
+on, component 0 reaches 11,429 to 11,839 at bins 3 and 4. The model gives
+the entry 0x41FF_FEFF_FEFE_FEFE, and 0x41FF_FEFF_FEFE_FE00 with the bit
+cleared, where valley 0 lies two quarter bins higher. The page adds about
+4 us to the replay run.
+
+Each mutant was applied to a copy of ``rtl/`` and simulated with the
+testbench and cases from before and after these checks. The copy of the slot
+table takes the slot whose reset is lost from a plusarg. The results are
+listed below.
+
+==================  ======================  ===========================  ===============================================
+Copy                Testbench and cases     Runs                         Result
+==================  ======================  ===========================  ===============================================
+Reset lost on all   Before the checks       All twelve                   core_reset, ring_reset and reset_sweep fail,
+slots                                                                    the other six pass
+Reset lost on one   Before the checks       core_reset, ring_reset and   Fail for slots 2, 3 and 22 only. With slot 20,
+slot, 0 to 31                               reset_sweep for each slot    all twelve runs pass.
+Reset lost on one   With the checks         core_reset 1 to 3 for each   All 96 fail. A filling slot shows in
+slot, 0 to 31                               slot                         ``DISCARD_ORDER`` and the due slot in
+                                                                         ``DISCARD_BUSY``.
+Density bit 13      Case fail before the    replay                       Pass
+                    erased page
+Density bit 13      With the checks         All twelve                   replay fails at the lookup of group 1, which
+                                                                         returns 0x41FF_FEFF_FEFE_FE00. The other
+                                                                         eleven pass.
+``rtl/``            With the checks         All twelve, four at a time   Pass
+==================  ======================  ===========================  ===============================================
+
 8 Corrected-error interrupt
 ===========================
 

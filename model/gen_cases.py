@@ -55,7 +55,7 @@ class Page:
         return [bisect.bisect_left(levels, step + 1) for step in range(rlt.BINS)]
 
 
-def programmed_page(rng, beats, shift=0.0, widen=1.0, means=None, sigmas=None):
+def programmed_page(rng, beats, shift=0.0, widen=1.0, means=None, sigmas=None, shares=None):
     if means is None:
         means = [4 + 8 * k - shift * (0.3 + 0.1 * k) + rng.uniform(-0.4, 0.4)
                  for k in range(rlt.COMPONENTS)]
@@ -64,7 +64,10 @@ def programmed_page(rng, beats, shift=0.0, widen=1.0, means=None, sigmas=None):
                                   for k in range(1, rlt.COMPONENTS)]
     levels = []
     for _ in range(256 * beats):
-        state = rng.randrange(rlt.COMPONENTS)
+        if shares is None:
+            state = rng.randrange(rlt.COMPONENTS)
+        else:
+            state = rng.choices(range(rlt.COMPONENTS), shares)[0]
         levels.append(rng.gauss(means[state], sigmas[state]))
     return Page(levels, beats)
 
@@ -462,15 +465,28 @@ def fail():
     close = programmed_page(random.Random(61), 16, means=means, sigmas=[2.2] + [1.4] * 7)
     scenario.play(sweep(2, 1, close.counts(random.Random(59)), 16))
     scenario.barrier()
+
+    # A mostly erased page, with 40% of the cells in state 0 and that state
+    # one bin wide. From the second iteration on, component 0 reaches
+    # densities of 8192 and more, which eight states of equal share and
+    # usual width never do.
+    scenario.commit(register_list(max_iter=8, conv_threshold=0))
+    shares = [0.4] + [0.6 / 7] * 7
+    erased = programmed_page(random.Random(30), 16, means=[4 + 8 * k for k in range(rlt.COMPONENTS)],
+                             sigmas=[1.0] + [1.4] * 7, shares=shares)
+    scenario.play(sweep(1, 0, erased.counts(random.Random(32)), 16))
+    scenario.barrier()
     scenario.check_counters()
 
     outcomes = [(index, result.failure, result.converged)
                 for index, _, result, _ in scenario.model.fit_log]
     assert outcomes == [(1, "empty", False), (2, "no_crossing", True), (4, "", True),
-                        (4, "no_crossing", False), (2, "", True)], outcomes
-    result = scenario.model.fit_log[-1][2]
+                        (4, "no_crossing", False), (2, "", True), (1, "", False)], outcomes
+    result = scenario.model.fit_log[4][2]
     assert result.valleys[1] == (result.components[1].mean + 255) >> 8
     assert result.valleys[5] > (result.components[6].mean >> 8) - 4
+    result = scenario.model.fit_log[5][2]
+    assert max(rlt.density(result.components[0], b) for b in range(rlt.BINS)) >= 8192
     return scenario
 
 

@@ -2055,6 +2055,8 @@ module hameln_rlt_tb;
     int          core_delay;
     int          ring_delay;
     int          status;
+    int          due_slot;
+    int          last_step;
 
     watchdog_cycles = 700000;
     power_on_reset();
@@ -2224,6 +2226,44 @@ module hameln_rlt_tb;
     check_irq(1'b1, "with a corrected error pending and enabled");
     write_corrected(CORRECTED_ACK, 1'b0, "after IRQ_CORRECTED was acknowledged and bit 1 cleared");
     expect_corrected(1'b0, 1'b0, "after the acknowledgement with bit 1 cleared");
+
+    // --- every slot filling and one due
+    note("core reset with every slot filling and one due");
+    due_slot = random_range(0, 31);
+    expect_write(REG_MAX_ITER, 31);
+    expect_write(REG_CONV_THRESHOLD, 0);
+    commit();
+    prime_channels();
+    for (int slot = 0; slot < 32; slot++)
+      if (slot != due_slot) begin
+        last_step = random_range(0, 62);
+        zero_samples(slot, slot % 16, 0, last_step);
+        count(SAMPLES_ACCEPTED, last_step + 1);
+      end
+    queue_sweep(due_slot, due_slot % 16, SHAPE_A, 0, 62);
+    stream_drain();
+
+    // A fit of 31 iterations lasts more than 5,000 cycles, so the due slot
+    // is still busy for the sample after its sweep and at the reset.
+    queue_sweep(due_slot, due_slot % 16, SHAPE_A, 63, 63);
+    queue_sample(due_slot, 0, due_slot % 16, 4, 0);
+    stream_drain();
+    count(SAMPLES_ACCEPTED, 64);
+    count(DISCARD_BUSY);
+    check_counter(SAMPLES_ACCEPTED);
+    check_counter(DISCARD_BUSY);
+    core_reset(16);
+    wait_core_up();
+
+    // step 0 of every slot accepted
+    commit();
+    prime_channels();
+    for (int slot = 0; slot < 32; slot++)
+      queue_sample(slot, 0, slot % 16, 1, 0);
+    stream_drain();
+    count(SAMPLES_ACCEPTED, 32);
+    wait_cycles(16);
+    check_counters();
   endtask
 
   // ==========================================================================
