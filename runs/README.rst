@@ -45,6 +45,7 @@ r26    Release 1.1.1, clean checkout       ECO routing     --          --       
 r27    Release 1.1.1 with 1.0, new host    Hand-off        +19.9       0         +5.4      0         0           --
 r28    Release 1.1.1 steps from 1.2's      ECO finish      --          --        --        --        --          --
 r29    Release 1.2, routing trial          Hand-off        +19.8       0         +5.6      0         0           --
+r30    Release 1.3, new layout             Hand-off        +21.6       0         +5.2      0         0 router    25,226 (57%)
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -86,15 +87,14 @@ changed nets routed again (``r14_eco.rst``). Its figures are those of the
 ECO session on its own extraction, and its DRC column is the ECO router's
 count.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on r17. It
-is written by ``signoff run signoff/hameln_rlt.toml --record``, and later
-runs are compared with it (r18 matched all 18 figures).
+``signoff.csv`` holds the main figures of the record run of r30, written by
+``signoff run signoff/hameln_rlt.toml --record``, and later runs are
+compared with it.
 
-The final database of r18 is shown in ``layout.png``, with the placed cells
+The final database of r30 is shown in ``layout.png``, with the placed cells
 coloured by unit, the macros and the keep-out, and in ``layout_routed.png``,
 with the signal wiring on M2 to M7. Both are drawn by ``make
-layout-pictures`` from the database. r17's layout is the same, since its
-final DEF equals r18's.
+layout-pictures`` from the database. ``layout_r16.png`` is r16's GDS.
 
 The synthesis and outline figures of the same runs are listed below.
 
@@ -185,8 +185,15 @@ Records:
   with the RTL and the tenth gave SIGNOFF PASS, the own target checks and
   the hand-off.
   ``eco_region_12.png`` is its ECO region.
+- ``r30_release_13.rst``: the build of 1.3 by the flow and its ECO stage
+  from the sources as written, the shift hold miss that the third pass of
+  the ECO stage repairs, the record run and the release run.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
+- ``read_path_slack_13.rst``: the same stage slacks on r30 (release 1.3),
+  written by ``make read-path-slack`` with ``READ_PATH_SIGNOFF``,
+  ``READ_PATH_RUN`` and ``READ_PATH_RECORD`` naming the record run's folder,
+  the run and the file.
 - ``read_path_slack_11.rst``: the same stage slacks on r23 (release 1.1),
   written by ``make read-path-slack`` with ``READ_PATH_ODB``,
   ``READ_PATH_SIGNOFF``, ``READ_PATH_RUN`` and ``READ_PATH_RECORD`` naming
