@@ -60,7 +60,7 @@ run records in `runs/` give the runs.
 
 | Release | Tag, commit | Run | Build at the tag | Layout |
 |---|---|---|---|---|
-| 1.3 | `v1.3` | r30 | `make signoff`, then `make handoff` | The flow and its ECO stage from the sources as written |
+| 1.3 | `v1.3`, f1739a1 | r30 | `make signoff`, then `make handoff` | The flow and its ECO stage from the sources as written |
 | 1.2 | `v1.2`, a69d0ca | r29 | `make signoff-eco ECO_REL=1.2`, then `make handoff HANDOFF_RELEASE=1.2` | ECO on 1.1.1's layout: 612 cells added, 367 removed, 2,350 nets routed again |
 | 1.1.1 | `v1.1.1`, 1ca1f80 | r27 | `make signoff-eco`, then `make handoff` | ECO on 1.0's layout, built again so that it repeats byte for byte |
 | 1.1 | `v1.1`, 956497d | r24 | `make signoff-eco`, then `make handoff` | ECO on 1.0's layout: 691 cells added, 185 removed |
