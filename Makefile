@@ -119,6 +119,7 @@ own-targets:
 # The function checks, the saturation runs and the flow run side by side,
 # each in order. Their build folders are disjoint.
 TEST_FUNCTION   := model cases-check lint unit reset-sim reset-sim-bad mirror-check mirror-check-bad \
+                   liberty-load-check liberty-load-check-bad \
                    signoff-function
 TEST_SATURATION := bench-saturation bench-saturation-bad
 TEST_FLOW       := check-constraints-shift-gate flow-place check-floorplan check-floorplan-bad \

@@ -86,7 +86,7 @@ LIBERTY_ANALYSES    := late early
 LIBERTY_MODELS      := $(foreach view,$(LIBERTY_VIEWS),$(foreach analysis,$(LIBERTY_ANALYSES), \
                        $(HANDOFF_DIR)/lib/hameln_rlt_$(view)_$(analysis).lib))
 
-.PHONY: handoff-liberty handoff-liberty-check handoff-liberty-check-bad
+.PHONY: handoff-liberty handoff-liberty-check handoff-liberty-check-bad liberty-load-check liberty-load-check-bad
 handoff-liberty: $(LIBERTY_MODELS)
 
 # $(1) view, $(2) output, $(3) arc options
@@ -111,6 +111,13 @@ $(foreach view,$(LIBERTY_VIEWS),$(foreach analysis,$(LIBERTY_ANALYSES), \
 # Check
 # ----------------------------------------------------------------------------
 
+# $(1) view, $(2) analysis: each clock-to-output table of the model, read at
+# the port's load plus the pin's capacitance, gives the flat arrival
+define liberty_loads
+python3 $(LIBERTY_SCRIPTS)/liberty_loads.py $(call liberty_model,$(1),$(2)) --arcs $(LIBERTY_WORK)/$(1).arcs.tsv \
+    --loads $(LIBERTY_WORK)/$(1).model.sdc --analysis $(2) --name $(1)_$(2)
+endef
+
 # $(1) view, $(2) late model, $(3) early model, $(4) folder: the two models
 # alone in a wrapper, with the flat session's port budgets, against the
 # flat port slack
@@ -131,6 +138,8 @@ liberty_model       = $(HANDOFF_DIR)/lib/hameln_rlt_$(1)_$(2).lib
 
 handoff-liberty-check: $(LIBERTY_MODELS) $(foreach view,$(LIBERTY_VIEWS),$(LIBERTY_WORK)/$(view).flat.tsv)
 	@status=0; \
+	$(foreach view,$(LIBERTY_VIEWS),$(foreach analysis,$(LIBERTY_ANALYSES),$(call liberty_loads,$(view),$(analysis)) \
+	    || status=1;)) \
 	$(foreach view,$(LIBERTY_VIEWS),{ $(call liberty_check,$(view),$(call liberty_model,$(view),late),$(call \
 	    liberty_model,$(view),early),$(LIBERTY_WORK)/check); } \
 	    > $(LIBERTY_WORK)/check_$(view).log 2>&1 || status=1; cat $(LIBERTY_WORK)/check_$(view).log;) \
@@ -177,3 +186,47 @@ handoff-liberty-bad-writer: $(LIBERTY_WORK)/$(LIBERTY_WRITER_VIEW).raw.lib $(LIB
 	@mkdir -p $(LIBERTY_WORK)/handoff_liberty_writer
 	$(call liberty_finish,$(LIBERTY_WRITER_VIEW),$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,--writer-arcs)
 	$(call liberty_expect_fail,handoff_liberty_writer,$(LIBERTY_WRITER_VIEW),$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,$(LIBERTY_WORK)/handoff_liberty_writer/model.lib,$(LIBERTY_WRITER_PIN))
+
+# ----------------------------------------------------------------------------
+# The model finish on a small case, without a layout (make test)
+# ----------------------------------------------------------------------------
+
+# The case's raw model has one clocked output whose pin carries 3 fF of the
+# block's own net. Both finished models must read the case's flat arrivals at
+# the port's load plus that capacitance; with the capacitance taken off the
+# pin (bad.sed), the check must fail.
+LIBERTY_LOAD_CASE   := $(LIBERTY_ROOT)/tests/cases/liberty_load
+LIBERTY_LOAD_BUILD  := $(LIBERTY_ROOT)/build/liberty_load
+
+# $(1) analysis
+define liberty_load_finish
+python3 $(LIBERTY_SCRIPTS)/liberty_finish.py $(LIBERTY_LOAD_CASE)/raw.lib $(LIBERTY_LOAD_BUILD)/$(1).lib \
+    --mode func --corner SS --sdc $(LIBERTY_LOAD_CASE)/model.sdc --spef none \
+    --estimated $(LIBERTY_LOAD_CASE)/estimated.txt --supplies $(LIBERTY_LOAD_CASE)/supplies.txt \
+    --arcs $(LIBERTY_LOAD_CASE)/arcs.tsv --loads $(LIBERTY_LOAD_CASE)/model.sdc --analysis $(1)
+endef
+
+# $(1) model, $(2) analysis
+liberty_load_check = python3 $(LIBERTY_SCRIPTS)/liberty_loads.py $(1) --arcs $(LIBERTY_LOAD_CASE)/arcs.tsv \
+    --loads $(LIBERTY_LOAD_CASE)/model.sdc --analysis $(2) --name liberty_load_$(2)
+
+liberty-load-check:
+	@rm -rf $(LIBERTY_LOAD_BUILD)
+	@mkdir -p $(LIBERTY_LOAD_BUILD)
+	@status=0; for analysis in $(LIBERTY_ANALYSES); do \
+	    $(call liberty_load_finish,$$analysis) || exit 1; \
+	    $(call liberty_load_check,$(LIBERTY_LOAD_BUILD)/$$analysis.lib,$$analysis) || status=1; \
+	done; exit $$status
+
+liberty-load-check-bad: liberty-load-check
+	@sed -f $(LIBERTY_LOAD_CASE)/bad.sed $(LIBERTY_LOAD_BUILD)/early.lib > $(LIBERTY_LOAD_BUILD)/bad.lib
+	@if cmp -s $(LIBERTY_LOAD_BUILD)/early.lib $(LIBERTY_LOAD_BUILD)/bad.lib; then \
+	    echo "liberty-load-check-bad: bad.sed left the model unchanged"; exit 1; \
+	fi
+	@if $(call liberty_load_check,$(LIBERTY_LOAD_BUILD)/bad.lib,early) > $(LIBERTY_LOAD_BUILD)/bad.log 2>&1; then \
+	    cat $(LIBERTY_LOAD_BUILD)/bad.log; echo "liberty-load-check-bad: the check passed a bad model"; exit 1; \
+	fi
+	@cat $(LIBERTY_LOAD_BUILD)/bad.log
+	@grep -q '^FAIL liberty_load_early q: cell_rise' $(LIBERTY_LOAD_BUILD)/bad.log \
+	    || { echo "liberty-load-check-bad: failed for another reason"; exit 1; }
+	@echo "liberty-load-check-bad: the check failed as it must"

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+import liberty_text
+
 parser = argparse.ArgumentParser()
 parser.add_argument("recipe")
 parser.add_argument("model")
@@ -32,15 +34,10 @@ text = open(args.model).read()
 
 
 def group_end(text, start):
-    depth = 0
-    for index in range(text.index("{", start), len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    sys.exit(f"{args.model}: unbalanced group")
+    try:
+        return liberty_text.group_end(text, start)
+    except ValueError:
+        sys.exit(f"{args.model}: unbalanced group")
 
 
 pin = re.search(r'\bpin\s*\(\s*"' + re.escape(recipe["pin"]) + r'"\s*\)\s*\{', text)

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from liberty_text import group_end, interpolate, numbers
+
 parser = argparse.ArgumentParser()
 parser.add_argument("raw")
 parser.add_argument("out")
@@ -87,37 +89,23 @@ def read_loads(path):
     return loads
 
 
-def interpolate(index, values, load):
-    if len(index) == 1:
-        return values[0]
-    position = 0
-    while position < len(index) - 2 and load > index[position + 1]:
-        position += 1
-    low, high = index[position], index[position + 1]
-    return values[position] + (values[position + 1] - values[position]) * (load - low) / (high - low)
-
-
-def numbers(text):
-    return [float(value) for value in text.replace('"', "").replace("\\", "").split(",")]
-
-
 def block_end(text, start):
-    depth = 0
-    for position in range(text.index("{", start), len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    sys.exit(f"{args.raw}: unbalanced braces")
+    try:
+        return group_end(text, start)
+    except ValueError:
+        sys.exit(f"{args.raw}: unbalanced braces")
 
 
 # The writer leaves the derates out of the input constraints and gives each
 # output its latest clock-to-output delay only. Each constraint is replaced
 # by the derated figure of the flat block. Each clock-to-output table is
 # shifted so that it reads the flat block's latest (late model) or earliest
-# (early model) arrival at the port's load, and keeps its slope.
+# (early model) arrival at the port's load, and keeps its slope. The table's
+# index is the total capacitance of the output net: the writer gives the
+# output pin the capacitance that the block itself puts on the port's net
+# (its wire and pins), and a timer adds that pin capacitance to the load
+# outside. The table is therefore read at the port's load plus the pin's
+# capacitance, the point at which a top reads it.
 # A port whose only setup bound is a max delay without clock latency (the
 # asynchronous resets) gets its constraint without the capture clock's
 # latency, which reads the same slack under that bound and a pessimistic one
@@ -134,6 +122,8 @@ def correct_arcs(text, arcs, loads):
         end = block_end(text, pin.start())
         port = pin.group(1)
         body = text[pin.end():end]
+        capacitance = re.match(r"\s*direction\s*:\s*\w+\s*;\s*capacitance\s*:\s*([-\d.eE]+)\s*;", body)
+        pin_capacitance = float(capacitance.group(1)) if capacitance else None
         pieces = []
         cursor = 0
         for timing in re.finditer(r"\btiming\(\)\s*\{", body):
@@ -162,6 +152,9 @@ def correct_arcs(text, arcs, loads):
             elif kind == "rising_edge":
                 if port not in loads:
                     sys.exit(f"{port}: no set_load in {args.loads}")
+                if pin_capacitance is None:
+                    sys.exit(f"{port}: output pin without a capacitance")
+                total_load = loads[port] + pin_capacitance
                 for transition in ("rise", "fall"):
                     key = (port, args.analysis, transition, related)
                     if key not in arcs:
@@ -171,7 +164,7 @@ def correct_arcs(text, arcs, loads):
                     if not table:
                         sys.exit(f"{port}: cell_{transition} is not a table of load")
                     values = numbers(table.group(2))
-                    shift = arcs[key] - interpolate(numbers(table.group(1)), values, loads[port])
+                    shift = arcs[key] - interpolate(numbers(table.group(1)), values, total_load)
                     shifted = ",".join(f"{value + shift:.5f}" for value in values)
                     group = group[:table.start(2)] + shifted + group[table.end(2):]
                     used.add(key)
