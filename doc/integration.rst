@@ -11,11 +11,13 @@ after ``make signoff`` and listed in ``build/handoff/MANIFEST.json`` with
 the database, commit and run that they come from and a checksum each. The
 views of an earlier release are built at its tag (v1.0, v1.0.1, v1.1,
 v1.1.1 or v1.2), and ``make handoff`` stops when ``HANDOFF_RELEASE`` is
-set.
+set. The timing models of 1.3 read four ring outputs up to 6.3 ps better
+for hold than flat timing (section 7); the models that this commit writes
+do not.
 
-Every figure names its run. Figures of earlier runs (r14 to r24) were
-measured on the layouts that came before 1.3, and r30 has not measured them
-again. Sections 9 to 12 give what each release changed.
+Every figure names its run. Figures of runs r14 to r29 were measured on the
+layouts that came before 1.3. Sections 9 to 12 give what each release
+changed.
 
 1 Views
 =======
@@ -61,36 +63,35 @@ compared with the DEF.
 
 Signal pins stand on three edges, on M4 at the west and east edges and on
 M5 at the south edge, as listed below. Positions are pin centres along the
-edge from the die origin, as placed in r18.
+edge from the die origin in r30's abstract, listed by
+``make handoff-pin-table`` (``flow/handoff/pin_table.py``).
 
-==========================  ======  =====  ======  ===================
-Ports                       Edge    Layer  Pins    Position um
-==========================  ======  =====  ======  ===================
-``s_axis_tdata``            West    M4     256     61.644 to 101.676
-``s_axis_tuser``            West    M4     32      82.284 to 167.340
-``s_axis_tvalid``,          West    M4     3       81.996 to 109.452
-``tlast``, ``tready``
-``lookup_rsp_offsets``      East    M4     64      79.020 to 96.492
-``lookup_req_group``        East    M4     10      95.532 to 97.068
-``lookup_req_*``,           East    M4     4       95.628 to 96.684
-``lookup_rsp_*`` handshake
-``scan_in``                 South   M5     8       0.780 to 1.452
-``scan_en``                 South   M5     1       2.508
-``scan_out``                South   M5     8       17.484 to 266.604
-``clk``                     South   M5     1       129.612
-``rst_n``                   South   M5     1       139.500
-``ring_clk``                South   M5     1       154.380
-``ring_in_*``               South   M5     9       157.644 to 179.340
-``ring_out_*``              South   M5     9       157.932 to 182.508
-``ring_rst_n``              South   M5     1       180.108
-``irq``                     South   M5     1       178.092
-==========================  ======  =====  ======  ===================
+============================================  =====  =====  ====  ==================
+Ports                                         Edge   Layer  Pins  Position um
+============================================  =====  =====  ====  ==================
+``s_axis_tdata``                              West   M4     256   84.396 to 140.268
+``s_axis_tuser``                              West   M4     32    108.396 to 167.340
+``s_axis_tvalid``, ``tlast``, ``tready``      West   M4     3     109.548 to 113.292
+``lookup_rsp_offsets``                        East   M4     64    71.148 to 94.860
+``lookup_req_group``                          East   M4     10    96.012 to 97.068
+``lookup_req_*``, ``lookup_rsp_*`` handshake  East   M4     4     95.244 to 96.588
+``scan_in``                                   South  M5     8     0.780 to 1.452
+``scan_en``                                   South  M5     1     2.508
+``scan_out``                                  South  M5     8     2.604 to 265.068
+``clk``                                       South  M5     1     129.612
+``rst_n``                                     South  M5     1     139.500
+``ring_clk``                                  South  M5     1     154.380
+``ring_in_*``                                 South  M5     9     158.796 to 173.004
+``ring_out_*``                                South  M5     9     170.220 to 185.676
+``ring_rst_n``                                South  M5     1     157.548
+``irq``                                       South  M5     1     166.956
+============================================  =====  =====  ====  ==================
 
 The pin placer orders the pins within each region, so the order of a bus
 is taken from the abstract and not from its index. No pin stands on the
-north edge. r30 placed the pins again within the same edges and regions,
-and many of them stand elsewhere than in r18 (``irq`` and ``ring_rst_n``
-among them), so the positions of release 1.3 are taken from its abstract.
+north edge. Each layout places the pins again within the same edges and
+regions, so the positions of 1.0 (r18) and 1.3 differ: ``irq`` stood at
+178.092 um and ``ring_rst_n`` at 180.108 um in r18.
 
 3 Supply
 ========
@@ -103,25 +104,28 @@ specification, section 6). The abstract obstructs M1 to M7 over the whole
 die and M8 except its straps, which stand in the abstract as obstructions
 of their own.
 
-The static IR drop of r17 was 1.82% (12.8 mV) per rail on the workload's
-power of 66.3 mW, with the straps fed at their top ends. It rested on
-1.5 mW counted for each of the eight macros, whose views give no power. A
-drop in the chip top's grid comes on top of it.
+The static IR drop of r30 was 1.85% (12.98 mV) per rail on the workload's
+power of 66.47 mW, with the straps fed at their top ends (r17 on 1.0's
+layout: 1.82%, 66.3 mW). It rests on 1.5 mW counted for each of the eight
+macros, whose views give no power. A drop in the chip top's grid comes on
+top of it.
 
 4 Clocks and resets
 ===================
 
 Both clocks enter at the south edge. The insertion delay from each clock
 pin to the mean of its registers at sign-off is listed below for the
-layouts of 1.0 (r17) and 1.1 (r24).
+layouts of 1.0 (r17), 1.1 (r24) and 1.3 (r30).
 
 ========  ==========  ============  ============  ============
 Clock     Run         SS (ps)       TT (ps)       FF (ps)
 ========  ==========  ============  ============  ============
 clk       r17 (1.0)   370.1         271.1         216.0
 clk       r24 (1.1)   369.8         270.9         215.7
+clk       r30 (1.3)   367.5         275.3         222.5
 ring_clk  r17 (1.0)   377.7         278.6         220.2
 ring_clk  r24 (1.1)   378.5         279.2         220.6
+ring_clk  r30 (1.3)   381.1         282.0         223.5
 ========  ==========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
@@ -141,13 +145,14 @@ it on every layer from M1 to M9. The monitor must bring its own supply
 and wires from above or through the keep-out's edge at the chip top.
 
 The flow holds the 768 histogram count registers (``u_hist.prev_count``)
-beside the keep-out through global placement. In runs r16 to r18, the
-routed layouts of 1.0 with that placement, the hottest 20 x 20 um window of
-standard-cell power density was x 79.728 to 99.728 um, y 94.080 to
-114.080 um, directly on the keep-out's north edge (1.216 mW, 304 W/cm2 on
-the workload). The hottest window with macros lay 126.2 um away on an
-offset bank. In r14, without that placement, the standard-cell window lay
-52.0 um north of the keep-out.
+beside the keep-out through global placement. In r30 the hottest 20 x 20 um
+window of power density on the workload was x 78.728 to 98.728 um,
+y 96.080 to 116.080 um, 1.97 um north of the keep-out (1.589 mW,
+397.3 W/cm2), for standard cells alone and with the macros. In runs r16 to
+r18, the layouts of 1.0, it lay directly on the keep-out's north edge
+(1.216 mW, 304 W/cm2), and the hottest window with macros lay on an offset
+bank. In r14, without that placement, the standard-cell window lay 52.0 um
+north of the keep-out.
 
 6 Scan and constraints
 ======================
@@ -214,8 +219,12 @@ the derates off the setup and hold constraints of the inputs and writes
 only the latest clock-to-output delay of each output, so each arc is
 measured again on the derated flat block in the same session and replaced
 in the model. An input constraint is the worst over the registers that the
-port reaches, and a clock-to-output table is shifted to read the flat
-arrival at the port's 10 fF load and keeps the writer's slope over load.
+port reaches. A clock-to-output table is indexed by the total capacitance
+of the output's net, and the output pin carries the capacitance of the
+block's own net on the port (its wire and pins, up to 3.2 fF on the ring
+outputs in r30), which a timer adds to the load outside. Each table is
+therefore shifted to read the flat arrival at the port's 10 fF load plus
+that pin capacitance, and keeps the writer's slope over load.
 The reset ports are bounded by a maximum delay that ignores clock latency,
 so their setup constraint is written without the capture clock's latency.
 Under that bound it reads the same slack as flat timing, and under a
@@ -233,18 +242,26 @@ are the kit's own and not silicon views.
 ``make handoff-check`` reads each late and early pair in a wrapper with
 the flat session's port budgets and compares every port's setup and hold
 slack with flat timing of the block. A model may read a port at most 5 ps
-better, the tables' interpolation, and at most 30 ps worse. The
-differences in r20, on r18's database, are listed below (model less flat,
-ps).
+better, the tables' interpolation, and at most 30 ps worse. It also reads
+every clock-to-output table at the port's load plus the pin capacitance
+against the flat arrival. The differences of the models that this commit
+writes on r30's database are listed below (model less flat, ps, over every
+port).
 
-=========  ==============  ==============
-View       Setup           Hold
-=========  ==============  ==============
-func SS    -2.6 to 0.0     0.0 to +2.0
-func FF    -1.2 to 0.0     0.0 to +1.1
-shift SS   -2.6 to 0.0     0.0 to +2.0
-shift FF   -1.2 to 0.0     0.0 to +1.1
-=========  ==============  ==============
+=========  ==============  ==============  ============
+View       Setup           Hold            Ports
+=========  ==============  ==============  ============
+func SS    -0.0 to 0.0     -0.0 to 0.0     744
+func FF    -0.0 to 0.0     -0.0 to 0.0     744
+shift SS   -0.0 to 0.0     -0.0 to 0.0     778
+shift FF   -0.0 to 0.0     -0.0 to 0.0     778
+=========  ==============  ==============  ============
+
+The models of release 1.3 (tag v1.3) read each table at the load outside
+alone, so a top read a port its pin capacitance further along the table:
+on 1.3's layout ``irq`` and ``ring_out_data[1]``, ``[5]`` and ``[7]``
+read 5.4 to 6.3 ps more hold at SS than flat timing, against the bound of
+5 ps.
 
 The model writer's own arcs, which the models of release 1.0 carried, read
 up to 32.8 ps better for setup and 82.8 ps better for hold at SS on r18
@@ -271,22 +288,22 @@ Word     bin[2]              Lower or upper code word of the row
 The fit reads a count in four cycles: the request register drives the
 bank's address, the bank and word select captures the code word, the
 SEC-DED correction fixes a single error and flags a double one, and the
-count is copied for the four lanes. The worst slacks of each stage from
-the sign-off timing of r18 (func, one corner per session, the same as
-r17's) are listed below in ps. The record ``runs/read_path_slack.rst``
-gives each path's start and end points. On release 1.1 (r23,
-``runs/read_path_slack_11.rst``) every stage read within 8.0 ps of these
-figures, the largest change being the offset banks' pins at SS (302.8 ps
-setup). The stage slacks were not measured on r30.
+count is copied for the four lanes. The worst slacks of each stage on
+1.3's database, timed one corner a session with sign-off's extraction and
+the func constraints (``make read-path-slack``, record
+``runs/read_path_slack_13.rst``, which gives each path's start and end
+points), are listed below in ps. The records ``runs/read_path_slack.rst``
+and ``runs/read_path_slack_11.rst`` give those of 1.0 (r18) and 1.1 (r23).
 
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold
 ================================  =========  =======  =========  =======
-Request to macro pins             215.3      59.5     549.0      5.7
-Macro, bank and word select       294.7      75.0     532.3      33.6
-SEC-DED correction                214.5      64.3     574.4      27.8
-Copy for the lanes                623.1      44.0     765.2      17.4
-Lane count register               556.2      46.0     746.4      11.3
+Macro pins, from every source     236.2      77.2     542.6      7.6
+Request to macro pins             236.2      59.5     542.6      15.0
+Macro, bank and word select       309.8      72.4     547.1      31.4
+SEC-DED correction                246.7      60.7     589.1      26.4
+Copy for the lanes                360.8      39.4     610.9      12.7
+Lane count register               500.2      50.2     694.3      16.9
 ================================  =========  =======  =========  =======
 
 The offset table holds 1,024 block groups of 64 bits on four
@@ -297,16 +314,19 @@ stages below.
 ================================  =========  =======  =========  =======
 Stage                             SS setup   SS hold  FF setup   FF hold
 ================================  =========  =======  =========  =======
-Request register                  263.1      47.6     356.0      18.5
-Macro read                        570.8      77.8     739.0      11.4
-Bank select and capture           454.4      57.3     620.5      22.0
-Response register and queue       44.3       44.6     212.2      18.3
+Macro pins, from every source     293.3      67.1     562.3      7.6
+Request register                  257.8      46.6     352.5      17.9
+Request to macro pins             499.0      78.0     691.5      8.6
+Bank select and capture           470.8      70.4     608.7      30.6
+Response register and queue       26.7       52.6     213.0      23.7
 ================================  =========  =======  =========  =======
 
-In r18 the response stage, fed from the ``lookup_rsp_ready`` port, had the
-least setup slack of the reads, and the block's worst setup path lay in the
-fit (+20.9 ps). The hold slack of the histogram macro pins at FF (5.7 ps)
-was the closest to the block's worst hold of 5.1 ps.
+The response stage, fed from the ``lookup_rsp_ready`` port, has the least
+setup slack of the reads (+26.7 ps). The block's worst setup path at
+sign-off runs from ``u_ingest.evt_step[1]`` to the histogram update queue
+``u_hist.queue_increment[18][22]`` (+21.6 ps at SS). The hold slack of the macro pins at FF (7.6 ps, from the
+writes of the core's initialisation and of the offset table) is the
+closest to the block's worst hold of 5.2 ps.
 
 9 Release 1.1
 =============

@@ -248,3 +248,13 @@ handoff-bad-gds:
 	        || { echo "handoff_gds_bad: no FAIL line matches '$$pattern'"; exit 1; }; \
 	done
 	@echo "handoff_gds_bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------------
+
+# The signal pins of the abstract by port group, in the form of the
+# integration notes' table (section 2)
+.PHONY: handoff-pin-table
+handoff-pin-table:
+	python3 $(HANDOFF_SCRIPTS)/pin_table.py $(HANDOFF_OUT)/lef/hameln_rlt.lef

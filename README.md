@@ -115,7 +115,7 @@ the others name their check.
 | ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | kept; 691, 185, 0; 70,020 nets routed again (no bound) | -- | -- | sign-off frozen and goals |
 | ECO against the 1.1.1 database (1.2) | ports, pins, outline, placement and clock tree kept; at most 612 cells added, 367 removed, 0 moved | -- | -- | -- | kept; 612, 367, 0; 2,350 nets routed again (no bound) | -- | sign-off frozen and goals |
 | Status mirror across a core reset (1.2) | `irq` only for a named cause, copies hold the core's values | -- | -- | -- | bench of 1.2 passes on the RTL and both netlists, and on the RTL with the assertion MIRROR HOLD (`make eco-bench`), mirror check passes | bench passes on the RTL and both netlists, mirror check passes and fails on 1.1's units | sign-off bench and gatesim, `make eco12-mirror-check` |
-| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | views with one SPEF file, all checks pass (HANDOFF_PORTS) | 16 views from the record run's extraction; LEF (411 pins), netlist and GDS (308,306 components) checks pass; Liberty 740 of 744 func and 774 of 778 shift port checks pass, 4 ring outputs' hold at SS 5.4 to 6.3 ps above flat against a bound of +5 ps | `make handoff`, `make handoff-check` |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | views with one SPEF file, all checks pass (HANDOFF_PORTS) | 16 views from the record run's extraction; LEF (411 pins), netlist and GDS (308,306 components) checks pass; Liberty of tag v1.3: 740 of 744 func and 774 of 778 shift port checks pass, 4 ring outputs' hold at SS 5.4 to 6.3 ps above flat against a bound of +5 ps; Liberty written at 6e81d1d from r30's database: every port of every view passes, model less flat -0.0 to 0.0 ps | `make handoff`, `make handoff-check` |
 | Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  |  |  | synthesis r13 |
 
 Up to r29 the shift constraints held `scan_en` at 1 on the port, which
@@ -145,6 +145,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only a
 | `make mirror-check`, `make mirror-check-bad` | The directed check of the status mirror on the core reset, core register and ring units (core resets at every clk offset of a transfer, ring resets and both, seven runs at four ring periods and with a synchronizer model); the `-bad` target must fail every run on 1.1's units |
 | `make layout-pictures` | Placed cells by unit and signal routing of the final database, in `build/pictures/` (copied by hand to `runs/layout.png` and `runs/layout_routed.png`) |
 | `make drc-draws`, `make drc-windows` | Further draws of sign-off's DRC (`--seed`) until four fifths of the die's windows are covered or the seeds run out, and the count of the windows covered; `make drc-windows-bad` must fail |
+| `make handoff-pin-table` | After `make handoff`: the signal pins of the abstract by port group, as the integration notes list them (section 2) |
 | `make read-path-slack` | Worst setup and hold slack of every stage of the histogram and offset reads at SS and FF, written to `runs/read_path_slack.rst` |
 | `make power-density` | Power and power density by unit from the sign-off power report, with the picture `runs/power_density.png` (copied by hand) |
 | `make flow-synth-lanes2` | Synthesis alone at `LANES = 2` (run r13) |
@@ -222,14 +223,26 @@ Release 1.3 (r30), against the targets above:
   now ends with a page whose lane 0 density passes 8,192 (release run).
   `+test=core_reset` now ends with a core reset while every slot is
   FILLING and one is fitting (verification plan, section 7.1).
+- Closed at commit 6e81d1d, not yet in a release: the timing models of
+  `irq` and `ring_out_data[1]`, `[5]` and `[7]`. The model writer indexes
+  an output's table by the total capacitance of its net and gives the
+  output pin the capacitance of the block's own net on the port, which a
+  timer adds to the load outside; the models of 1.3 were shifted to the
+  flat arrival at the load outside alone, so a top read these four ports,
+  whose nets hold 2.7 to 3.2 fF of wire, 5.4 to 6.3 ps more hold at SS
+  than flat timing. The tables are now shifted at the load plus the pin
+  capacitance. Rebuilt from r30's database and extraction, the models
+  pass `make handoff-check` at every port of every view (model less flat
+  -0.0 to 0.0 ps), and `make handoff-check-bad` fails both bad models.
+  `make handoff-check` also reads each table at that point
+  (`liberty_loads.py`), and `make test` runs the model finish on a small
+  case (`make liberty-load-check`, and `-bad`, which must fail).
+- Closed: the integration notes give r30's pin positions (from its
+  abstract, `make handoff-pin-table`), insertion delays, IR drop, hottest
+  window, model differences and read-path stage slacks.
 
 Open:
 
-- Open: the database of r30 was built by the flow at commit b168e19 with
-  the ECO stage's third pass, the finish and the final timing run by hand
-  at commit 71888a0. A clean `make signoff` at the tag has not been run,
-  so that it builds the same database rests on the diff of the scripts
-  between the two commits (runs/, r30 record).
 - Open: six survivors of sign-off's draw in the release run. Five have the
   same port traces as the RTL or change only what the interface
   specification leaves open (`rlt_hist_store` line 192, `rlt_clock_gate`
@@ -239,18 +252,11 @@ Open:
   (`rlt_hist` line 198), survives the new core reset case although every
   one-slot and all-slot copy planted by hand fails it, so the drawn mutant
   is not what those copies assumed; it has not been read further.
-- Open: the integration notes give 1.0's pin positions (r18). Those of r30
-  differ within the same edges and regions (for example `irq` at 167.0 um
-  instead of 178.1 um), and the LEF of the views gives them. Figures that
-  r30 did not measure again (timing models, insertion delays by branch,
-  power by unit) are named there as r17's, r18's or r20's.
-- Open: `make handoff` built the views of r30 from the record run's
-  extraction, and `make handoff-check` fails the Liberty models at SS: for
-  `irq` and `ring_out_data[1]`, `[5]` and `[7]` the models give hold 5.4
-  to 6.3 ps more than flat timing (for example `irq` 183.7 ps against
-  177.7 ps), against the bound of +5 ps, in func and shift. The other 740
-  and 774 port checks and every check at FF pass, and the LEF, netlist
-  and GDS checks pass. The cause has not been traced.
+- Open: a clean `make signoff SIGNOFF_ARGS=--release` from a clone of
+  commit 6e81d1d (run r31) was under way when this was written: its flow
+  had reached the ECO stage, and its routed database before the ECO stage
+  has the checksum of r30's. The release that carries the new models
+  follows that run.
 - Open: clock slew at the registers rose from 20.1 ps in r29 to 38.2 ps in
   r30 (limit 60 ps). Its cause has not been traced.
 - The ECO procedures of 1.1.1 and 1.2 and their checks (`eco/`) run only
