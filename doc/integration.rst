@@ -4,19 +4,17 @@ Hameln-RLT Integration Notes
 
 ``hameln_rlt`` is a flat hard block of 269.136 x 168.210 um on ASAP7 with
 eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz) and two modes (func and shift). Release 1.3 is a new layout (run
-r30), built by the flow and its ECO stage from the sources, which hold the
-function of releases 1.1 and 1.2. Its views are built by ``make handoff``
-after ``make signoff`` and listed in ``build/handoff/MANIFEST.json`` with
-the database, commit and run that they come from and a checksum each. The
-views of an earlier release are built at its tag (v1.0, v1.0.1, v1.1,
-v1.1.1 or v1.2), and ``make handoff`` stops when ``HANDOFF_RELEASE`` is
-set. The timing models of 1.3 read four ring outputs up to 6.3 ps better
-for hold than flat timing (section 7); the models that this commit writes
-do not.
+100 MHz) and two modes (func and shift). Release 1.3.1 is the layout of
+release 1.3, built by ``make signoff`` from a clean checkout (run r31),
+with timing models that read each output at the load that a top gives it.
+Its views are built by ``make handoff`` after ``make signoff`` and listed
+in ``build/handoff/MANIFEST.json`` with the database, commit and run that
+they come from and a checksum each. The views of an earlier release are
+built at its tag (v1.0, v1.0.1, v1.1, v1.1.1, v1.2 or v1.3), and
+``make handoff`` stops when ``HANDOFF_RELEASE`` is set.
 
 Every figure names its run. Figures of runs r14 to r29 were measured on the
-layouts that came before 1.3. Sections 9 to 12 give what each release
+layouts that came before 1.3. Sections 9 to 13 give what each release
 changed.
 
 1 Views
@@ -63,7 +61,7 @@ compared with the DEF.
 
 Signal pins stand on three edges, on M4 at the west and east edges and on
 M5 at the south edge, as listed below. Positions are pin centres along the
-edge from the die origin in r30's abstract, listed by
+edge from the die origin in r31's abstract, listed by
 ``make handoff-pin-table`` (``flow/handoff/pin_table.py``).
 
 ============================================  =====  =====  ====  ==================
@@ -104,7 +102,7 @@ specification, section 6). The abstract obstructs M1 to M7 over the whole
 die and M8 except its straps, which stand in the abstract as obstructions
 of their own.
 
-The static IR drop of r30 was 1.85% (12.98 mV) per rail on the workload's
+The static IR drop of r31 was 1.85% (12.98 mV) per rail on the workload's
 power of 66.47 mW, with the straps fed at their top ends (r17 on 1.0's
 layout: 1.82%, 66.3 mW). It rests on 1.5 mW counted for each of the eight
 macros, whose views give no power. A drop in the chip top's grid comes on
@@ -115,17 +113,17 @@ top of it.
 
 Both clocks enter at the south edge. The insertion delay from each clock
 pin to the mean of its registers at sign-off is listed below for the
-layouts of 1.0 (r17), 1.1 (r24) and 1.3 (r30).
+layouts of 1.0 (r17), 1.1 (r24) and 1.3 (r31).
 
 ========  ==========  ============  ============  ============
 Clock     Run         SS (ps)       TT (ps)       FF (ps)
 ========  ==========  ============  ============  ============
 clk       r17 (1.0)   370.1         271.1         216.0
 clk       r24 (1.1)   369.8         270.9         215.7
-clk       r30 (1.3)   367.5         275.3         222.5
+clk       r31 (1.3)   367.5         275.3         222.5
 ring_clk  r17 (1.0)   377.7         278.6         220.2
 ring_clk  r24 (1.1)   378.5         279.2         220.6
-ring_clk  r30 (1.3)   381.1         282.0         223.5
+ring_clk  r31 (1.3)   381.1         282.0         223.5
 ========  ==========  ============  ============  ============
 
 In shift both clocks come from one tester clock at 100 MHz and must arrive
@@ -145,7 +143,7 @@ it on every layer from M1 to M9. The monitor must bring its own supply
 and wires from above or through the keep-out's edge at the chip top.
 
 The flow holds the 768 histogram count registers (``u_hist.prev_count``)
-beside the keep-out through global placement. In r30 the hottest 20 x 20 um
+beside the keep-out through global placement. In r31 the hottest 20 x 20 um
 window of power density on the workload was x 78.728 to 98.728 um,
 y 96.080 to 116.080 um, 1.97 um north of the keep-out (1.589 mW,
 397.3 W/cm2), for standard cells alone and with the macros. In runs r16 to
@@ -158,7 +156,7 @@ north of the keep-out.
 ======================
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz in
-shift mode, with ``scan_en`` high. The chains of release 1.3 (r30) are
+shift mode, with ``scan_en`` high. The chains of release 1.3.1 (r31) are
 listed below. ``scan/hameln_rlt.scan.json`` gives the order of every chain.
 ASAP7's scan flops have only an inverted output, so a chain of odd length
 inverts the pattern.
@@ -184,7 +182,7 @@ In shift the constraints hold ``scan_en``'s value of 1 on the SE pins of
 the scan flops and on the enable pins of the ``scan_out`` gates, and not on
 the port. The SE pins of the clock gates stay free, so that the registers
 behind them keep a clock edge in the timer and their shift paths are timed
-(r30: 3,430 flops behind the lane gate of ``u_fit`` and 669 behind the gate
+(r31: 3,430 flops behind the lane gate of ``u_fit`` and 669 behind the gate
 of ``u_ingest``). A top must therefore time ``scan_en`` in shift against
 the budget below, and hold it high through the shift, as the constraints
 assume.
@@ -222,7 +220,7 @@ in the model. An input constraint is the worst over the registers that the
 port reaches. A clock-to-output table is indexed by the total capacitance
 of the output's net, and the output pin carries the capacitance of the
 block's own net on the port (its wire and pins, up to 3.2 fF on the ring
-outputs in r30), which a timer adds to the load outside. Each table is
+outputs in r31), which a timer adds to the load outside. Each table is
 therefore shifted to read the flat arrival at the port's 10 fF load plus
 that pin capacitance, and keeps the writer's slope over load.
 The reset ports are bounded by a maximum delay that ignores clock latency,
@@ -244,9 +242,8 @@ the flat session's port budgets and compares every port's setup and hold
 slack with flat timing of the block. A model may read a port at most 5 ps
 better, the tables' interpolation, and at most 30 ps worse. It also reads
 every clock-to-output table at the port's load plus the pin capacitance
-against the flat arrival. The differences of the models that this commit
-writes on r30's database are listed below (model less flat, ps, over every
-port).
+against the flat arrival. The differences in r31 are listed below (model
+less flat, ps, over every port).
 
 =========  ==============  ==============  ============
 View       Setup           Hold            Ports
@@ -261,12 +258,12 @@ The models of release 1.3 (tag v1.3) read each table at the load outside
 alone, so a top read a port its pin capacitance further along the table:
 on 1.3's layout ``irq`` and ``ring_out_data[1]``, ``[5]`` and ``[7]``
 read 5.4 to 6.3 ps more hold at SS than flat timing, against the bound of
-5 ps.
+5 ps. Use the models of 1.3.1.
 
 The model writer's own arcs, which the models of release 1.0 carried, read
-up to 32.8 ps better for setup and 82.8 ps better for hold at SS on r18
-(``s_axis_tready``), and ``make handoff-check-bad`` must fail the check on
-them.
+up to 369.5 ps better for setup (``ring_rst_n``) and 77.8 ps better for
+hold (``s_axis_tready``) at SS on r31, and ``make handoff-check-bad`` must
+fail the check on them.
 
 8 Histogram bank map and read path
 ==================================
@@ -289,7 +286,8 @@ The fit reads a count in four cycles: the request register drives the
 bank's address, the bank and word select captures the code word, the
 SEC-DED correction fixes a single error and flags a double one, and the
 count is copied for the four lanes. The worst slacks of each stage on
-1.3's database, timed one corner a session with sign-off's extraction and
+1.3's database (r30's, which r31 repeats byte for byte), timed one corner a
+session with sign-off's extraction and
 the func constraints (``make read-path-slack``, record
 ``runs/read_path_slack_13.rst``, which gives each path's start and end
 points), are listed below in ps. The records ``runs/read_path_slack.rst``
@@ -373,3 +371,14 @@ applies to 1.3. The flow's final timing of r30, which times each corner
 and mode as sign-off does (physical specification, section 15.1), read
 setup +21.6 ps at SS and hold +5.2 ps at FF in func, and hold +8.5 ps at SS
 and +5.2 ps at FF in shift.
+
+13 Release 1.3.1
+================
+
+Release 1.3.1 has the function and the layout of 1.3. Its database was
+built by ``make signoff`` from a clean checkout (r31) and gave the database of r30 byte for byte, with a GDS that differs
+only in the dates of its header records. Its
+timing models read each output's clock-to-output table at the port's load
+plus the pin's capacitance (section 7). A top that read 1.3's models takes
+1.3.1's in their place; every other view (GDS and SPEF but for their dates, LEF, netlists, SDC
+and scan chains) equals 1.3's.

@@ -428,7 +428,10 @@ legalization, which the stock flow leaves to the clock tree stage.
 Run r30 built release 1.3 from synthesis, with the RTL of releases 1.1 and
 1.2 and the one-cycle histogram clear. Its synthesis and placement are
 compared with those of 1.0 in the table below. The outline is unchanged, and
-placement used 57% of the core with 136,040 instances.
+placement used 57% of the core with 136,040 instances. Run r31, one
+``make signoff`` from a clean checkout of commit 6e81d1d, built the same
+final database byte for byte (release 1.3.1), so r30's figures in this
+plan are r31's as well.
 
 ===============================  ================================  ================================
 Figure                           1.0                               1.3 (r30)

@@ -46,6 +46,7 @@ r27    Release 1.1.1 with 1.0, new host    Hand-off        +19.9       0        
 r28    Release 1.1.1 steps from 1.2's      ECO finish      --          --        --        --        --          --
 r29    Release 1.2, routing trial          Hand-off        +19.8       0         +5.6      0         0           --
 r30    Release 1.3, new layout             Hand-off        +21.6       0         +5.2      0         0 router    25,226 (57%)
+r31    Release 1.3.1, clean make signoff   Hand-off        +21.6       0         +5.2      0         0 router    25,226 (57%)
 =====  ==================================  ==============  ==========  ========  ========  ========  ==========  ===============
 
 r10 starts again from synthesis on the frozen RTL, with the banks on the M4
@@ -89,9 +90,9 @@ count.
 
 ``signoff.csv`` holds the main figures of the record run of r30, written by
 ``signoff run signoff/hameln_rlt.toml --record``, and later runs are
-compared with it.
+compared with it. r31's database is r30's.
 
-The final database of r30 is shown in ``layout.png``, with the placed cells
+The final database of r30 and r31 is shown in ``layout.png``, with the placed cells
 coloured by unit, the macros and the keep-out, and in ``layout_routed.png``,
 with the signal wiring on M2 to M7. Both are drawn by ``make
 layout-pictures`` from the database. ``layout_r16.png`` is r16's GDS.
@@ -188,6 +189,11 @@ Records:
 - ``r30_release_13.rst``: the build of 1.3 by the flow and its ECO stage
   from the sources as written, the shift hold miss that the third pass of
   the ECO stage repairs, the record run and the release run.
+- ``r31_release_131.rst``: the build of 1.3.1 by one ``make signoff
+  SIGNOFF_ARGS=--release`` from a clean checkout, which gave r30's
+  database byte for byte, its release run, own target checks and
+  hand-off with the timing models read at the port's load plus the pin
+  capacitance.
 - ``read_path_slack.rst``: the stage slacks of the histogram and offset reads
   on r18 (the same as on r17), written by ``make read-path-slack``.
 - ``read_path_slack_13.rst``: the same stage slacks on r30 (release 1.3),

@@ -13,16 +13,34 @@ its own 100 MHz clock configures the engine.
 
 <img src="runs/layout.png" alt="Placed cells of r30 by unit, with macros and keep-out" width="600">
 
-Release: **1.3**, run r30, a new layout built by the flow and its ECO stage
-from the sources as written. A whole sign-off run under `--release` at commit 5fbaccf, whose files that sign-off reads the tag's commit equals, gave SIGNOFF PASS (29 passed, record 20 of 20) in 41 minutes. The flow ran from a clean clone
-of commit b168e19 through the ECO stage's second pass, and the third pass,
-the finish and the final timing ran by hand at commit 71888a0 with the
-commands of its `flow/flow.mk` (runs/, r30 record). A whole sign-off run
-with `--record` at 71888a0 on that database gave SIGNOFF PASS (28 passed)
-and wrote `runs/signoff.csv`. Every own target check passed. Release 1.2
-is the previous release, tag `v1.2` (commit a69d0ca).
+Release: **1.3.1**, run r31, tag `v1.3.1` (commit 6e81d1d). `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of that commit, with an empty
+build folder, built the block from synthesis through the flow and its ECO
+stage to GDS, gave SIGNOFF PASS under `--release` (29 passed, record 20
+of 20, 54 minutes) and passed every own target check; `make handoff`
+built the views from it and `make handoff-check` passed every view
+(runs/, r31 record). r31's final database is r30's (release 1.3) byte
+for byte, so 1.3.1 has 1.3's function and layout, and its timing models
+read each output at the load that a top gives it. Release 1.3 is the previous release, tag `v1.3` (commit f1739a1).
 
-Against 1.2:
+Against 1.3:
+
+- The timing models read each output's clock-to-output table at the
+  port's load plus the capacitance of the block's own net on the port,
+  which the output pin carries and a timer adds to the load outside. The
+  models of 1.3 read it at the load outside alone, and gave `irq` and
+  `ring_out_data[1]`, `[5]` and `[7]`, whose nets hold 2.7 to 3.2 fF of
+  wire, 5.4 to 6.3 ps more hold at SS than flat timing. The models of r31
+  read every port of every view as flat timing does (model less flat
+  -0.0 to 0.0 ps). `make handoff-check` reads every table at that point
+  too, and `make test` runs the model finish on a small case
+  (`make liberty-load-check`, and `-bad`, which must fail).
+- The layout was built by `make signoff` from a clean checkout. The
+  database of 1.3 had been built by the flow up to the ECO stage's second
+  pass, with the third pass, the finish and the final timing run by hand
+  at a later commit.
+
+Release 1.3 against 1.2:
 
 - The stream is taken at one beat per cycle whatever the clears do. A clear
   takes one cycle of the histogram store and writes no bank row, and the
@@ -60,6 +78,7 @@ run records in `runs/` give the runs.
 
 | Release | Tag, commit | Run | Build at the tag | Layout |
 |---|---|---|---|---|
+| 1.3.1 | `v1.3.1`, 6e81d1d | r31 | `make signoff`, then `make handoff` | 1.3's layout, built by `make signoff` from a clean checkout, with timing models read at the port's load plus the pin capacitance |
 | 1.3 | `v1.3`, f1739a1 | r30 | `make signoff`, then `make handoff` | The flow and its ECO stage from the sources as written |
 | 1.2 | `v1.2`, a69d0ca | r29 | `make signoff-eco ECO_REL=1.2`, then `make handoff HANDOFF_RELEASE=1.2` | ECO on 1.1.1's layout: 612 cells added, 367 removed, 2,350 nets routed again |
 | 1.1.1 | `v1.1.1`, 1ca1f80 | r27 | `make signoff-eco`, then `make handoff` | ECO on 1.0's layout, built again so that it repeats byte for byte |
@@ -71,7 +90,8 @@ run records in `runs/` give the runs.
 held the status mirror through a core reset so that `irq` rises only for a
 cause that the interface specification names (sections 8 and 10.4). Both
 are part of 1.3's RTL. A sign-off of an earlier release from this commit
-would fail the record check, since `runs/signoff.csv` holds 1.3's figures.
+would fail the record check, since `runs/signoff.csv` holds 1.3's figures
+(r30's record run, which r31's database repeats).
 
 ## Targets
 
@@ -79,11 +99,12 @@ The table gives each target of the statement of work against its measured
 figure in the release runs. r18 is the release run of 1.0 (`make signoff`
 from a clean checkout of commit f5f21ba), whose figures 1.0.1's run r20
 repeated, r24 that of 1.1, r27 that of 1.1.1 and r29 that of 1.2, each an
-ECO on 1.0's layout. r30 is the build of 1.3 (see above). Sign-off figures
-come from each run's whole sign-off run (r30: the record run at 71888a0),
-the others name their check.
+ECO on 1.0's layout. r30 is the build of 1.3, and r31 that of 1.3.1 from a
+clean checkout, whose final database is r30's (see above). Sign-off figures
+come from each run's whole sign-off run (r31: its release run), the others
+name their check.
 
-| Target | Limit | r18 (release 1.0) | r24 (release 1.1) | r27 (release 1.1.1) | r29 (release 1.2) | r30 (release 1.3) | Source |
+| Target | Limit | r18 (release 1.0) | r24 (release 1.1) | r27 (release 1.1.1) | r29 (release 1.2) | r31 (release 1.3.1) | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Stream throughput | 0 stall cycles | 0 | 0 | 0 | 0 | 0 | `FIGURE stream_stall_cycles`, test=workload, sign-off bench |
 | Stream throughput under dense clears | 0 stall cycles | -- | -- | -- | 939 (on 1.2's store, measured in r30's bench) | 0 | dense-discard phase of test=workload, sign-off bench |
@@ -115,7 +136,7 @@ the others name their check.
 | ECO against the 1.0 database (1.1) | ports, pins, outline, placement and clock tree kept; at most 691 cells added, 185 removed, 0 moved | -- | kept; 691, 185, 0; 70,044 nets routed again (no bound) | kept; 691, 185, 0; 70,020 nets routed again (no bound) | -- | -- | sign-off frozen and goals |
 | ECO against the 1.1.1 database (1.2) | ports, pins, outline, placement and clock tree kept; at most 612 cells added, 367 removed, 0 moved | -- | -- | -- | kept; 612, 367, 0; 2,350 nets routed again (no bound) | -- | sign-off frozen and goals |
 | Status mirror across a core reset (1.2) | `irq` only for a named cause, copies hold the core's values | -- | -- | -- | bench of 1.2 passes on the RTL and both netlists, and on the RTL with the assertion MIRROR HOLD (`make eco-bench`), mirror check passes | bench passes on the RTL and both netlists, mirror check passes and fails on 1.1's units | sign-off bench and gatesim, `make eco12-mirror-check` |
-| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | views with one SPEF file, all checks pass (HANDOFF_PORTS) | 16 views from the record run's extraction; LEF (411 pins), netlist and GDS (308,306 components) checks pass; Liberty of tag v1.3: 740 of 744 func and 774 of 778 shift port checks pass, 4 ring outputs' hold at SS 5.4 to 6.3 ps above flat against a bound of +5 ps; Liberty written at 6e81d1d from r30's database: every port of every view passes, model less flat -0.0 to 0.0 ps | `make handoff`, `make handoff-check` |
+| Hand-off views and their checks | every view, every check | 14 views, all checks pass, checksums as r17's but the dates in GDS and SPEF | 18 views, all checks pass, models within -2.7 to +2.1 ps of flat timing | views with one SPEF file, all checks pass (744 func and 776 shift port checks at SS and FF) | views with one SPEF file, all checks pass (HANDOFF_PORTS) | 16 views from r31's own extraction; LEF (411 pins), netlist and GDS (308,306 components) checks pass; Liberty 744 of 744 func and 778 of 778 shift port checks pass at SS and FF, model less flat -0.0 to 0.0 ps; every bad case fails | `make handoff`, `make handoff-check` |
 | Size at two lanes (for the record) | none | 115,839 cells, 22,129 um2, 12,572 flops against 128,338, 23,584 and 13,330 at four |  |  |  |  | synthesis r13 |
 
 Up to r29 the shift constraints held `scan_en` at 1 on the port, which
@@ -166,6 +187,32 @@ holds the table of flow runs and their records. The block is one flat
 level, so timing across a hierarchy does not apply.
 
 ## Status
+
+Release 1.3.1 (r31), against the targets above:
+
+- Closed: the sign-off build from a clean checkout. r31 ran
+  `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit 6e81d1d
+  with an empty build folder: the flow from synthesis (136,040 placed
+  cells, 57% of the core, detailed route with no violation), the ECO
+  stage's three passes, the finish, the GDS and the final timing, then
+  the whole sign-off run, SIGNOFF PASS under `--release` (29 passed,
+  record 20 of 20), then the own target checks, all of which passed. The
+  final database equals r30's byte for byte (sha256
+  `2a45d6745cba8558...`), the GDS equals it but for the dates in its
+  headers, and every sign-off figure of the run equals r30's (runs/, r31
+  record).
+- Closed: the timing models of `irq` and `ring_out_data[1]`, `[5]` and
+  `[7]`. The model writer indexes an output's table by the total
+  capacitance of its net and gives the output pin the capacitance of the
+  block's own net on the port, which a timer adds to the load outside;
+  the models of 1.3 had been shifted to the flat arrival at the load
+  outside alone. They are now shifted at the load plus the pin
+  capacitance, and `make handoff-check` passes every port of every view
+  on r31 with model less flat -0.0 to 0.0 ps; `make handoff-check-bad`
+  fails both bad models (runs/, r31 record; integration notes, section 7).
+- Closed: the integration notes give r31's pin positions (from its
+  abstract, `make handoff-pin-table`), insertion delays, IR drop, hottest
+  window, model differences and read-path stage slacks.
 
 Release 1.3 (r30), against the targets above:
 
@@ -223,27 +270,11 @@ Release 1.3 (r30), against the targets above:
   now ends with a page whose lane 0 density passes 8,192 (release run).
   `+test=core_reset` now ends with a core reset while every slot is
   FILLING and one is fitting (verification plan, section 7.1).
-- Closed at commit 6e81d1d, not yet in a release: the timing models of
-  `irq` and `ring_out_data[1]`, `[5]` and `[7]`. The model writer indexes
-  an output's table by the total capacitance of its net and gives the
-  output pin the capacitance of the block's own net on the port, which a
-  timer adds to the load outside; the models of 1.3 were shifted to the
-  flat arrival at the load outside alone, so a top read these four ports,
-  whose nets hold 2.7 to 3.2 fF of wire, 5.4 to 6.3 ps more hold at SS
-  than flat timing. The tables are now shifted at the load plus the pin
-  capacitance. Rebuilt from r30's database and extraction, the models
-  pass `make handoff-check` at every port of every view (model less flat
-  -0.0 to 0.0 ps), and `make handoff-check-bad` fails both bad models.
-  `make handoff-check` also reads each table at that point
-  (`liberty_loads.py`), and `make test` runs the model finish on a small
-  case (`make liberty-load-check`, and `-bad`, which must fail).
-- Closed: the integration notes give r30's pin positions (from its
-  abstract, `make handoff-pin-table`), insertion delays, IR drop, hottest
-  window, model differences and read-path stage slacks.
 
 Open:
 
-- Open: six survivors of sign-off's draw in the release run. Five have the
+- Open: six survivors of sign-off's draw in the release runs of r30 and
+  r31, the same six in both. Five have the
   same port traces as the RTL or change only what the interface
   specification leaves open (`rlt_hist_store` line 192, `rlt_clock_gate`
   line 12, `rlt_hist` line 168, `rlt_ring` lines 142 and 370), as read in
@@ -252,13 +283,15 @@ Open:
   (`rlt_hist` line 198), survives the new core reset case although every
   one-slot and all-slot copy planted by hand fails it, so the drawn mutant
   is not what those copies assumed; it has not been read further.
-- Open: a clean `make signoff SIGNOFF_ARGS=--release` from a clone of
-  commit 6e81d1d (run r31) was under way when this was written: its flow
-  had reached the ECO stage, and its routed database before the ECO stage
-  has the checksum of r30's. The release that carries the new models
-  follows that run.
+- The timing models were checked with OpenSTA alone, as the top's timer
+  and in the wrapper check. That a timer adds an output pin's capacitance
+  to the load outside was read in OpenSTA's model writer and seen in the
+  check; a timer that does not would read each output at the load outside
+  alone, up to 3.2 fF less, and the models would err by about what 1.3's
+  erred the other way on the ring outputs at SS: hold about 6 ps smaller
+  (pessimistic) and setup about 8 ps larger (optimistic) than flat timing.
 - Open: clock slew at the registers rose from 20.1 ps in r29 to 38.2 ps in
-  r30 (limit 60 ps). Its cause has not been traced.
+  r30 and r31 (limit 60 ps). Its cause has not been traced.
 - The ECO procedures of 1.1.1 and 1.2 and their checks (`eco/`) run only
   at tag `v1.2`. Their open items are recorded there and in the r22 to r29
   records: the 1.1 ECO's changed nets could not be routed alone, and
