@@ -316,5 +316,6 @@ Open:
   The plan's cell figures were estimates, and the size check allows
   150,000.
 
-Runs and their records are in `runs/`; the figures of the last whole
-sign-off run are recorded in `runs/signoff.csv`.
+Runs and their records are in `runs/`. `runs/signoff.csv` holds the
+figures of r30's record run, which r31's release run repeated (record 20
+of 20).
